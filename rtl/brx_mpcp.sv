@@ -86,7 +86,7 @@ module brx_mpcp
     end
   end
 
-  // ---------------------------------------------------------------- llid table
+  // llid table
 
   // lookup and rtt requests
   logic         lk_pend_q;
@@ -216,9 +216,13 @@ module brx_mpcp
   end
 
   // held entry: a write to its index wins over a fill landing in the same cycle
+  // An rtt write always targets the held index, and a ring write's hit is
+  // decoded from registers, so the sram address is not compared again.
+  logic llid_ring_hits_held;
   logic llid_write_held;
 
-  assign llid_write_held = llid_ce & llid_we & (llid_held_state_q != HELD_EMPTY) & (llid_held_index_q == llid_addr);
+  assign llid_ring_hits_held = (llid_held_state_q != HELD_EMPTY) & (llid_held_index_q == ring_index_q);
+  assign llid_write_held = (rtt_done & rtt_match) | (ring_llid_issue & ring_write_q & llid_ring_hits_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,7 +276,7 @@ module brx_mpcp
     end
   end
 
-  // ---------------------------------------------------------------- queue-state table
+  // queue-state table
 
   // merge request: the report of this cycle, or one that waits for the held entry
   logic         merge_pend_q;
@@ -417,9 +421,11 @@ module brx_mpcp
   end
 
   // held entry; the merge's own write keeps it current for the next report
+  logic queue_ring_hits_held;
   logic queue_write_held;
 
-  assign queue_write_held = queue_ce & queue_we & (queue_held_state_q != HELD_EMPTY) & (queue_held_index_q == queue_addr);
+  assign queue_ring_hits_held = (queue_held_state_q != HELD_EMPTY) & (queue_held_index_q == ring_index_q);
+  assign queue_write_held = merge_issue | (ring_queue_issue & ring_write_q & queue_ring_hits_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -462,7 +468,7 @@ module brx_mpcp
     end
   end
 
-  // ---------------------------------------------------------------- ring response
+  // ring response
   always_ff @(posedge clk) begin
     if (rst) begin
       tbl_ack <= 1'b0;
@@ -481,7 +487,7 @@ module brx_mpcp
     end
   end
 
-  // ---------------------------------------------------------------- report queue
+  // report queue
   // The merged entry goes out as the report. A report that finds the queue
   // full still updates the table, and is counted.
   localparam int unsigned OUT_ENTRIES = 4;
@@ -531,7 +537,7 @@ module brx_mpcp
     end
   end
 
-  // ---------------------------------------------------------------- request rules
+  // request rules
   // one lookup waits at a time, lookups come at least two cycles apart
   lookup_spacing: assert property (@(posedge clk) disable iff (rst) !(lk_req & lk_pend_q & ~lookup_issue));
 
