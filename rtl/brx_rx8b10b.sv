@@ -62,6 +62,8 @@ module brx_rx8b10b (
   // code group decode at the current alignment
   logic [3:0] align;
   logic [9:0] code;
+  logic [5:0] line6;
+  logic [3:0] line4;
   logic [5:0] code6;
   logic [3:0] code4;
   logic [4:0] value5;
@@ -76,13 +78,17 @@ module brx_rx8b10b (
 
   assign code = group[align];
 
+  assign line6 = {code[0], code[1], code[2], code[3], code[4], code[5]};
+  assign line4 = {code[6], code[7], code[8], code[9]};
+
   // K28 at positive disparity is decoded as its complement
   always_comb begin
-    code6 = {code[0], code[1], code[2], code[3], code[4], code[5]};
-    code4 = {code[6], code[7], code[8], code[9]};
-    if (code6 == 6'b110000) begin
-      code6 = ~code6;
-      code4 = ~code4;
+    if (line6 == 6'b110000) begin
+      code6 = ~line6;
+      code4 = ~line4;
+    end else begin
+      code6 = line6;
+      code4 = line4;
     end
   end
 
@@ -218,6 +224,7 @@ module brx_rx8b10b (
 
   // burst
   logic        sync_gain;
+  logic        in_burst;
   logic        burst_seen_start;
   logic [7:0]  idle_count;
   logic        idle_end;
@@ -225,28 +232,39 @@ module brx_rx8b10b (
   logic [19:0] tq_count;
   logic [1:0]  frame_state;
   logic        first_start;
+  logic        frame_stop;
+  logic        end_pending;
 
   assign sync_gain = !sync_ok && enable && comma_hit[align] && (comma_count == 2'd2);
-  assign idle_end = burst && burst_seen_start && (frame_state == FRAME_IDLE) && is_idle && ({1'b0, idle_count} + 9'd1 >= {1'b0, cfg_idle_run});
-  assign first_start = sync_ok && !sync_lost && is_start && (!burst || !burst_seen_start);
+  assign idle_end = in_burst && burst_seen_start && (frame_state == FRAME_IDLE) && is_idle && ({1'b0, idle_count} + 9'd1 >= {1'b0, cfg_idle_run});
+  assign first_start = sync_ok && !sync_lost && is_start && (!in_burst || !burst_seen_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      burst <= 1'b0;
+      in_burst <= 1'b0;
       burst_seen_start <= 1'b0;
     end else if (sync_lost || idle_end) begin
-      burst <= 1'b0;
+      in_burst <= 1'b0;
       burst_seen_start <= 1'b0;
     end else if (sync_gain) begin
-      burst <= 1'b1;
+      in_burst <= 1'b1;
     end else if (first_start) begin
-      burst <= 1'b1;
+      in_burst <= 1'b1;
       burst_seen_start <= 1'b1;
     end
   end
 
+  // the burst flag stays up until the entries of a cut frame are out
   always_ff @(posedge clk) begin
-    if (rst || !burst || (frame_state != FRAME_IDLE) || !is_idle) begin
+    if (rst) begin
+      burst <= 1'b0;
+    end else begin
+      burst <= (in_burst && !sync_lost && !idle_end) || sync_gain || first_start || frame_stop || end_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !in_burst || (frame_state != FRAME_IDLE) || !is_idle) begin
       idle_count <= 8'd0;
     end else if (idle_count != 8'hFF) begin
       idle_count <= idle_count + 8'd1;
@@ -274,11 +292,9 @@ module brx_rx8b10b (
   logic [2:0]  word_bytes;
   logic [63:0] word;
   logic        frame_error;
-  logic        frame_stop;
   logic        frame_byte;
   logic        frame_start;
   logic        start_write;
-  logic        end_pending;
   logic [2:0]  end_bytes;
   logic        end_error;
   logic        end_runt;
