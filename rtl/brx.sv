@@ -1,7 +1,7 @@
 module brx
   import brx_pkg::*;
 #(
-  parameter int CORR_OFFSETS = 16
+  parameter int CORR_OFFSETS = 8
 ) (
   input  logic         core_clk,
   input  logic         pcs10_clk,

@@ -33,8 +33,9 @@ module brx_egress (
   end
 
   // credits
-  // A credit is dropped when pb_rst was high in the cycle it stood at the pin. A launch reserves the
-  // whole frame at once, so the count never goes below zero.
+  // A credit is dropped when pb_rst was high in the cycle it stood at the
+  // pin. A launch reserves the whole frame at once, so the count never goes
+  // below zero.
   logic        credit_pin;
   logic        credit_reset;
   logic        credit_live;

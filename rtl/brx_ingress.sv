@@ -121,11 +121,20 @@ module brx_ingress
   assign report_now = mpcp_now & ({rd_data[55:48], rd_data[63:56]} == OPCODE_REPORT);
 
   // crc step
+  // The cycle after an END never pops a DATA word, so the same tree then
+  // computes the contribution of the unused bytes of the last word.
+  logic        check_valid;
+  logic [63:0] unused_bytes;
+  logic [31:0] step_state;
+  logic [63:0] step_data;
   logic [31:0] crc_next;
 
+  assign step_state = crc & {32{~check_valid}};
+  assign step_data = (rd_data & {64{~check_valid}}) | unused_bytes;
+
   brx_crc32 u_crc (
-    .crc_in  (crc),
-    .data    (rd_data),
+    .crc_in  (step_state),
+    .data    (step_data),
     .crc_out (crc_next)
   );
 
@@ -294,13 +303,13 @@ module brx_ingress
   assign mpcp_length_ok = ~is_mpcp | ((word_count == WORDS_MPCP) & end_full);
   assign end_bad = rd_data[3] | rd_data[4] | ~length_ok | ~mpcp_length_ok | is_report;
 
-  logic       check_valid;
   logic       check_bad;
   logic       check_hit;
   logic       check_stored;
   logic [7:0] check_link;
   logic       check_ctrl;
   logic [2:0] check_bytes;
+  logic [7:0] unused_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,6 +327,9 @@ module brx_ingress
       check_link <= link_now;
       check_ctrl <= is_mpcp;
       check_bytes <= end_bytes;
+      for (int b = 0; b < 8; b++) begin
+        unused_mask[b] <= ~end_full & (b >= int'(end_bytes));
+      end
     end
   end
 
@@ -325,8 +337,6 @@ module brx_ingress
   // The last word entered the crc whole. Its unused bytes are removed by
   // adding their own contribution again, and one cycle later the register is
   // compared with the residue shifted by the zero bytes that replaced them.
-  logic [63:0] unused_bytes;
-  logic [31:0] unused_crc;
   logic [31:0] crc_fixed;
   logic [31:0] residue;
   logic        crc_ok;
@@ -334,15 +344,9 @@ module brx_ingress
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      unused_bytes[8 * b +: 8] = ((check_bytes != 3'd0) && (b >= int'(check_bytes))) ? st_wr_data[8 * b +: 8] : 8'd0;
+      unused_bytes[8 * b +: 8] = st_wr_data[8 * b +: 8] & {8{check_valid & unused_mask[b]}};
     end
   end
-
-  brx_crc32 u_crc_unused (
-    .crc_in  (32'd0),
-    .data    (unused_bytes),
-    .crc_out (unused_crc)
-  );
 
   always_comb begin
     case (check_bytes)
@@ -367,7 +371,7 @@ module brx_ingress
 
   always_ff @(posedge clk) begin
     if (check_valid) begin
-      crc_fixed <= crc ^ unused_crc;
+      crc_fixed <= crc ^ crc_next;
     end
   end
 
@@ -434,13 +438,21 @@ module brx_ingress
     end
   end
 
+  // slot of each queue value, counted once at word 2
+  logic [7:0][2:0] slot_now;
   logic [7:0][2:0] slot;
   logic [7:0]      first_present;
 
   always_comb begin
     for (int unsigned q = 0; q < 8; q++) begin
-      slot[q] = slot_of(rpt_bitmap, q);
-      first_present[q] = bitmap_now[q] & (slot_of(bitmap_now, q) == 3'd0);
+      slot_now[q] = slot_of(bitmap_now, q);
+      first_present[q] = bitmap_now[q] & (slot_now[q] == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_word2) begin
+      slot <= slot_now;
     end
   end
 
@@ -529,6 +541,7 @@ module brx_ingress
   // interface rules
   lookup_in_time: assert property (@(posedge clk) disable iff (rst) !(verdict_due | frame_end) | hit_valid | rsp_match | (word_count < WORDS_MPCP));
   store_order: assert property (@(posedge clk) disable iff (rst) !(st_wr_valid & (st_commit | st_rollback)));
+  shared_tree: assert property (@(posedge clk) disable iff (rst) !(check_valid & frame_data));
   lookup_count: assert property (@(posedge clk) disable iff (rst) !(lk_rsp & (lk_pending == 4'd0)));
 
 endmodule
