@@ -88,9 +88,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 15,
     "plusargs": [
-      "+test=smoke"
+      "+test=first_frame",
+      "+test=lanes10g",
+      "+test=burst_end",
+      "+test=rates",
+      "+test=errors",
+      "+test=checker",
+      "+test=report",
+      "+test=credit",
+      "+test=ring_race",
+      "+test=reset_alone",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
