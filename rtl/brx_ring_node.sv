@@ -106,8 +106,11 @@ module brx_ring_node
   pending_t pending;
 
   // pin registers
+  // No beat is taken in reset, but line_busy keeps sampling the pin so that the framing knows
+  // whether the ring was idle in the last reset cycle.
   logic        in_valid;
   logic [15:0] in_data;
+  logic        line_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,9 +122,14 @@ module brx_ring_node
     end
   end
 
+  always_ff @(posedge clk) begin
+    line_busy <= ring_in_valid;
+  end
+
   // packet framing
-  // After a reset the node may wake up inside a packet, so beats are only counted after the
-  // first idle cycle on the ring.
+  // A packet with a beat sampled in reset is dropped whole, so beats are counted only after an
+  // idle cycle on the ring pin, reset cycles included. The cleared pin register is not taken as
+  // idle because it would frame the rest of a cut packet.
   logic       aligned;
   logic [1:0] beat;
   logic       taking;
@@ -145,7 +153,7 @@ module brx_ring_node
       taking <= 1'b0;
       capturing <= 1'b0;
     end else begin
-      if (!in_valid) begin
+      if (!line_busy) begin
         aligned <= 1'b1;
       end
 
