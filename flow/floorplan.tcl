@@ -1,0 +1,2 @@
+source $::env(BRX_FLOW)/macros.tcl
+source $::env(BRX_FLOW)/pins.tcl
