@@ -787,64 +787,95 @@ module brx_tb;
   int report_cycles_count = 0;
   longint rpt_last_beat_cycle = -1000;
   longint rpt_ready_low_cycle = -1000;
-  bit qstate_known[4][256];
+  logic [7:0] rpt_known[4][256];
   logic [127:0] last_rpt_queue;
   int last_rpt_frame = -1;
   brx_frame last_report[4][256];
 
+  // the expected queue values are the merge in line order that the model made for the frame;
+  // a report lost on purpose leaves the queues it carried unknown until a later report sets them
+  function automatic bit report_matches(int port, brx_frame f, logic [7:0] link, logic [127:0] queue);
+    logic [7:0] known;
+    if (link != f.link)
+      return 0;
+    known = rpt_known[port][f.link] | f.bitmap;
+    for (int q = 0; q < 8; q++)
+      if (known[q] && queue[16*q +: 16] !== f.merged[16*q +: 16])
+        return 0;
+    return 1;
+  endfunction
+
   task automatic report_beat(int port, logic [7:0] link, logic [127:0] queue);
     brx_frame f;
-    logic [127:0] expected;
+    brx_frame head;
+    int match;
+    logic [7:0] known;
     longint latency;
     bit contended;
     rpt_seen++;
-    while (model.reports[port].size() > 0) begin
-      f = model.reports[port][0].frame >= 0 ? frame_by_id[model.reports[port][0].frame] : null;
-      void'(model.reports[port].pop_front());
-      if (f == null)
+    match = -1;
+    head = null;
+    foreach (model.reports[port][i]) begin
+      if (model.reports[port][i].frame < 0)
         continue;
-      if (link != f.link) begin
-        if (f.maybe || lossy) begin
-          qstate_known[port][f.link] = 0;
-          continue;
-        end
-        fail($sformatf("report port %0d: link %0d, expected %0d (%s)", port, link, f.link, f.describe()));
+      f = frame_by_id[model.reports[port][i].frame];
+      if (head == null)
+        head = f;
+      if (report_matches(port, f, link, queue)) begin
+        match = i;
+        break;
+      end
+      if (!f.maybe && !lossy)
+        break;
+    end
+    if (match < 0) begin
+      rpt_last_beat_cycle = core_cycle;
+      if (head == null) begin
+        fail($sformatf("unexpected report port %0d link %0d", port, link));
         return;
       end
-      expected = brx_ref::merge(model.qstate[port][link], f.bitmap, f.qval);
-      if (qstate_known[port][link]) begin
-        if (queue !== expected)
-          fail($sformatf("report port %0d link %0d: queue %h, expected %h", port, link, queue, expected));
+      while (model.reports[port][0].frame < 0)
+        void'(model.reports[port].pop_front());
+      void'(model.reports[port].pop_front());
+      if (link != head.link) begin
+        fail($sformatf("report port %0d: link %0d, expected %0d (%s)", port, link, head.link, head.describe()));
       end else begin
+        known = rpt_known[port][link] | head.bitmap;
         for (int q = 0; q < 8; q++)
-          if (f.bitmap[q] && queue[16*q +: 16] !== f.qval[q])
-            fail($sformatf("report port %0d link %0d queue %0d: %h, expected %h", port, link, q,
-                           queue[16*q +: 16], f.qval[q]));
+          if (known[q] && queue[16*q +: 16] !== head.merged[16*q +: 16])
+            fail($sformatf("report port %0d link %0d queue %0d: %h, expected %h (queue %h, %s)", port, link, q,
+                           queue[16*q +: 16], head.merged[16*q +: 16], queue, head.describe()));
       end
-      model.qstate[port][link] = queue;
-      qstate_known[port][link] = 1;
-      last_rpt_queue = queue;
-      last_rpt_frame = f.id;
-      last_report[port][f.llid[7:0]] = f;
-      if (fcs_cycle.exists(f.id)) begin
-        latency = core_cycle - fcs_cycle[f.id];
-        contended = (core_cycle - rpt_last_beat_cycle < 30) || (core_cycle - rpt_ready_low_cycle < 30);
-        foreach (fcs_cycle[id])
-          if (id != f.id && frame_by_id.exists(id) && frame_by_id[id].kind == KIND_REPORT &&
-              fcs_cycle[id] > fcs_cycle[f.id] - 30 && fcs_cycle[id] <= core_cycle)
-            contended = 1;
-        if (!contended) begin
-          report_cycles_count++;
-          if (latency > report_cycles_max)
-            report_cycles_max = int'(latency);
-          if (latency > 26)
-            note($sformatf("report frame %0d latency %0d core cycles", f.id, latency));
-        end
-      end
-      rpt_last_beat_cycle = core_cycle;
+      rpt_known[port][head.link] &= ~head.bitmap;
       return;
     end
-    fail($sformatf("unexpected report port %0d link %0d", port, link));
+    for (int i = 0; i < match; i++) begin
+      report_t lost;
+      lost = model.reports[port].pop_front();
+      if (lost.frame >= 0)
+        rpt_known[port][frame_by_id[lost.frame].link] &= ~frame_by_id[lost.frame].bitmap;
+    end
+    f = frame_by_id[model.reports[port][0].frame];
+    void'(model.reports[port].pop_front());
+    rpt_known[port][link] |= f.bitmap;
+    last_rpt_queue = queue;
+    last_rpt_frame = f.id;
+    last_report[port][f.llid[7:0]] = f;
+    if (fcs_cycle.exists(f.id)) begin
+      latency = core_cycle - fcs_cycle[f.id];
+      contended = (core_cycle - rpt_last_beat_cycle < 30) || (core_cycle - rpt_ready_low_cycle < 30);
+      foreach (fcs_cycle[id])
+        if (id != f.id && frame_by_id.exists(id) && frame_by_id[id].kind == KIND_REPORT &&
+            fcs_cycle[id] > fcs_cycle[f.id] - 30 && fcs_cycle[id] <= core_cycle)
+          contended = 1;
+      if (!contended) begin
+        report_cycles_count++;
+        if (latency > report_cycles_max)
+          report_cycles_max = int'(latency);
+        if (latency > 26)
+          note($sformatf("report frame %0d latency %0d core cycles", f.id, latency));
+      end
+    end
     rpt_last_beat_cycle = core_cycle;
   endtask
 
@@ -1053,7 +1084,7 @@ module brx_tb;
   task automatic qstate_program(int port, int link, logic [127:0] value);
     table_write(TBL_QSTATE, port, link, value);
     model.qstate[port][link] = value;
-    qstate_known[port][link] = 1;
+    rpt_known[port][link] = 8'hFF;
   endtask
 
   // configuration
@@ -1441,7 +1472,7 @@ module brx_tb;
     model.reset_core();
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 256; i++)
-        qstate_known[p][i] = 1;
+        rpt_known[p][i] = 8'hFF;
     repeat (4) @(negedge ring_clk);
     armed = 1;
     // table init of 256 core cycles
@@ -2145,7 +2176,7 @@ module brx_tb;
       watch_frame = r.id;
       watch_time = -1.0;
       last_rpt_frame = -1;
-      qstate_known[0][link_of(0, 0)] = 0;
+      rpt_known[0][link_of(0, 0)] = 8'h00;
       send_burst10(b, GRANT_NONE);
       wait_watch();
       #(60.0 + 4.0 * i);
@@ -2204,7 +2235,7 @@ module brx_tb;
       watch_frame = r.id;
       watch_time = -1.0;
       last_rpt_frame = -1;
-      qstate_known[0][link] = 0;
+      rpt_known[0][link] = 8'h00;
       send_burst10(b, GRANT_NONE);
       wait_watch();
       #(60.0 + 4.0 * i);
@@ -2223,7 +2254,7 @@ module brx_tb;
                        last_rpt_queue, e, old));
       end
       model.qstate[0][link] = e;
-      qstate_known[0][link] = 1;
+      rpt_known[0][link] = 8'hFF;
     end
     note($sformatf("queue-state entry: ring write first %0d times, report first %0d times", orders[0], orders[1]));
     check_counters();
@@ -2333,7 +2364,7 @@ module brx_tb;
       grant_queue[p].delete();
       north_delivered[p] = 0;
       for (int i = 0; i < 256; i++) begin
-        qstate_known[p][i] = 0;
+        rpt_known[p][i] = 8'h00;
         last_report[p][i] = null;
       end
     end
@@ -2473,7 +2504,7 @@ module brx_tb;
       grant_queue[p].delete();
       north_delivered[p] = 0;
       for (int i = 0; i < 256; i++) begin
-        qstate_known[p][i] = 0;
+        rpt_known[p][i] = 8'h00;
         last_report[p][i] = null;
       end
     end
