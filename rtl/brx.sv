@@ -157,15 +157,57 @@ module brx
     .rst      (cfg_rst)
   );
 
+  // The pair clock is stopped while the mux enables are held at power-up, so the lane reset
+  // cannot be applied then. A hold from pcs10_clk keeps each lane synchronizer asserted until
+  // the pair clock has run for two cycles, and the lane logic sees its reset on running edges.
+  logic pair_a_hold;
+  logic pair_b_hold;
+  logic pair_a_run_n;
+  logic pair_b_run_n;
+  logic pair_a_start;
+  logic pair_b_start;
+  logic lane_a_sync_n;
+  logic lane_b_sync_n;
+
+  brx_rst_sync u_hold_a (
+    .clk      (pcs10_clk),
+    .rst_n_in (mux_a_rst_n),
+    .rst      (pair_a_hold)
+  );
+
+  brx_rst_sync u_hold_b (
+    .clk      (pcs10_clk),
+    .rst_n_in (mux_b_rst_n),
+    .rst      (pair_b_hold)
+  );
+
+  assign pair_a_run_n = !pair_a_hold;
+  assign pair_b_run_n = !pair_b_hold;
+
+  brx_rst_sync u_start_a (
+    .clk      (lane_clk_a),
+    .rst_n_in (pair_a_run_n),
+    .rst      (pair_a_start)
+  );
+
+  brx_rst_sync u_start_b (
+    .clk      (lane_clk_b),
+    .rst_n_in (pair_b_run_n),
+    .rst      (pair_b_start)
+  );
+
+  assign lane_a_sync_n = lane_a_rst_n && !pair_a_start;
+  assign lane_b_sync_n = lane_b_rst_n && !pair_b_start;
+
   brx_rst_sync u_rst_a (
     .clk      (lane_clk_a),
-    .rst_n_in (lane_a_rst_n),
+    .rst_n_in (lane_a_sync_n),
     .rst      (lane_a_rst)
   );
 
   brx_rst_sync u_rst_b (
     .clk      (lane_clk_b),
-    .rst_n_in (lane_b_rst_n),
+    .rst_n_in (lane_b_sync_n),
     .rst      (lane_b_rst)
   );
 

@@ -18,6 +18,7 @@ module brx_block_align (
   output logic        cw_out_end,
   output logic        burst_mark,
   output logic        locked,
+  output logic        forwarding,
   output logic        in_burst
 );
 
@@ -25,8 +26,7 @@ module brx_block_align (
     RESTART,
     HUNT,
     WAIT,
-    BURST,
-    DRAIN
+    BURST
   } state_t;
 
   localparam logic [6:0] QUIET_BLOCKS = 7'd64;
@@ -147,6 +147,7 @@ module brx_block_align (
   logic [6:0] quiet_count;
   logic [4:0] position;
   logic parity_block;
+  logic draining;
 
   assign bd_match = (7'(bd_lower) + 7'(bd_upper)) <= cfg_bd_thresh;
   assign ebd_match = (7'(ebd_lower) + 7'(ebd_upper)) <= cfg_ebd_thresh;
@@ -178,7 +179,7 @@ module brx_block_align (
           end
         end
         WAIT: begin
-          if (check_valid && bd_match) begin
+          if (check_valid && bd_match && !draining) begin
             state <= BURST;
             burst_mark <= 1'b1;
             position <= 5'd0;
@@ -194,7 +195,7 @@ module brx_block_align (
         end
         BURST: begin
           if (burst_end) begin
-            state <= DRAIN;
+            state <= RESTART;
           end else if (check_valid) begin
             bad_history <= {bad_history[62:0], check_bad_header && !parity_block};
             bad_count <= bad_count_next;
@@ -205,15 +206,23 @@ module brx_block_align (
             end
           end
         end
-        DRAIN: begin
-          if (drain_done) begin
-            state <= RESTART;
-          end
-        end
         default: begin
           state <= RESTART;
         end
       endcase
+    end
+  end
+
+  // The search for the next burst runs while the previous one drains, so that the drain time
+  // does not shorten the sync pattern seen by the correlator. A BD is taken only after the drain,
+  // which keeps the BURST entry behind every entry of the previous burst.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+    end else if (state == BURST && burst_end) begin
+      draining <= 1'b1;
+    end else if (drain_done) begin
+      draining <= 1'b0;
     end
   end
 
@@ -238,6 +247,7 @@ module brx_block_align (
 
   assign restart = state == RESTART;
   assign locked = tracking;
-  assign in_burst = (state == BURST) || (state == DRAIN);
+  assign forwarding = state == BURST;
+  assign in_burst = (state == BURST) || draining;
 
 endmodule

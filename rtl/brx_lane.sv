@@ -76,6 +76,7 @@ module brx_lane
   logic lane_rst;
   logic flush;
   logic burst_10g;
+  logic forward_10g;
   logic burst_1g;
   logic lane_burst;
 
@@ -95,9 +96,14 @@ module brx_lane
     end
   end
 
-  // one open gate cycle on disable clears the gated units
-  assign lane_rst = rst || !active;
+  // The local reset is held for one cycle after the enable, with the gates open, because the
+  // gated units see no clock edge while the lane is disabled. A disable also opens the gates
+  // for one cycle.
+  logic arm;
+
+  assign lane_rst = rst || !active || !was_active;
   assign flush = was_active && !active;
+  assign arm = active && !was_active;
 
   // clock gates
   logic corr_gate_en;
@@ -105,8 +111,8 @@ module brx_lane
   logic corr_clk;
   logic path_clk;
 
-  assign corr_gate_en = (active && !rate_1g && !burst_10g) || rst || flush;
-  assign path_gate_en = burst_10g || rst || flush;
+  assign corr_gate_en = (active && !rate_1g && !forward_10g) || rst || flush;
+  assign path_gate_en = burst_10g || rst || flush || arm;
 
   brx_clk_gate u_corr_gate (
     .clk     (clk),
@@ -169,6 +175,7 @@ module brx_lane
     .cw_out_end     (cw_out_end),
     .burst_mark     (burst_mark),
     .locked         (locked_10g),
+    .forwarding     (forward_10g),
     .in_burst       (burst_10g)
   );
 
