@@ -62,6 +62,11 @@ set_input_delay -clock pcs1_clk -min 150 -add_delay [get_ports lane*_data*]
 source $constraints/brx_interfaces.sdc
 source $constraints/brx_crossings.sdc
 
+# With scan_mode free, its bound would follow the clock selects into every
+# clock pin. Those paths are cut at the select pins, which the sign-off
+# modes hold by case analysis.
+set_false_path -through [dict keys [brx_scan_clock_selects]]
+
 # scan ports
 set_input_delay -clock scan_clk -max 2000 [get_ports {scan_in* scan_en}]
 set_input_delay -clock scan_clk -min 0 [get_ports {scan_in* scan_en}]

@@ -66,6 +66,9 @@ line $report [format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
   [expr {100.0 * [dict get $by_vt SL] / $cells}]]
 close $report
 
-# congestion estimate
+# Congestion estimate. The clock nets have no tree yet and would be routed
+# as nets of thousands of pins, so nets above 500 pins are left out. Five
+# rounds of rip-up show where overflow stays.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/brx_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 5 -skip_large_fanout_nets 500 \
+  -congestion_report_file $::env(REPORTS_DIR)/brx_place_congestion.rpt

@@ -44,3 +44,42 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it; the RTL has the scan ports only"
+
+# Clock, reset and test inputs come from the chip's clock and reset buffers,
+# the same drive as the other inputs.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift every port is timed to scan_clk with the tester's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The line clocks stay defined in shift for the mux enable synchronizers.
+[[timing.clock]]
+name = "pcs10_clk"
+modes = ["shift"]
+period_ns = 3.103
+uncertainty_ns = [0.008, 0.093]
+
+[[timing.clock]]
+name = "pcs1_clk"
+modes = ["shift"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.240]

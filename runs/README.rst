@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is
+at the SS corner with 5% derates and the specification's uncertainty, from
+the flow constraints; before the clock tree the clocks are ideal. Cell counts
+exclude the 24 SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL)
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+   * - `r001 <r001_first_synthesis.rst>`_
+     - babf50f
+     - synthesis, CORR_OFFSETS 16
+     - 170,011
+     - 36,879 (22,208 of cells)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+   * - `r002 <r002_corr8_placement.rst>`_
+     - 77467bc
+     - global and detailed placement, CORR_OFFSETS 8
+     - 155,515 synthesized, 160,097 placed
+     - 38,239 placed (23,218 of cells), core 67,418
+     - -3.7 (core_clk)
+     - -15.8
+     - -7.8 (FF, ideal clocks)
+     - 0 (global route from placement)
+     - not routed
