@@ -7,9 +7,9 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the block's own hazards.
 Every finding below was shown with its failing case, and the plan was fixed
 before the RTL was written. Findings R1 to R17 are from the review of the plan
-and S1 to S5 from the review of the unit interfaces that followed. The tests
-and runs are planned, and their names are added when the testbench and the flow
-scripts have them.
+and S1 to S5 from the review of the unit interfaces that followed. The last
+column names the bench run, model or flow run that covers each finding and its
+state on the commit named there.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ scripts have them.
      - Failing case
      - Severity
      - Fix
-     - Test or run (planned)
+     - Test or run
    * - R1
      - The last codeword of a burst is shortened, and nothing told the decoder
        where the burst ended. It waited for blocks that never came, so the last
@@ -27,8 +27,9 @@ scripts have them.
        the datapath gate never closed.
      - high
      - An end beat per lane on the codeword output at every burst end.
-     - Bursts of 27, 28, 40 and 100 data blocks on both lanes of a pair. Every
-       frame arrives, the gate closes and the next burst decodes.
+     - Bench run test=lanes10g: bursts of 27, 28, 40 and 100 data blocks on
+       every lane, with the block count checked at each end beat. Passes on
+       commit 665fa8a.
    * - R2
      - The word holding a REPORT's FCS waited in the lane for the terminate.
        With the start in lane 0 the terminate falls in the next data block,
@@ -38,8 +39,10 @@ scripts have them.
      - Each word goes to the FIFO as soon as its eighth byte is decoded, the
        frame end follows as its own entry, and the REPORT verdict is taken at
        byte 64.
-     - REPORTs starting in lane 0 and lane 4 with the FCS block at codeword
-       positions 1, 26 and 27. ``FIGURE report_cycles`` at most 26 in each.
+     - Bench run test=report: REPORTs with /S/ in lane 0 and lane 4 and the
+       FCS block at codeword positions 1, 26 and 27, each checked against 26
+       cycles; test=workload prints FIGURE report_cycles. Both pass on commit
+       665fa8a (report_cycles 25).
    * - R3
      - Both sides of the allocator handshakes register their pins, so several
        beats are on their way when ready falls. A two-entry skid buffer
@@ -47,9 +50,11 @@ scripts have them.
      - high
      - Receivers sized for the beats in flight, with the rule stated in the
        interface specification (since refined by S5).
-     - Random alc_rpt_ready stalls of 1 to 10 cycles with REPORTs on all ports,
-       and a full grant schedule under streaming grants, scoreboarded, with an
-       overflow assertion.
+     - Bench runs test=report (random alc_rpt_ready stalls of 1 to 10 cycles,
+       receiver overflow and launch checks) and test=checker (150 streaming
+       grants into port 1, overflow counter read back), with the overflow
+       assertion in brx_alloc_if; the Murphi handshake models. Pass on commit
+       665fa8a.
    * - R4
      - Discovery and registration frames (REGISTER_REQ, REGISTER_ACK) were
        diverted into an engine that handles only REPORTs, so no ONU could
@@ -57,8 +62,9 @@ scripts have them.
      - high
      - Only REPORTs are diverted. Other MPCP frames go through the store to the
        north port with pb_ctrl set and their receive time in place of the FCS.
-     - REGISTER_REQ on the broadcast LLID and REGISTER_ACK on a unicast LLID
-       among REPORTs. Both leave north with pb_ctrl and the right time.
+     - Bench runs test=lanes10g and test=rates: REGISTER_REQ on the broadcast
+       LLID and REGISTER_ACK on a unicast LLID among REPORTs, with pb_ctrl
+       and the receive time checked. Pass on commit 665fa8a.
    * - R5
      - The enable flops of the glitch-free mux run on pcs10_clk and pcs1_clk,
        but the only reset that reached them was released on the mux output. The
@@ -66,8 +72,9 @@ scripts have them.
      - high
      - Reset synchronizers on pcs10_clk and pcs1_clk inside each mux, released
        before the lane reset synchronizer.
-     - Four-state reset simulation from an all-unknown state. Netlist run of a
-       minimum-length pair reset with the lane clock checked.
+     - Bench run test=reset_all from a random start (fails on commit 665fa8a,
+       listed in signoff/pending). The four-state Icarus reset run is not
+       written yet.
    * - R6
      - Registers behind a closed clock gate got no edge during a synchronous
        reset (lanes idle or disabled at power-up), so the FIFO write side and
@@ -76,9 +83,9 @@ scripts have them.
      - Every gate is open while its domain's reset is asserted and while
        scan_en is high. A lane disable takes effect at a burst boundary, and a
        disabled lane holds a local reset.
-     - Four-state reset simulation with the lanes disabled. Disable in mid
-       burst, minimum reset, enable again, and check the first frame of the
-       next burst.
+     - Bench run test=reset_alone: lane disabled mid-burst, minimum pair
+       reset, re-enable and the next burst checked. Fails on commit 665fa8a
+       on a later burst (listed in signoff/pending).
    * - R7
      - A burst that stopped early, or whose end-of-burst delimiter was lost,
        left the lane in burst with its correlator gate closed, so the next
@@ -87,8 +94,9 @@ scripts have them.
      - A burst also ends on loss of block lock and when its grant window has
        passed by a margin. The open codeword is closed by the end beat and the
        open frame is marked errored.
-     - EBD at every block position of a codeword, and a burst cut off without
-       one, each followed by a normal burst whose frames must all arrive.
+     - Bench run test=burst_end: EBD after every last-codeword length from 1
+       to 27, a burst cut by lock loss, then a normal burst; test=checker: a
+       window-end cut. Pass on commit 665fa8a.
    * - R8
      - Up to six cells stood in the lane clock path before the tree (pin
        buffer, root test mux, gate, OR, test mux, lane gate, about 212 ps at SS
@@ -99,8 +107,8 @@ scripts have them.
        the mux output stage, LVT clock cells and the mux synchronizers left out
        of the chains. Budget about 135 ps of cells and a tree of 200 ps or
        less.
-     - Insertion delay of lane_clk_a and lane_clk_b at SS in func_10g and
-       func_1g after the clock tree.
+     - The project's insertion script after the first clock tree. Not run
+       yet: there is no clock tree.
    * - R9
      - A ring write (for example valid cleared on an LLID entry) landing
        between the read and the write of a datapath read-modify-write of the
@@ -108,17 +116,18 @@ scripts have them.
      - medium-high
      - Ring writes to the LLID and queue-state tables enter the same pipeline,
        with the same address compare and forwarding, so the later write wins.
-     - A ring write landed in every cycle of an RTT update and of a
-       queue-state merge of one entry. Both read back, and a frame from the
-       cleared LLID is dropped.
+     - Bench run test=ring_race: a ring write swept across an RTT update and
+       a queue-state update of one entry, and a frame from the cleared LLID
+       dropped; the Murphi pipeline models, including the variant without
+       held-entry update that must fail. Pass on commit 665fa8a.
    * - R10
      - One ready for the four grant schedules let a single full schedule stop
        the grants of the other three ports, whose bursts were then counted as
        unexpected.
      - medium
      - One ready per port, alc_gnt_ready[3:0].
-     - Fill the schedule of port 1, then check that a grant for port 2 is
-       taken within the handshake latency and its bursts count on time.
+     - Bench run test=checker: port 1 schedule full, alc_gnt_ready[2] stays
+       high and port 2 bursts count on time. Passes on commit 665fa8a.
    * - R11
      - A 1G burst has no delimiter, so the datapath gate never opened at 1G and
        the checker counted every 1G grant as missing.
@@ -126,15 +135,17 @@ scripts have them.
      - A 1G burst starts at code-group synchronization and ends on loss of
        synchronization or a run of idles. The correlator gate is closed at 1G,
        and the checker times the first start character.
-     - Sustained 1G workload on all lanes. Frames and REPORTs arrive, the gates
-       toggle between bursts, and on-time bursts count no missing or unexpected
-       grants.
+     - Bench run test=rates: 1G on all lanes with on-time grants, no missing
+       or unexpected counts. Passes on commit 665fa8a. Gate toggling at 1G is
+       not visible at the ports and is not checked; the 1G unit runs on the
+       ungated pair clock.
    * - R12
      - core_clk entered at the east edge, and its farthest sinks were about
        365 um away, about 337 ps against the 350 ps limit.
      - medium
      - core_clk pin and root test mux at the north centre.
-     - core_clk insertion delay at SS after the clock tree.
+     - core_clk insertion from the project's insertion script after the first
+       tree. Not run yet.
    * - R13
      - The input hold rule subtracted skew, but hold is set by the latest
        clock arrival. Because the 0.15 ns window does not shrink with the
@@ -147,14 +158,14 @@ scripts have them.
        at every corner, about 640 delay cells beside the capture registers.
        HB cells, SDFH and ICGx1 released in the flow, and hold repaired at the
        slow and the fast corner.
-     - Hold from lane*_data in func_10g and func_1g at SS and FF after the
-       clock tree and after routing, and the hold items of sign-off.
+     - Hold reports from lane*_data in func_10g and func_1g at SS and FF
+       after the tree and routing. Not run yet.
    * - R14
      - The IR limit was taken at 0.7 V, but the targets hold at SS, where 2% is
        12.6 mV.
      - medium
      - Limit of 12.6 mV per rail at SS, and sign-off power taken at SS.
-     - Static IR drop of sign-off at SS with 3 mW per SRAM.
+     - The sign-off ir check at SS with 3 mW per SRAM. Not run yet.
    * - R15
      - The REPORT budget was counted from the capture register instead of the
        pins, and the returned share of the codeword port was given as 87%
@@ -162,8 +173,8 @@ scripts have them.
      - low
      - Budget counted pin to pin (about 24 of 26 cycles) with at most four lane
        stages, and the share corrected.
-     - ``FIGURE report_cycles`` at the worst lane clock phase, and returned
-       beats counted in the sustained run.
+     - Bench runs test=workload and test=report at random lane clock phases.
+       Pass on commit 665fa8a.
    * - R16
      - The lane clocks were declared asynchronous to their sources, which left
        the south inputs untimed, and the codeword ports had no budget in
@@ -171,7 +182,8 @@ scripts have them.
      - low
      - lane_clk_a and lane_clk_b are generated clocks of the selected source,
        and the codeword budgets hold in func_1g too.
-     - Early sign-off in CI in every mode (constrained and sdc checks).
+     - signoff run --early in CI in every mode: constrained and sdc pass on
+       the placed database of run r002.
    * - R17
      - The north band as drawn left about 27 um of central channel for the
        north pins and the convergence of four lanes, and a 300 x 150 um die
@@ -180,8 +192,9 @@ scripts have them.
      - Die sized from the core (about 312 x 156 um), central channel at least
        40 um with only the pb_* pins in it, alc_* pins spread over the bank
        rows, and the queue-state tables facing each other at each north corner.
-     - CI floorplan check (utilization, pin sides, channel width) and the
-       global-route congestion map at the channel mouths.
+     - The CI floorplan check (pin sides, central channel 73 um, M7 reserve)
+       passes those rules on run r002; utilization is a listed miss. Global
+       route from placement: no overflow (r002).
    * - S1
      - The receive time was taken when a frame's first word left the FIFO,
        which moves with the decoder latency and with the parity blocks before
@@ -191,9 +204,8 @@ scripts have them.
      - The receive time is the MPCP time latched at the burst start plus the
        frame's offset counted by the lane over every line block, parity blocks
        included.
-     - One ONU with its REPORT at several codeword positions and the decoder
-       at several latencies. The RTT and the receive time of MPCP frames match
-       the reference model in every case.
+     - Bench run test=report: two bursts with decoder latencies of 3 and 90
+       cycles give the same receive time and RTT. Passes on commit 665fa8a.
    * - S2
      - The lane ended its drain by counting returned blocks against the data
        blocks it sent. When a burst ends on lock loss or at the window end
@@ -202,10 +214,9 @@ scripts have them.
      - high
      - The decoder returns exactly one end beat for every end beat it receives,
        after the blocks it returns for that burst, and the drain ends on it.
-     - Bursts ended by lock loss and by the window end at every codeword
-       position, with a decoder model that returns no blocks for a cut
-       codeword and a random latency. The drain ends and the next burst
-       decodes.
+     - Every 10G bench run: the decoder model returns exactly one end beat
+       per end beat, including bursts with no returned blocks
+       (test=burst_end). Pass on commit 665fa8a.
    * - S3
      - A core reset restarted the credit count at zero while credits were in
        flight and the packet buffer still held a frame open from brx, so
@@ -214,9 +225,9 @@ scripts have them.
      - pb_rst output. The credit count is zero while it is high, and the packet
        buffer drops its open frame, cancels its credits and issues one credit
        per free word after pb_rst falls.
-     - Core reset of minimum length in every cycle of a north frame with
-       credits in flight. The packet buffer model sees no frame continued and
-       a credit count equal to its free words afterwards.
+     - Bench runs test=reset_alone and test=reset_all: pb_rst high in core
+       reset, no pb_valid under it, credits cancelled. Both runs fail on
+       later items on commit 665fa8a.
    * - S4
      - A pair reset also reset the mux enable synchronizers, which stopped the
        lane clock for the whole reset, so the lane's synchronous reset reached
@@ -225,9 +236,9 @@ scripts have them.
      - The mux enable synchronizers are reset only while the pair reset and
        ring_rst_n are both asserted, so a pair reset alone keeps the lane clock
        running.
-     - Pair reset alone of minimum length in mid burst. The lane clock keeps
-       running and cw*_out_valid is low from the first lane edge. Power-up
-       reset brings both muxes up.
+     - Bench runs test=reset_alone and test=reset_all: cw*_out_valid low
+       within 2 lane cycles of a pair reset. Both runs fail on later items on
+       commit 665fa8a.
    * - S5
      - With the pins registered on both sides, a receiver that lowered ready
        only when fewer than four entries were free still received a fifth beat,
@@ -238,10 +249,6 @@ scripts have them.
        fewer than 5 are free. A sender launches only when its registered copy
        of ready is high. The allocator's REPORT receiver follows the same
        rule.
-     - Murphi model of the grant flow with two ports and the pin registers, in
-       which the four-entry rule fails. Random ready stalls in the testbench
-       with an overflow assertion.
-
-One proposal was not taken. The Liberty file of fakeram7_128x64 is a timing view
-and not a behavioural model, and the kit's model of that macro is an empty stub,
-so the project writes its own model.
+     - Murphi handshake models with five-entry receivers pass and the plan's
+       four-entry variant fails; bench runs test=report and test=checker
+       scoreboard both handshakes. Pass on commit 665fa8a.

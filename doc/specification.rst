@@ -217,10 +217,15 @@ A lane is in burst from the BD (10G) or from synchronization (1G) until its
 drain has ended. At 10G the drain ends when the returned end beat for the burst
 has been processed and every entry of the burst has been written into the FIFO.
 The lane does not count returned blocks, so a decoder that returns fewer blocks
-than expected, or none, still ends the drain. While a lane is in burst its
-correlator gate is closed and its datapath gate is open. Because the correlator
-stays off until the previous burst has drained, the BURST entry of a new burst
-always follows every entry of the previous one in the FIFO.
+than expected, or none, still ends the drain. While a lane forwards blocks to
+the codeword port its correlator gate is closed; from the burst end on, the
+correlator searches for the next burst while the previous one drains, because a
+drain (decoder latency plus the pair's shared return port, up to about 85 lane
+cycles) can outlast the sync pattern. A BD is taken only once the drain has
+ended, so the BURST entry of a new burst always follows every entry of the
+previous one in the FIFO. A BD that arrives before the drain ends is therefore
+missed: the decoder's latency plus the return of the burst's last codeword must
+be shorter than the sync pattern that the next ONU sends.
 
 When a burst ends on lock loss or on the window end, the open codeword is closed
 by the end beat and any open frame gets an END entry with its error bit set.
@@ -573,11 +578,12 @@ Clock gates
 -----------
 
 Each lane has two clock gates (``brx_clk_gate``, ICGx1). The correlator gate
-(``brx_sync_corr``) is open only while the lane is enabled at 10G and not in
-burst, and is closed at 1G. The datapath gate (``brx_rx66``) is open from the
-BD until the drain has ended. Every gate is also open while the pair reset is
-asserted, so that the synchronous resets reach every register, and for one cycle
-when the lane is disabled, which clears the gated units. The test enable of
+(``brx_sync_corr``) is open while the lane is enabled at 10G and not forwarding
+the blocks of a burst, and is closed at 1G. The datapath gate (``brx_rx66``) is
+open from the BD until the drain has ended. Every gate is also open while the
+pair reset is asserted, so that the synchronous resets reach every register,
+for one cycle when the lane is disabled, which clears the gated units, and for
+one cycle after the lane is enabled, while its local reset is still held. The test enable of
 every gate is scan_en. The rest of the lane logic, the 1G path included, runs on
 the ungated pair clock.
 
@@ -713,9 +719,14 @@ All four resets are asserted together for at least 80 ns with every clock
 running. The mux enable synchronizers are reset, so both gates of each mux close
 and the lane clocks stop. After the release each mux reset synchronizer
 releases on its source (2 edges), the enable synchronizer of the selected source
-follows (2 edges) and its gate opens (1 edge). The lane reset synchronizer then
-releases on the running lane clock (2 edges), so the lanes run about 7 source
-cycles after the release, 22 ns at 10G. Every configuration register returns to
+follows (2 edges) and its gate opens (1 edge). Because the lane clock is
+stopped while the mux is in reset, the lane reset synchronizer could otherwise
+release without ever having clocked its reset into the lane. A synchronizer on
+pcs10_clk, reset with the mux, and a second one on the lane clock therefore
+hold the lane reset until the lane clock has run two cycles, and the lane reset
+synchronizer then releases (2 edges), so every lane register sees its reset with
+the clock running. The lanes run about 9 source cycles after the release, 28 ns
+at 10G. Every configuration register returns to
 its default, so both pairs start at 10G with every lane disabled. In scan test
 the resets are held released.
 
