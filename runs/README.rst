@@ -40,3 +40,13 @@ exclude the 24 SRAM macros.
      - -7.8 (FF, ideal clocks)
      - 0 (global route from placement)
      - not routed
+   * - `r003 <r003_ci_placement.rst>`_
+     - 306c638
+     - global and detailed placement, CORR_OFFSETS 8, committed configuration
+     - 155,417 synthesized, 158,986 placed
+     - 38,108 placed (23,087 of cells), core 71,644
+     - -3.6 (core_clk)
+     - -13.9
+     - -6.0 (FF, ideal clocks)
+     - 58 (global route from placement)
+     - not routed

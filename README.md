@@ -7,12 +7,12 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 155,000 cells. It is **not signed off**: the design is placed, not yet routed, and the
-testbench does not pass yet.
+and about 155,000 cells. It is **not signed off**: the design is placed, not yet routed, and three
+of the twelve testbench runs still fail.
 
 ![placed layout](doc/images/brx_place.png)
 
-The picture is the placed database of run r002 (commit 77467bc RTL): SRAM columns along the north
+The picture is the placed database of run r003 (commit 306c638): SRAM columns along the north
 edge, the central channel for the egress and the allocator interface, the lane logic in the south
 band, M7 reserve bands across the full height.
 
@@ -20,16 +20,17 @@ band, M7 reserve bands across the full height.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, placed, ideal clocks | WNS >= -50 ps (issue target), 0 at sign-off | -3.7 ps, TNS -15.8 ps | r002, 77467bc |
-| Hold at FF | >= 0 | -7.8 ps before any hold repair | r002, 77467bc |
-| SLVT share | <= 25% | 12.9% of 160,097 placed cells | r002, 77467bc |
-| Starting utilization | 52% | 51.9% from the synthesized area; 55.7% after placement | r002, 77467bc |
-| Die | 2:1 | 371.52 x 187.92 um in r002; the committed configuration gives 385.02 x 192.51 um | r002, 77467bc |
-| M7 reserve | one third | 31 bands of 4.0 um on a 12.0 um pitch, 33.4% of M7 | r002, 77467bc |
-| Global-route overflow at placement | 0 | 0 | r002, 77467bc |
+| core_clk setup at SS, placed, ideal clocks | WNS within 5% of the period, 0 at sign-off | -3.6 ps, TNS -13.9 ps | r003, 306c638 |
+| Hold at FF | >= 0 | -6.0 ps before any hold repair | r003, 306c638 |
+| SLVT share | <= 25% | 12.7% of 158,986 placed cells | r003, 306c638 |
+| Starting utilization | 52% | 52.3% at the floorplan with scan flops and taps (48.8% by the synthesized area); 53.2% after placement | r003, 306c638 |
+| Die | 2:1 | 385.02 x 192.51 um | r003, 306c638 |
+| M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r003, 306c638 |
+| Global-route overflow at placement | 0 | 58 (0 in r002) | r003, 306c638 |
 | Cells | about 50,000 planned | 170,011 at CORR_OFFSETS 16, 155,515 at 8 | r001 babf50f, r002 77467bc |
-| REPORT latency | <= 26 core cycles | not measured: the workload run fails | bench |
-| North throughput | >= 41.25 Gb/s | not measured: the workload run fails | bench |
+| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 | signoff bench run on 665fa8a, workload run |
+| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench run on 665fa8a, workload run |
+| Bench runs passing | 12 of 12 | 9 of 12 (errors, reset_alone and reset_all fail) | signoff bench run on 665fa8a |
 | Skew, insertion delay, IR drop, routing, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
 
 Every figure comes from the run record named in runs/.
@@ -42,12 +43,12 @@ the reference model and the twelve-run testbench; constraints per mode; synthesi
 power grid and placement of the full design.
 
 Open, each listed in signoff/pending:
-- The testbench does not pass. Its runs find faults in the lane's burst start at 10G and in the
-  handling of missed bursts, which are being fixed; mutants and coverage wait for a passing bench.
+- Three bench runs fail (errors, reset_alone, reset_all); signoff/pending gives each first
+  mismatch. Mutants and coverage are not run yet, because they need a passing bench.
 - The synthesized size is about three times the planned 50,000 cells at either CORR_OFFSETS
   setting (runs/r001_first_synthesis.rst gives the unit breakdown).
-- The floorplan check fails on scan flops whose scan enable is not on scan_en and on the
-  utilization after placement.
+- The floorplan check fails on 1,981 scan flops whose scan enable is not on scan_en.
+- CI takes about 34 minutes, over the 20 it aims at.
 - Scan stitching, clock trees, routing, GDS and the whole sign-off run have not been done.
 
 ## Use
