@@ -58,3 +58,10 @@ CI script took 34 minutes and ended with "4 passed, 0 failed".
 The larger core lowers utilization by 3.5 points and changes slack by a few
 picoseconds only. The remaining negative core_clk paths are left for the
 repair after the clock tree.
+
+The project's own checks were each run once on a bad input from this
+database. ``make check-floorplan-bad`` turns a store bank to R180 over its
+neighbours, moves pb_credit to the south edge and removes an M7 band; the
+floorplan check then failed on orientation, pins, m7, macros, channel and
+keepout, as it must. scripts/known_misses.sh exited 1 when the scan row was
+taken out of signoff/pending and 0 with it listed.
