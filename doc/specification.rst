@@ -205,7 +205,9 @@ and SRAMs sit behind the wrappers ``brx_clk_mux``, ``brx_test_clk_mux``,
 clock wrappers instantiate kit cells by name.
 
 The size parameter is CORR_OFFSETS, planned at 16 and accepted from 8 to 16. It
-is set once after the first synthesis to come nearest 50,000 cells.
+is set once after the first synthesis to come nearest 50,000 cells, and is 8:
+the first synthesis gave 170,011 cells at 16 and 155,515 at 8 (runs r001 and
+r002), so the block is about three times its planned size at either setting.
 
 Bursts and frames
 =================
@@ -788,8 +790,9 @@ The following 26 flops are not scanned:
 Floorplan
 =========
 
-The die is a 2:1 rectangle of 312.336 x 156.168 um with a core inset of 2.16 um
-on every side, so the core is 308.016 x 151.848 um. Data enters at the south and
+The die is a 2:1 rectangle of 385.02 x 192.51 um with a core inset of 2.16 um
+on every side, so the core is 380.70 x 188.19 um, sized from the synthesized
+netlist (see Sizes and margins). Data enters at the south and
 leaves at the north.
 
 - The south part holds the four lane front ends in lane order from west to east,
@@ -836,22 +839,22 @@ the columns hold:
      - queue-state table of port 2
      - queue-state table of port 3
 
-The central channel is 308.016 - 6 x 43.44 = 47.38 um wide, where at least 40 um
-is required, so that the four lanes converge there over the shortest distance.
+The central channel measures 80.03 um between the macros (the floorplan check
+on run r003), where at least 40 um is required, so that the four lanes converge there over the shortest distance.
 The macros of a stack are 2 um apart, so a port's right stack reaches 42 + 2 +
 21.6 + 2 + 28 = 95.6 um down from the core top and its FIFO sits in the middle
 part, at the boundary between its lane and core logic. Two queue-state tables
-stacked would need 2 x 84 = 168 um against 151.8 um of core height, so they
-face each other across the corner column.
+stacked would need 2 x 84 = 168 um, most of the 188.2 um of core height, so
+they face each other across the corner column.
 
 The alc_rpt_* pins are spread over the west port columns and the alc_gnt_* pins
 over the east ones, where M5 reaches down over the macros. Signals cross macros
 on M5 to M7 only. core_clk enters at the north centre, where its sinks are
 centred. The west and east pins lie below the corner columns.
 
-M7 is the top routing layer. One third of it is kept for the chip's buses as 26
+M7 is the top routing layer. One third of it is kept for the chip's buses as 32
 vertical routing blockages 4.0 um wide on a 12.0 um pitch across the full
-height, starting 4.0 um from the west edge (26 x 4.0 / 312.3 = 33.3%). The
+height, starting 4.0 um from the west edge (32 x 4.0 / 385.0 = 33.2%). The
 block's own M7 wires and M7 power straps lie only between them.
 
 The power grid has one domain with the supplies VDD and VSS. It uses M1 and M2
@@ -899,11 +902,13 @@ Area and utilization
      - 24
      - 15,021
 
-The cells are estimated at about 50,000 at CORR_OFFSETS = 16, about 18,000 of
-them in the correlators and about 13,000 registers, for about 9,000 um2. The
-core of 308.016 x 151.848 = 46,772 um2 holds 52% with 0.52 x 46,772 - 15,021 =
-9,300 um2 of cells, and the estimate starts it at (15,021 + 9,000) / 46,772 =
-51.4%. The macros alone take 32.1% of the core.
+The plan estimated about 50,000 cells at CORR_OFFSETS = 16, about 18,000 of
+them in the correlators and about 13,000 registers, for about 9,000 um2 and a
+core of about 46,800 um2. Synthesis at CORR_OFFSETS = 8 gives 155,417 cells
+with 19,966 um2 of cells, 34,987 um2 with the macros, so the core is sized from
+that netlist: 380.70 x 188.19 = 71,644 um2, where the synthesized area fills
+48.8% and the floorplan with scan flops and taps 52.3%. The macros alone take
+21.0% of the core.
 
 Pins
 ----
