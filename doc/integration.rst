@@ -3,7 +3,7 @@ brx integration notes
 ========================
 
 The line-card chip carries four ``brx`` blocks for its 16 PON ports. Each block
-is a hard macro of 312.336 x 156.168 um with its pins on all four edges, data
+is a hard macro of 385.02 x 192.51 um with its pins on all four edges, data
 entering at the south and leaving at the north. This document lists what the
 chip must provide and observe. The ports, protocols and registers are specified
 in the brx interface specification.
