@@ -221,6 +221,7 @@ module brx_rx66
 
   // start and data entries need three free slots, so an accepted frame always has room for its end entry
   logic room;
+  logic keep_data;
   logic want_start;
   logic want_full;
   logic want_part;
@@ -241,8 +242,12 @@ module brx_rx66
   assign want_full = (frame_data || frame_term) && full;
   assign want_part = closing && (pending_next != 3'd0);
   assign start_ok = want_start && room;
-  assign full_ok = want_full && room && !frame_dropped;
-  assign part_ok = want_part && room && !frame_dropped;
+  // An errored frame writes no further data words, only its end entry. Ingress takes the
+  // REPORT verdict at byte 64 without waiting for the end entry, so a failed codeword must
+  // keep that byte from arriving.
+  assign keep_data = !frame_dropped && !frame_error && !s1_fail;
+  assign full_ok = want_full && room && keep_data;
+  assign part_ok = want_part && room && keep_data;
   assign overflow = (want_full || want_part) && !room;
   assign end_ok = closing && (in_frame ? !frame_dropped : start_ok);
 
