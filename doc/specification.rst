@@ -86,7 +86,12 @@ The decoder returns only data blocks, corrected. ``brx_rx66`` descrambles them
 the preamble and packs the frame bytes into 64-bit words with the first byte in
 bits [7:0]. A word is written into the lane's FIFO as soon as its eighth byte is
 decoded. The end of a frame follows as a separate END entry, so a word never
-waits for the next block. The correlator and the aligner run on the lane clock,
+waits for the next block. After the first error in a frame (a failed codeword,
+a code violation, a frame over 1522 bytes or a FIFO overflow) the lane writes no
+more data words of that frame, only its END entry with the error bit set. A
+REPORT, whose verdict is taken at byte 64 before its END entry, therefore never
+reaches its verdict after an error. The 1G path does not follow this rule yet.
+The correlator and the aligner run on the lane clock,
 as do the codeword port, ``brx_rx66`` and the write side of the FIFO.
 
 1G lanes

@@ -7,7 +7,7 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 155,000 cells. It is **not signed off**: the design is placed, not yet routed, and three
+and about 155,000 cells. It is **not signed off**: the design is placed, not yet routed, and two
 of the twelve testbench runs still fail.
 
 ![placed layout](doc/images/brx_place.png)
@@ -28,9 +28,9 @@ band, M7 reserve bands across the full height.
 | M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r003, 306c638 |
 | Global-route overflow at placement | 0 | 58 (0 in r002) | r003, 306c638 |
 | Cells | about 50,000 planned | 170,011 at CORR_OFFSETS 16, 155,515 at 8 | r001 babf50f, r002 77467bc |
-| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 | signoff bench run on 665fa8a, workload run |
-| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench run on 665fa8a, workload run |
-| Bench runs passing | 12 of 12 | 9 of 12 (errors, reset_alone and reset_all fail) | signoff bench run on 665fa8a |
+| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 | signoff bench run on db7958f, workload run |
+| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench run on db7958f, workload run |
+| Bench runs passing | 12 of 12 | 10 of 12 (reset_alone and reset_all fail) | signoff bench run on db7958f |
 | Skew, insertion delay, IR drop, routing, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
 
 Every figure comes from the run record named in runs/.
@@ -43,8 +43,9 @@ the reference model and the twelve-run testbench; constraints per mode; synthesi
 power grid and placement of the full design.
 
 Open, each listed in signoff/pending:
-- Three bench runs fail (errors, reset_alone, reset_all); signoff/pending gives each first
-  mismatch. Mutants and coverage are not run yet, because they need a passing bench.
+- Two bench runs fail (reset_alone, reset_all); signoff/pending gives each first mismatch.
+- The 1G path keeps writing a frame's data words after an error, so a 1G REPORT hit by a code
+  violation can still pass its byte-64 verdict when its CRC is good; no bench run covers it. Mutants and coverage are not run yet, because they need a passing bench.
 - The synthesized size is about three times the planned 50,000 cells at either CORR_OFFSETS
   setting (runs/r001_first_synthesis.rst gives the unit breakdown).
 - The floorplan check fails on 1,981 scan flops whose scan enable is not on scan_en.
