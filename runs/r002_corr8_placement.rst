@@ -61,3 +61,11 @@ needed extra iterations and ended with no overflow::
    Total wirelength: 1699633 um
 
 Not run: the clock tree, detailed routing and any hold repair.
+
+Later reading of this database showed that the lane clock nets lane_clk_a and
+lane_clk_b reach 528 pins each, against 2,109 in r003. Setup repair had
+restructured the clock mux output stages: a 1 ns bound on scan_mode in the
+flow constraints of that time ran through the mux select into the FIFO write
+clock pins and showed as a -505 ps path. The lane-domain figures of r002 are
+therefore not valid; the core_clk figures come from other paths. r003, placed
+from the committed scripts, keeps each lane clock net whole.
