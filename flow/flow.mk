@@ -25,7 +25,7 @@ ORFS_HOLD = $(ORFS_BASE) DONT_USE_CELLS="$(DONT_USE_HOLD)"
 
 RTL = $(wildcard rtl/*.sv)
 FLOW_SDC = $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad flow-clean

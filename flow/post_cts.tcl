@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source $::env(BRX_CONSTRAINTS)/brx_flow.sdc
 estimate_parasitics -placement
+set_dont_touch [brx_clock_nets]
 
 repair_timing_helper
 detailed_placement

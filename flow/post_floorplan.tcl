@@ -14,3 +14,6 @@ for {set x [expr {[$die xMin] + $width}]} {$x + $width <= [$die xMax]} {incr x $
   incr bands
 }
 utl::info FLW 902 "M7 reserve: $bands bands."
+
+source $::env(BRX_FLOW)/clock_cells.tcl
+set_dont_touch [brx_clock_nets]

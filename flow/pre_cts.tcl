@@ -1,3 +1,8 @@
 # The tree is routed on M5 and above, so its wires are estimated on M5
 # rather than with the platform's average clock wire.
 set_wire_rc -clock -layer M5
+
+# The tree builder buffers the nets that the clock cells drive, so they are
+# released for it and held again before repair.
+source $::env(BRX_FLOW)/clock_cells.tcl
+unset_dont_touch [brx_clock_nets]

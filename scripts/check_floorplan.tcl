@@ -376,7 +376,7 @@ if {!$misplaced} {
 # scan: every flop is a scan flop on scan_en, except the mux synchronizers
 # and the asynchronous reset synchronizers
 proc driver_through_buffers {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
