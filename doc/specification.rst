@@ -769,10 +769,11 @@ Scan
 Every flop is swapped for the scan flop (SDFH) of the same drive and threshold
 voltage before placement, with its scan enable on scan_en, except the stages
 listed below. The block has 16 chains from scan_in[15:0] to scan_out[15:0],
-stitched by location after placement. Each chain stays within one clock tree
-(core_clk, ring_clk, lane_clk_a or lane_clk_b), so that shift never crosses
-between trees whose insertion delays differ. With about 13,000 registers a
-chain holds about 800, which load in 8 us at 100 MHz.
+stitched by location after detailed placement and before the clock tree is
+built. Each chain stays within one clock tree (core_clk, ring_clk, lane_clk_a
+or lane_clk_b), so that shift never crosses between trees whose insertion
+delays differ and no chain needs a lockup latch. A register behind a clock gate
+belongs to the tree of the gate's clock.
 
 In scan_mode the test clock muxes (``brx_test_clk_mux``, one AO22 cell) at the
 roots of core_clk and ring_clk select scan_clk, and scan_clk enters each
@@ -781,16 +782,125 @@ closed. There is no test mux at the pcs10_clk and pcs1_clk roots, because one
 more cell in the lane clock path would break the insertion limit. Every clock
 gate is open while scan_en is high.
 
-The following 26 flops are not scanned:
+The following 30 flops are not scanned:
 
 - The 8 enable synchronizer flops of the two glitch-free muxes. They are
   clocked by pcs10_clk and pcs1_clk, which have no test mux, so scan_clk never
   reaches them, and keeping them out of the chains lets the lane clocks start
   before any lane register is reset.
-- The 18 flops of the nine reset synchronizers (core, ring, configuration, two
-  pairs, and one per source in each mux). They are asserted asynchronously,
-  and ASAP7 has no scan flop with an asynchronous reset. The reset inputs are
-  held released during scan test.
+- The 22 flops of the eleven reset synchronizers in the netlist: core, ring,
+  configuration, the two pairs, the two lane-start synchronizers, the
+  pcs1_clk synchronizer of each mux, and the two power-up holds on pcs10_clk.
+  Synthesis merges the pcs10_clk synchronizer of each mux with the hold of its
+  pair, because both have the same clock and input. The synchronizers are
+  asserted asynchronously, and ASAP7 has no scan flop with an asynchronous
+  reset. The reset inputs are held released during scan test.
+
+Chains
+------
+
+Each tree gets one chain, and every further chain goes to the tree whose chains
+are then the longest, so that the longest chain is as short as the trees allow.
+The chains of one tree differ in length by at most one register. The first
+stitched placement has 25,022 scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Scan flops
+     - Chain length
+   * - 0 to 8
+     - core_clk
+     - 15,402
+     - 1,711 or 1,712
+   * - 9
+     - ring_clk
+     - 576
+     - 576
+   * - 10 to 12
+     - lane_clk_a
+     - 4,522
+     - 1,507 or 1,508
+   * - 13 to 15
+     - lane_clk_b
+     - 4,522
+     - 1,507 or 1,508
+
+The longest chain loads in 1,712 scan_clk cycles, 17.1 us at 100 MHz. The ring
+chain is shorter than the others because the ring tree holds only 576
+registers, and joining it to another tree would need a lockup latch.
+
+Chains are numbered by tree in the order of the table, and within a tree from
+south to north. The registers of a tree are split in two along the longer side
+of their bounding box, in proportion to the chains on each side, until each
+part holds one chain. Each part is stitched as a serpentine through an even
+number of bands of equal count, so that it starts and ends on the side nearer
+the scan pins at the east edge. scan_in[i] enters through a buffer at its pin,
+each QN drives the next scan input, and the last QN drives scan_out[i] through
+the port buffer. No chain ends on the first stage of a synchronizer
+(``brx_sync``), which in functional operation would drive scan_out from a node
+that can be metastable. The new nets, whose first and last links run several
+hundred microns to the pins, are repaired for slew and capacitance before the
+new cells are legalized.
+
+Every register of a chain inverts, because SDFH has only QN. A bit shifted in
+at one scan_clk edge is at scan_out after the edge L - 1 later, where L is the
+chain length, and it is inverted when L is odd. The stitch writes two files
+beside the database: scan_chains.txt gives the tree, length, inversion and
+first and last register of every chain, and scan_order.txt lists every
+register by chain and position from scan_in. scan_chains.txt names a tree by
+the net at its root (clk_core, clk_ring, lane_clk_a and lane_clk_b).
+
+Shift test
+----------
+
+``make scan-shift`` simulates shift through all 16 chains at once on the routed
+netlist, with Verilator, the kit's cell models and the project's macro models.
+The kit has models for RVT cells only, and the LVT and SLVT cells are given the
+same models, since they differ only in timing. scan_mode and scan_en are high,
+the resets are released and the functional clocks are stopped. Five phases,
+each one chain length plus 8 cycles, are shifted in, followed by one chain
+length to empty the chains. The phases are named by what the chains hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - scan_in
+     - Chain contents
+   * - Flush
+     - 0011 repeated
+     - pairs of equal values moving through
+   * - Checkerboard
+     - constant 0
+     - alternate values, because every register inverts
+   * - Inverse checkerboard
+     - constant 1
+     - the opposite values
+   * - Toggle
+     - 0101 repeated
+     - every register changes at every edge
+   * - Chain pattern
+     - pseudo-random, different on each chain
+     - data that no other chain carries
+
+Every bit at scan_out is compared with the bit that entered its chain, taking
+the length and inversion from scan_chains.txt, and one mismatch fails the run.
+Because the simulator updates the kit's scan flop primitive at once, a flop on
+a deeper branch of a zero-delay clock tree would take its neighbour's new
+value. The scan flops are therefore simulated with models that update at the
+clock edge, and these are compared with the kit's model over 4,000 random
+cycles before every run. ``make scan-shift-bad`` swaps the scan inputs of two
+flops on chains 0 and 1 in the stitched database, and in a second netlist
+leaves one scan input of chain 10 open, and requires the simulation to fail on
+both.
+
+The test shows that every chain is connected from its scan_in to its scan_out,
+has the length and inversion stated, and carries no other chain's data. It
+cannot see two registers exchanged within one chain, which keeps the length,
+and no check compares the order in the netlist with scan_order.txt.
 
 Floorplan
 =========

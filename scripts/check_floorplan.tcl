@@ -443,16 +443,50 @@ if {!$plain && !$unswitched} {
 }
 
 # chains, once stitched: 16 of them from scan_in to scan_out, every scan
-# flop on one, lengths within one flop
+# flop on one, each chain within one clock tree, and the chains of one tree
+# within one flop of each other in length
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "none"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return "none"
+}
 if {$stitched == 0} {
   puts "note scan: chains are not stitched yet"
 } else {
-  set lengths {}
+  set tree_lengths {}
+  set failures_before $failures
   set on_chain 0
   for {set chain 0} {$chain < 16} {incr chain} {
     set length 0
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set visited {}
+    set roots {}
     while {1} {
       set source [driver_through_buffers $net]
       if {$source eq "scan_in\[$chain\]"} {
@@ -464,6 +498,7 @@ if {$stitched == 0} {
         break
       }
       dict set visited $source 1
+      dict set roots [clock_root $inst] 1
       incr length
       set net [[$inst findITerm SI] getNet]
       if {$net eq "NULL"} {
@@ -471,18 +506,28 @@ if {$stitched == 0} {
         break
       }
     }
-    lappend lengths $length
+    if {[dict size $roots] != 1} {
+      fail chains "chain $chain spans the clock trees [dict keys $roots]"
+    }
+    dict lappend tree_lengths [lindex [dict keys $roots] 0] $length
     incr on_chain $length
   }
-  set lengths [lsort -integer $lengths]
   if {$on_chain != $scan} {
     fail chains "$on_chain of $scan scan flops are on a chain"
   }
-  if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
-    fail chains "chain lengths run from [lindex $lengths 0] to [lindex $lengths end]"
+  set balanced 1
+  dict for {root lengths} $tree_lengths {
+    set lengths [lsort -integer $lengths]
+    set summary "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+    if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+      fail chains "tree $root: $summary"
+      set balanced 0
+    } else {
+      puts "tree $root: $summary"
+    }
   }
-  if {$on_chain == $scan && [lindex $lengths end] - [lindex $lengths 0] <= 1} {
-    pass chains "16 chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+  if {$failures == $failures_before} {
+    pass chains "16 chains, each within one clock tree"
   }
 }
 
