@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/brx.toml
 JOBS ?= 8
 
-.PHONY: all model bench mutants ci-function early floorplan-known signoff clean
+.PHONY: all model bench mutants ci-function early floorplan-known views signoff clean
 
 all: place
 
@@ -23,6 +23,8 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/ci-function
 
 -include flow/flow.mk
+-include flow/scan.mk
+-include flow/netsim.mk
 
 # constraints and taps on the placed database
 early: $(FLOW_STAMPS)/place
@@ -32,6 +34,22 @@ early: $(FLOW_STAMPS)/place
 floorplan-known: $(FLOW_STAMPS)/place
 	bash scripts/known_misses.sh floorplan build/flow/check_floorplan.log \
 	  openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
+
+# hand-off views of the routed block: GDS, abstract LEF, a timing model and
+# parasitics per corner, the netlist and the mode constraints
+VIEWS = build/brx/views
+views: $(FLOW_STAMPS)/finish
+	mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	  BRX_VIEW_CORNER=$$corner BRX_VIEW_DIR=$(VIEWS) BRX_FINAL_ODB=build/brx/final.odb \
+	    openroad -no_init -exit -threads $(JOBS) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp build/brx/final.gds build/brx/final.v $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/
+
+# the whole sign-off on the routed block, then the project's own checks
+signoff: $(FLOW_STAMPS)/finish
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx
 
 clean:
 	rm -rf build/*

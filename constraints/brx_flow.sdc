@@ -49,9 +49,15 @@ if {$tree_built} {
 # Only one rate runs in a pair at a time, and the shift clock replaces every
 # functional clock. The few crossings between the two line clocks inside the
 # muxes lose their bound here and keep it in the sign-off modes.
-set_clock_groups -logically_exclusive -group $line_10g -group $line_1g
-set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
-  -group [get_clocks {core_clk pcs10_clk pcs1_clk ring_clk}]
+# These are false paths rather than clock groups, because this OpenSTA
+# ignores clock groups that are read again after timing has run, as they are
+# after the tree.
+proc brx_exclusive {first second} {
+  set_false_path -from $first -to $second
+  set_false_path -from $second -to $first
+}
+brx_exclusive $line_10g $line_1g
+brx_exclusive [get_clocks scan_clk] [concat [get_clocks {core_clk ring_clk}] $line_10g $line_1g]
 
 # south lane inputs at both rates, timed to the source clock at the pin
 set_input_delay -clock pcs10_clk -max 1400 [get_ports lane*_data*]
@@ -67,8 +73,12 @@ source $constraints/brx_crossings.sdc
 # modes hold by case analysis.
 set_false_path -through [dict keys [brx_scan_clock_selects]]
 
-# scan ports
-set_input_delay -clock scan_clk -max 2000 [get_ports {scan_in* scan_en}]
-set_input_delay -clock scan_clk -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+# Scan ports, after the tree from the mean arrival of scan_clk as in the
+# shift mode. scan_en is held in every sign-off mode, so it keeps only a
+# setup bound here. Without the hold cut, repair delays its whole tree.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_en]

@@ -2,8 +2,11 @@
 # pair (pair_clocks) is set by the file that creates the lane clocks. The
 # south inputs are timed there too, because they count from the pin.
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The hand-off timing models are written without the
+# driving cell, which would otherwise be counted into every arc.
+if {![info exists ::brx_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

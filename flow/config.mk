@@ -66,5 +66,11 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing
+# Repair at global route takes longer than the tree stage on this block, and
+# the tree stage leaves setup met with placement parasitics, so the first
+# routed pass goes straight on; the routed database is repaired by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export DETAILED_ROUTE_END_ITERATION = 30

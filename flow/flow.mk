@@ -28,11 +28,16 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place cts grt route finish check-floorplan check-floorplan-bad \
+  check-floorplan-cts check-floorplan-cts-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
+cts: $(FLOW_STAMPS)/cts
+grt: $(FLOW_STAMPS)/grt
+route: $(FLOW_STAMPS)/route
+finish: $(FLOW_STAMPS)/finish
 
 # Each stage starts again from its own input when its scripts or settings
 # change, and the stages after it follow.
@@ -57,6 +62,38 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan flow/post_place.tcl flow/place_re
 	  openroad -no_init -gui -exit -db $(FLOW_RESULTS)/3_place.odb flow/layout_image.tcl
 	touch $@
 
+# From the tree on, the HB delay cells are free for hold repair.
+CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/lane_hold.tcl \
+  flow/clock_cells.tcl)
+
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(CTS_SCRIPTS)
+	$(ORFS_HOLD) clean_cts
+	$(ORFS_HOLD) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
+	$(ORFS_HOLD) clean_route
+	$(ORFS_HOLD) do-grt
+	touch $@
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(wildcard flow/pre_drt.tcl flow/post_drt.tcl)
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	$(ORFS_HOLD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The final database, GDS and netlist, under the names that signoff/brx.toml
+# gives them.
+$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/route $(wildcard flow/final_report.tcl)
+	$(ORFS_HOLD) clean_finish
+	$(ORFS_HOLD) do-finish
+	$(ORFS_HOLD) do-gds
+	mkdir -p build/brx
+	cp $(FLOW_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(FLOW_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(FLOW_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -64,12 +101,25 @@ check-floorplan: $(FLOW_STAMPS)/place
 # The check must fail on a database with a turned macro, a pin on the wrong
 # edge and a missing M7 band.
 check-floorplan-bad: $(FLOW_STAMPS)/place
-	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb tests/cases/floorplan_bad.tcl
+	BRX_BAD_ODB=$(FLOW_BUILD)/floorplan_bad.odb \
+	  openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb tests/cases/floorplan_bad.tcl
 	! openroad -no_init -exit -db $(FLOW_BUILD)/floorplan_bad.odb scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "FAIL orientation" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "FAIL pins: pb_credit" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "FAIL m7" $(FLOW_BUILD)/floorplan_bad.log
+
+# the same check once the chains are stitched, and its bad input, which must
+# also show a chain that leaves its clock tree
+check-floorplan-cts: $(FLOW_STAMPS)/cts
+	openroad -no_init -exit -db $(FLOW_RESULTS)/4_cts.odb scripts/check_floorplan.tcl
+
+check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
+	BRX_BAD_ODB=$(FLOW_BUILD)/floorplan_cts_bad.odb \
+	  openroad -no_init -exit -db $(FLOW_RESULTS)/4_cts.odb tests/cases/floorplan_bad.tcl
+	! openroad -no_init -exit -db $(FLOW_BUILD)/floorplan_cts_bad.odb scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/floorplan_cts_bad.log
+	grep -q "FAIL chains: chain .* spans the clock trees" $(FLOW_BUILD)/floorplan_cts_bad.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

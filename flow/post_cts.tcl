@@ -2,9 +2,22 @@
 # exist only now, so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(BRX_CONSTRAINTS)/brx_flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_touch [brx_clock_nets]
 
-repair_timing_helper
+brx_sram_clock_attach
+set_dont_touch [get_nets clknet_sram_*]
+
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# Setup first, then hold with a bound on its passes, so that endpoints that
+# cannot be held without breaking setup do not take the run.
+repair_timing_helper -setup
+source $::env(BRX_FLOW)/lane_hold.tcl
+brx_lane_input_hold $::env(HOLD_SLACK_MARGIN)
+repair_timing_helper -hold -max_passes 5
+report_checks -path_delay min -group_path_count 5 -format end
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
 # Bad input for scripts/check_floorplan.tcl: the placed database with one
 # macro turned to R180, pb_credit moved to the south edge and one band of
-# the M7 reserve removed. The check must report all three.
+# the M7 reserve removed, and once the chains are stitched, one lane
+# register's scan input taken from a core_clk register. The check must report
+# every one.
 set block [ord::get_db_block]
 
 set macro [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {
@@ -24,4 +26,23 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-write_db build/flow/floorplan_bad.odb
+set lane ""
+set core ""
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_input [[$inst findITerm SI] getNet]
+  if {$lane eq "" && $scan_input ne "NULL" && [string match u_lane0.* [$inst getName]]} {
+    set lane $inst
+  }
+  if {$core eq "" && [string match u_mpcp0.* [$inst getName]]} {
+    set core $inst
+  }
+}
+if {$lane ne "" && $core ne ""} {
+  [$lane findITerm SI] disconnect
+  [$lane findITerm SI] connect [[$core findITerm QN] getNet]
+}
+
+write_db $::env(BRX_BAD_ODB)
