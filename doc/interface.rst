@@ -540,7 +540,9 @@ same rule. A beat that reaches a full receiver in brx is dropped and counted
 REPORTs
 -------
 
-alc_rpt_valid, alc_rpt_port, alc_rpt_link and alc_rpt_queue form one beat. The
+alc_rpt_valid, alc_rpt_port, alc_rpt_link and alc_rpt_queue form one beat.
+The three data fields are not reset. They are undefined until the first beat
+and then hold the last beat's values while alc_rpt_valid is low. The
 queue values are those of the queue-state entry after the merge, so queues that
 the REPORT did not carry keep their previous values. The REPORTs of the four
 ports are sent round robin, and the REPORTs of one port in order of arrival.
