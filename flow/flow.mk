@@ -29,7 +29,7 @@ FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan place cts grt route finish check-floorplan check-floorplan-bad \
-  check-floorplan-cts check-floorplan-cts-bad flow-clean
+  check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
@@ -120,6 +120,19 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 	! openroad -no_init -exit -db $(FLOW_BUILD)/floorplan_cts_bad.odb scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/floorplan_cts_bad.log
 	grep -q "FAIL chains: chain .* spans the clock trees" $(FLOW_BUILD)/floorplan_cts_bad.log
+
+# skew and insertion of every domain, both line modes, SS and FF, on the
+# routed database with extracted parasitics; the bad input is a limit that
+# the tree cannot meet
+clock-report: $(FLOW_STAMPS)/finish
+	set -o pipefail; BRX_CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
+
+clock-report-bad: $(FLOW_STAMPS)/finish
+	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
+	  BRX_CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
+	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
