@@ -49,6 +49,14 @@ set_max_delay 3103 -ignore_clock_latency -from [get_clocks pcs1_clk] -to [get_cl
 # hold is not checked on the mux enable handshake
 set_false_path -hold -from [get_clocks pcs1_clk] -to [get_clocks pcs10_clk]
 
+# Each lane start synchronizer is set asynchronously by its pair's power-up
+# hold on pcs10_clk and releases through its own two stages on the lane
+# clock, at either rate, so its set pins keep only a bound.
+set start_sets [get_pins {u_start_a.*/SETN u_start_b.*/SETN}]
+set_max_delay 3103 -ignore_clock_latency -to $start_sets
+# removal is not checked on the lane start synchronizers' set pins
+set_false_path -hold -to $start_sets
+
 # Asynchronous inputs. The four resets reach only reset synchronizers, and
 # scan_mode is held static in the functional modes.
 set async_inputs [get_ports {core_rst_n ring_rst_n lane_a_rst_n lane_b_rst_n scan_mode}]
