@@ -790,7 +790,11 @@ asserted together), so a ring reset alone leaves them as they are.
 The TBL_* registers are reset by the ring reset. Patterns are sent with bit 0
 first on the line, and a pattern or threshold is changed only while the lanes
 that use it are disabled. The rate of a pair is changed only while both of its
-lanes are disabled, by the procedure in the brx block specification.
+lanes are disabled, by the procedure in the brx block specification. GUARD and
+WIN_MARGIN are read by the burst checkers in the core_clk domain without a
+synchronizer, so they are written only while every lane is disabled and no
+grant is queued or current on any port, normally once at bring-up. A write at
+another time can give one grant bounds made of old and new bits.
 
 .. list-table:: Port counters (16 bits, saturating, cleared by the core reset)
    :header-rows: 1

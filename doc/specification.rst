@@ -579,7 +579,9 @@ Software changes the rate of a pair only while both of its lanes are disabled:
    one for the correlator gate and eight before the correlator counts hits.
 
 The configuration registers that a lane reads (patterns, thresholds, lock hits,
-idle run) are changed only while that lane is disabled.
+idle run) are changed only while that lane is disabled. GUARD and WIN_MARGIN,
+which the burst checkers read in the core_clk domain, are changed only while
+every lane is disabled and no grant is queued or current.
 
 Clock gates
 -----------
