@@ -50,3 +50,23 @@ exclude the 24 SRAM macros.
      - -6.0 (FF, ideal clocks)
      - 58 (global route from placement)
      - not routed
+   * - `r004 <r004_tree_trials.rst>`_
+     - 2a843f4 (RTL of e538703)
+     - clock tree, four trials stopped or failed
+     - not recorded
+     - not recorded
+     - -5,039.9 before repair (scan_en against the lane clocks)
+     - -39,989,304 before repair
+     - -531.7 before repair
+     - not routed
+     - not routed
+   * - `r005 <r005_first_route.rst>`_
+     - 3c3668e (RTL of e538703)
+     - clock tree, global route, detailed route
+     - 171,068 after the tree
+     - 39,346 after the tree (24,325 of cells), core 71,644
+     - +1.1 after the tree (placement parasitics); -243.8 at global route (global-route parasitics)
+     - 0 after the tree; -60,511 at global route
+     - -69.0 at global route (core_clk)
+     - 0
+     - see the record

@@ -7,50 +7,64 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 155,000 cells. It is **not signed off**: the design is placed, not yet routed, and two
-of the twelve testbench runs still fail.
+and about 155,000 cells. It is **not signed off**: the first pass from placement to GDS is under way, and the whole
+sign-off run has not been made.
 
-![placed layout](doc/images/brx_place.png)
+![layout after the clock tree](doc/images/brx_cts.png)
 
-The picture is the placed database of run r003 (commit 306c638): SRAM columns along the north
-edge, the central channel for the egress and the allocator interface, the lane logic in the south
-band, M7 reserve bands across the full height.
+The picture is the database of run r005 after the clock tree (commit 3c3668e, RTL of e538703):
+SRAM columns along the north edge, the central channel for the egress and the allocator
+interface, the lane logic in the south band, M5 to M7 supply straps and the M7 reserve bands
+across the full height.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, placed, ideal clocks | WNS within 5% of the period, 0 at sign-off | -3.6 ps, TNS -13.9 ps | r003, 306c638 |
-| Hold at FF | >= 0 | -6.0 ps before any hold repair | r003, 306c638 |
-| SLVT share | <= 25% | 12.7% of 158,986 placed cells | r003, 306c638 |
-| Starting utilization | 52% | 52.3% at the floorplan with scan flops and taps (48.8% by the synthesized area); 53.2% after placement | r003, 306c638 |
+| core_clk setup at SS, after the tree | 0 at sign-off | +1.1 ps with placement parasitics; -243.8 ps, TNS -60.5 ns with global-route parasitics | r005, 3c3668e |
+| Hold at FF and SS, after the tree | >= 0 | -69.0 ps at global route (core_clk); the lane start set pins at -108 ps are now a bounded crossing (e6330cf) | r005, 3c3668e |
+| Global-route overflow | 0 | 0 | r005, 3c3668e |
+| Skew per domain | <= 80 ps | not measured on the routed block; 25.6 to 80.6 ps at SS on a trial tree with placement parasitics | trial for scripts/clock_report.tcl, 829be0d |
+| Insertion, core_clk | <= 350 ps | not measured on the routed block; 442 ps at SS on the trial tree | same |
+| Insertion through each mux | <= 420 ps | not measured on the routed block; 629 to 671 ps at SS on the trial tree | same |
+| SLVT share | <= 25% | 12.2% of 171,068 cells after the tree | r005, 3c3668e |
+| Starting utilization | 52% | 52.3% at the floorplan; 55.3% after the tree | r003 306c638, r005 3c3668e |
 | Die | 2:1 | 385.02 x 192.51 um | r003, 306c638 |
-| M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r003, 306c638 |
-| Global-route overflow at placement | 0 | 58 (0 in r002) | r003, 306c638 |
-| Cells | about 50,000 planned | 170,011 at CORR_OFFSETS 16, 155,515 at 8 | r001 babf50f, r002 77467bc |
-| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 | signoff bench run on db7958f, workload run |
-| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench run on db7958f, workload run |
-| Bench runs passing | 12 of 12 | 10 of 12 (reset_alone and reset_all fail) | signoff bench run on db7958f |
-| Skew, insertion delay, IR drop, routing, DRC, LVS | see the specification | not run: no clock tree or routing yet | |
+| M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r005, 3c3668e |
+| Scan chains | 16, each within one clock tree | 16 chains (9 core_clk of 1,711 or 1,712, 1 ring_clk of 576, 3 per lane clock of 1,507 or 1,508), 25,022 scan flops | floorplan check on the r005 tree database |
+| Cells | about 50,000 planned | 155,423 synthesized at CORR_OFFSETS 8, 171,068 after the tree | r005, 3c3668e |
+| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 (RTL bench); 26, 26, 26, 25 on the synthesized netlist from four starts | signoff bench on db7958f; make report-bound on the e538703 netlist |
+| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench on db7958f |
+| Bench runs passing | 12 of 12 | 10 of 12 (reset_alone and reset_all fail) | signoff bench on db7958f |
+| Mux switching, netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the e538703 netlist |
+| Crossings | every one listed | 23 of 23 items pass on the r005 tree database | signoff --only crossings, d516403 |
+| IR drop, routing, DRC, LVS, power | see the specification | not run yet | |
 
 Every figure comes from the run record named in runs/.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/); the Murphi models of the allocator
-handshakes and of the table read-modify-write pipeline (`make model`); the full RTL at full size;
-the reference model and the twelve-run testbench; constraints per mode; synthesis, floorplan,
-power grid and placement of the full design.
+Closed: the specification, interface and review table (doc/); the Murphi models (`make model`);
+the full RTL at full size; the reference model and the twelve-run testbench; constraints per mode;
+synthesis, floorplan, power grid and placement of the full design; 16 scan chains stitched by
+location with a shift simulation (`make scan-shift`); the clock tree with the SRAM clock pins on
+the register tree; lane input hold by delay cells; global routing with no overflow; the
+four-state reset simulation, the mux switching test and the REPORT bound on netlists; every
+clock-domain crossing listed.
 
-Open, each listed in signoff/pending:
-- Two bench runs fail (reset_alone, reset_all); signoff/pending gives each first mismatch.
+Open, each listed in signoff/pending where the sign-off command judges it:
+- Two bench runs fail (reset_alone, reset_all); signoff/pending gives each first mismatch. While
+  they fail, coverage and mutants cannot be measured, so neither is in CI.
 - The 1G path keeps writing a frame's data words after an error, so a 1G REPORT hit by a code
-  violation can still pass its byte-64 verdict when its CRC is good; no bench run covers it. Mutants and coverage are not run yet, because they need a passing bench.
-- The synthesized size is about three times the planned 50,000 cells at either CORR_OFFSETS
-  setting (runs/r001_first_synthesis.rst gives the unit breakdown).
-- The floorplan check fails on 1,981 scan flops whose scan enable is not on scan_en.
-- CI takes about 34 minutes, over the 20 it aims at.
-- Scan stitching, clock trees, routing, GDS and the whole sign-off run have not been done.
+  violation can still pass its byte-64 verdict when its CRC is good; no bench run covers it.
+- A 1G lane that sees only idles after synchronizing stays in burst, so step 2 of the rate change
+  can wait forever; found by the mux switching test, which sends invalid code groups first.
+- Setup at global route misses by 243.8 ps on core_clk, and insertion misses at SS on the trial
+  tree (the tree builder moves the mux output cells and test clock muxes to their sinks' centre).
+- The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
+- CI took about 34 minutes in its last trial, over the 20 it aims at; the function checks now run
+  beside the flow.
+- Detailed routing, GDS, the hand-off views and the whole sign-off run are not done yet.
 
 ## Use
 
@@ -66,5 +80,12 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/flow |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree, global and detailed routing, and the finishing stage with GDS |
+| `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
+| `make scan-shift NETLIST=...` | shift through all 16 chains of a netlist |
+| `make four-state`, `make mux-switch`, `make report-bound` | the netlist simulations (NETLIST=..., default the routed netlist) |
+| `make clock-report` | skew and insertion per domain and line mode, SS and FF, on the routed block |
+| `make views` | GDS, LEF, timing models and SPEF per corner, netlist and SDC |
+| `make signoff` | the whole sign-off run on the routed block |
 
 build/ is a scratch folder; every result rebuilds from the committed files.
