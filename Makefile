@@ -47,9 +47,20 @@ views: $(FLOW_STAMPS)/finish
 	cp build/brx/final.gds build/brx/final.v $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
 
-# the whole sign-off on the routed block, then the project's own checks
+# The whole sign-off on the routed block, then the project's own checks on
+# it. Every part runs, and the target fails if any of them failed.
+OWN_CHECKS = check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad \
+  scan-shift scan-shift-bad four-state four-state-bad mux-switch mux-switch-bad \
+  report-bound report-bound-bad
+
 signoff: $(FLOW_STAMPS)/finish
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx
+	failed=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=build/brx/final.v > build/brx/$$check.log 2>&1 \
+	    && echo "pass $$check" || { echo "FAIL $$check (build/brx/$$check.log)"; failed=1; }; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/*
