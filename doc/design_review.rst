@@ -72,9 +72,9 @@ state on the commit named there.
      - high
      - Reset synchronizers on pcs10_clk and pcs1_clk inside each mux, released
        before the lane reset synchronizer.
-     - Bench run test=reset_all from a random start (fails on commit 665fa8a,
-       listed in signoff/pending). The four-state Icarus reset run is not
-       written yet.
+     - Bench run test=reset_all from a random start, which passes once the
+       lane takes a BD during a drain. make four-state, the four-state Icarus
+       reset run on a netlist.
    * - R6
      - Registers behind a closed clock gate got no edge during a synchronous
        reset (lanes idle or disabled at power-up), so the FIFO write side and
@@ -84,8 +84,8 @@ state on the commit named there.
        scan_en is high. A lane disable takes effect at a burst boundary, and a
        disabled lane holds a local reset.
      - Bench run test=reset_alone: lane disabled mid-burst, minimum pair
-       reset, re-enable and the next burst checked. Fails on commit 665fa8a
-       on a later burst (listed in signoff/pending).
+       reset, re-enable and the next burst checked. Passes once the lane takes
+       a BD during a drain.
    * - R7
      - A burst that stopped early, or whose end-of-burst delimiter was lost,
        left the lane in burst with its correlator gate closed, so the next
@@ -226,8 +226,8 @@ state on the commit named there.
        buffer drops its open frame, cancels its credits and issues one credit
        per free word after pb_rst falls.
      - Bench runs test=reset_alone and test=reset_all: pb_rst high in core
-       reset, no pb_valid under it, credits cancelled. Both runs fail on
-       later items on commit 665fa8a.
+       reset, no pb_valid under it, credits cancelled. Both pass once the lane
+       takes a BD during a drain.
    * - S4
      - A pair reset also reset the mux enable synchronizers, which stopped the
        lane clock for the whole reset, so the lane's synchronous reset reached
@@ -237,8 +237,8 @@ state on the commit named there.
        ring_rst_n are both asserted, so a pair reset alone keeps the lane clock
        running.
      - Bench runs test=reset_alone and test=reset_all: cw*_out_valid low
-       within 2 lane cycles of a pair reset. Both runs fail on later items on
-       commit 665fa8a.
+       within 2 lane cycles of a pair reset. Both pass once the lane takes a
+       BD during a drain.
    * - S5
      - With the pins registered on both sides, a receiver that lowered ready
        only when fewer than four entries were free still received a fifth beat,

@@ -105,12 +105,15 @@ One RS(255,223) decoder per pair sits beside the west edge. It must:
   decoder's side of pair A (B), which then returns nothing until the block
   sends new beats.
 
-The decoder latency is free, but a lane searches for the next burst only after
-the returned end beat of the previous one. On each lane, the time from the end
-of one burst's EBD to the BD of the next must therefore cover the decoder's
-latency from the end beat to the returned end beat, 8 lane cycles of restart
-(about 4 SP repetitions) and the repetitions to lock (22 at the reset defaults
-with 16 correlator offsets, 141 ns). The OLT sets the sync time of its grants
+The decoder latency is free. A lane searches for the next burst while the
+previous one drains, takes its BD and sends its blocks at once, and holds only
+its BURST entry until the previous burst's end beat has come back. On each
+lane, the time from the end of one burst's EBD to the BD of the next must cover
+8 lane cycles of restart (about 4 SP repetitions) and the repetitions to lock
+(22 at the reset defaults with 16 correlator offsets, 141 ns). A BD is missed
+only when a drain outlasts the whole next burst and the sync pattern after it,
+so the decoder's latency from an end beat to its return must stay below the
+shortest burst plus its sync time. The OLT sets the sync time of its grants
 accordingly.
 
 Packet buffer

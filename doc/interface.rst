@@ -436,9 +436,10 @@ groups for the idle run are K28.5, D5.6 and D16.2. The BURST entry is written at
 the first /S/ after synchronization, or after the idle run that ended the
 previous burst, and the offset of that /S/ is 0. The LLID is taken from P5 and
 P6. A frame ends normally on /T/. A frame that ends on /S/, a comma or loss of
-synchronization, or that holds any other non-data group, is marked errored. A
-preamble interrupted by a non-data group in P1 to P6 is dropped without any
-entry, and one interrupted in P7 ends its frame as errored.
+synchronization, or that holds any other non-data group, is marked errored, and
+a REPORT that holds such a group before its byte 64 is rejected. A preamble
+interrupted by a non-data group in P1 to P6 is dropped without any entry, and
+one interrupted in P7 ends its frame as errored.
 
 Codeword port protocol
 ======================
@@ -471,13 +472,18 @@ interleave in any way, at most one beat per cycle.
 
 There is no back-pressure, and brx takes every beat. The decoder latency is
 arbitrary, but a block is never returned before it was sent. The returned end
-beat closes the lane's burst, so the correlator of that lane does not search for
-the next burst until it has arrived. Beats that arrive for a lane that is not
-in a burst, or whose pair is in reset, are ignored.
+beat closes the lane's burst. The lane takes the BD of its next burst also
+before that end beat has come back, and sends the blocks of the new burst at
+once. A BD is missed only while the lane still waits for the end beat of the
+burst two before it, so the decoder latency plus the return of a burst's last
+codeword must be shorter than the next burst and the sync pattern after it.
+Beats that arrive for a lane that is not in a burst, or whose pair is in reset,
+are ignored.
 
 A frame is marked errored when cw*_in_fail is high on any of its blocks. A
-REPORT is judged at its byte 64 on its CRC and its LLID alone, so a fail flag on
-its blocks, which reaches the core with its END entry, does not reject it.
+REPORT is judged at its byte 64 on its CRC and its LLID. A fail flag on a block
+up to that byte rejects it, because the lane writes no more data of an errored
+frame, and a fail flag on a later block does not.
 
 Packet-buffer port
 ==================
@@ -596,13 +602,14 @@ grant of its schedule:
 
 Times are compared modulo 2^32, as the sign of their 32-bit difference, so they
 wrap freely as long as the times compared lie within 2^31 TQ of each other. The
-burst start time t is bd_time, the MPCP time latched when ingress takes the
-burst's BURST entry. A burst start is classified before a head grant that
-expires in the same cycle is counted as missing. A burst that starts after the
-head grant's start + length is unexpected, and the head grant is then counted
-as missing. The schedule holds 128 grants, and the head grant is held in flops
-besides. A grant is written to the schedule only in a cycle in which the
-schedule neither prefetches its head nor serves a ring read.
+burst start time t is bd_time, the MPCP time that ingress latches for the
+burst's delimiter (see Receive time and RTT in the brx block specification). A
+burst start is classified before a head grant that expires in the same cycle is
+counted as missing. A burst that starts after the head grant's start + length
+is unexpected, and the head grant is then counted as missing. The schedule
+holds 128 grants, and the head grant is held in flops besides. A grant is
+written to the schedule only in a cycle in which the schedule neither
+prefetches its head nor serves a ring read.
 
 Register ring
 =============
@@ -912,6 +919,10 @@ Ordering and conflicts
      - The credits are lost on both sides. The packet buffer drops its open
        frame and cancels its credits on pb_rst, and brx starts again from zero
        credits (see Credits).
+   * - A BD while the previous burst of the lane drains
+     - The burst is received. Its blocks go to the decoder at once, its BURST
+       entry follows the last entry of the previous burst, and its start time
+       is taken at the BD.
    * - A burst that ends by lock loss or at the window end
      - The lane sends its end beat, and the open frame is closed with an END
        entry that has its error bit set. The frame is rolled back and counted

@@ -90,7 +90,7 @@ waits for the next block. After the first error in a frame (a failed codeword,
 a code violation, a frame over 1522 bytes or a FIFO overflow) the lane writes no
 more data words of that frame, only its END entry with the error bit set. A
 REPORT, whose verdict is taken at byte 64 before its END entry, therefore never
-reaches its verdict after an error. The 1G path does not follow this rule yet.
+reaches its verdict after an error.
 The correlator and the aligner run on the lane clock,
 as do the codeword port, ``brx_rx66`` and the write side of the FIFO.
 
@@ -102,7 +102,9 @@ the comma, decodes 8b/10b, delineates frames, extracts the LLID and packs bytes
 into the same FIFO entries as at 10G. A 1G burst has no delimiter. It starts
 when code-group synchronization is acquired and ends on loss of synchronization
 or after cfg_idle_run consecutive idle code groups. The checker times the first
-start character of the burst.
+start character of the burst. After a code violation, or once a frame has passed
+1522 bytes, the lane writes no more data words of that frame, only its END entry
+with the error bit set, as at 10G.
 
 Core path
 ---------
@@ -225,14 +227,21 @@ drain has ended. At 10G the drain ends when the returned end beat for the burst
 has been processed and every entry of the burst has been written into the FIFO.
 The lane does not count returned blocks, so a decoder that returns fewer blocks
 than expected, or none, still ends the drain. While a lane forwards blocks to
-the codeword port its correlator gate is closed; from the burst end on, the
+the codeword port its correlator gate is closed. From the burst end on, the
 correlator searches for the next burst while the previous one drains, because a
 drain (decoder latency plus the pair's shared return port, up to about 85 lane
-cycles) can outlast the sync pattern. A BD is taken only once the drain has
-ended, so the BURST entry of a new burst always follows every entry of the
-previous one in the FIFO. A BD that arrives before the drain ends is therefore
-missed: the decoder's latency plus the return of the burst's last codeword must
-be shorter than the sync pattern that the next ONU sends.
+cycles) can outlast the sync pattern.
+
+A BD that arrives during the drain is taken, and the blocks of the new burst go
+to the codeword port at once. Its BURST entry waits in the lane until the end
+beat of the previous burst has come back and every entry written before that
+end beat has left ``brx_rx66``, and only those entries are written into the FIFO
+meanwhile. The BURST entry of a new burst therefore always follows every entry
+of the previous one. A short burst can end before the previous one has drained,
+and the lane then stays in burst until every end beat that it has sent has come
+back and been processed. A BD is missed only while the BURST entry of the burst
+before it still waits, which takes a drain longer than the next burst and the
+sync pattern that follows it.
 
 When a burst ends on lock loss or on the window end, the open codeword is closed
 by the end beat and any open frame gets an END entry with its error bit set.
@@ -253,17 +262,30 @@ of the burst start.
   one TQ every two code groups.
 
 The offset of a frame is taken at its start block (10G) or start code group
-(1G) and travels in the frame's START entry. When ingress pops the BURST entry
-of a burst it latches bd_time from its registered copy of mpcp_time, and the
-receive time of every frame of the burst is rx_time = bd_time + offset. Ingress
-reads the FIFO at full rate except during table initialization, so bd_time has a
-fixed latency from the delimiter at the pins.
+(1G) and travels in the frame's START entry. The receive time of every frame of
+the burst is rx_time = bd_time + offset, where bd_time is taken from the
+registered copy of mpcp_time in ingress.
+
+- At 10G the lane toggles a flag in the lane cycle in which a BURST entry that
+  does not wait is written into the FIFO, one cycle after the BD is taken. The
+  flag crosses to core_clk through a two-flop synchronizer, and ingress latches
+  mpcp_time when it sees the flag change, at least one core cycle before the
+  BURST entry can be popped. Ingress takes that time as bd_time when it pops
+  the BURST entry, also when the entry has waited behind the previous burst.
+- At 1G the BURST entry never waits, and ingress latches bd_time when it pops
+  the entry. Ingress reads the FIFO at full rate except during table
+  initialization.
+
+In both cases bd_time has a fixed latency from the delimiter at the pins. During
+table initialization, while the FIFO is not read, a 10G BURST entry that is
+still in the FIFO when the next BD of its lane arrives takes the time of that
+BD, and a 1G one the time at which it is popped.
 
 The receive time therefore does not depend on where a frame sits in its
 codeword or on the decoder latency. bd_time lags the delimiter at the pins by
-the fixed latency of the aligner, the FIFO crossing and the pin register of
-mpcp_time, which is the same for every burst and is calibrated once by the OLT
-for all links. The remaining error is less than 2.3 TQ: up to one TQ each for
+the fixed latency of the aligner, the crossing (the flag at 10G, the FIFO at
+1G) and the pin register of mpcp_time, which is the same for every burst and is
+calibrated once by the OLT for all links. The remaining error is less than 2.3 TQ: up to one TQ each for
 the quantization of mpcp_time and of the offset, and up to 4.2 ns for the phase
 of the delimiter in the lane word (one lane cycle at 10G is 3.1 ns) and of the
 crossing (one core cycle).
@@ -343,7 +365,8 @@ tag column is kept in flops beside the register file.
    * - 11
      - BURST
      - [0] rate (1 = 1G). Written at the BD (10G) or the first /S/ of a burst
-       (1G), after every entry of the previous burst.
+       (1G), or at 10G after the last entry of the previous burst when that
+       comes later.
    * - 01
      - START
      - [14:0] LLID[14:0], [35:16] offset in TQ, [38] rate

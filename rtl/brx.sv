@@ -259,6 +259,7 @@ module brx
   logic [1:0]  fifo_wr_tag [4];
   logic [63:0] fifo_wr_data [4];
   logic        fifo_wr_ready [4];
+  logic        bd_toggle [4];
   logic [3:0]  status_lock;
   logic [3:0]  status_burst;
 
@@ -293,6 +294,7 @@ module brx
     .fifo_wr_tag       (fifo_wr_tag[0]),
     .fifo_wr_data      (fifo_wr_data[0]),
     .fifo_wr_ready     (fifo_wr_ready[0]),
+    .bd_toggle         (bd_toggle[0]),
     .status_lock       (status_lock[0]),
     .status_burst      (status_burst[0])
   );
@@ -328,6 +330,7 @@ module brx
     .fifo_wr_tag       (fifo_wr_tag[1]),
     .fifo_wr_data      (fifo_wr_data[1]),
     .fifo_wr_ready     (fifo_wr_ready[1]),
+    .bd_toggle         (bd_toggle[1]),
     .status_lock       (status_lock[1]),
     .status_burst      (status_burst[1])
   );
@@ -363,6 +366,7 @@ module brx
     .fifo_wr_tag       (fifo_wr_tag[2]),
     .fifo_wr_data      (fifo_wr_data[2]),
     .fifo_wr_ready     (fifo_wr_ready[2]),
+    .bd_toggle         (bd_toggle[2]),
     .status_lock       (status_lock[2]),
     .status_burst      (status_burst[2])
   );
@@ -398,6 +402,7 @@ module brx
     .fifo_wr_tag       (fifo_wr_tag[3]),
     .fifo_wr_data      (fifo_wr_data[3]),
     .fifo_wr_ready     (fifo_wr_ready[3]),
+    .bd_toggle         (bd_toggle[3]),
     .status_lock       (status_lock[3]),
     .status_burst      (status_burst[3])
   );
@@ -568,6 +573,7 @@ module brx
     .clk             (clk_core),
     .rst             (core_rst),
     .mpcp_time       (mpcp_time_q),
+    .bd_toggle       (bd_toggle[0]),
     .rd_valid        (fifo_rd_valid[0]),
     .rd_tag          (fifo_rd_tag[0]),
     .rd_data         (fifo_rd_data[0]),
@@ -607,6 +613,7 @@ module brx
     .clk             (clk_core),
     .rst             (core_rst),
     .mpcp_time       (mpcp_time_q),
+    .bd_toggle       (bd_toggle[1]),
     .rd_valid        (fifo_rd_valid[1]),
     .rd_tag          (fifo_rd_tag[1]),
     .rd_data         (fifo_rd_data[1]),
@@ -646,6 +653,7 @@ module brx
     .clk             (clk_core),
     .rst             (core_rst),
     .mpcp_time       (mpcp_time_q),
+    .bd_toggle       (bd_toggle[2]),
     .rd_valid        (fifo_rd_valid[2]),
     .rd_tag          (fifo_rd_tag[2]),
     .rd_data         (fifo_rd_data[2]),
@@ -685,6 +693,7 @@ module brx
     .clk             (clk_core),
     .rst             (core_rst),
     .mpcp_time       (mpcp_time_q),
+    .bd_toggle       (bd_toggle[3]),
     .rd_valid        (fifo_rd_valid[3]),
     .rd_tag          (fifo_rd_tag[3]),
     .rd_data         (fifo_rd_data[3]),

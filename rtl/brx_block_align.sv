@@ -12,6 +12,8 @@ module brx_block_align (
   output logic        restart,
   input  logic        window_end,
   input  logic        drain_done,
+  input  logic        end_outstanding,
+  input  logic        burst_waiting,
   output logic        cw_out_valid,
   output logic [65:0] cw_out_data,
   output logic        cw_out_start,
@@ -179,7 +181,7 @@ module brx_block_align (
           end
         end
         WAIT: begin
-          if (check_valid && bd_match && !draining) begin
+          if (check_valid && bd_match && !burst_waiting) begin
             state <= BURST;
             burst_mark <= 1'b1;
             position <= 5'd0;
@@ -213,15 +215,15 @@ module brx_block_align (
     end
   end
 
-  // The search for the next burst runs while the previous one drains, so that the drain time
-  // does not shorten the sync pattern seen by the correlator. A BD is taken only after the drain,
-  // which keeps the BURST entry behind every entry of the previous burst.
+  // The search for the next burst runs while the previous one drains, and its BD is taken
+  // then too. A burst can end before the one ahead of it has drained, so the drain ends only
+  // once every end beat sent has come back.
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b0;
     end else if (state == BURST && burst_end) begin
       draining <= 1'b1;
-    end else if (drain_done) begin
+    end else if (drain_done && !end_outstanding) begin
       draining <= 1'b0;
     end
   end

@@ -11,6 +11,7 @@ module brx_ingress
   input  logic         clk,
   input  logic         rst,
   input  logic [31:0]  mpcp_time,
+  input  logic         bd_toggle,
 
   input  logic         rd_valid,
   input  logic [1:0]   rd_tag,
@@ -199,9 +200,36 @@ module brx_ingress
     end
   end
 
+  // At 10G the BURST entry can wait behind the previous burst, so the time is taken when the
+  // lane's delimiter toggle arrives, which is before the entry arrives. At 1G the entry is
+  // written at once and the time is taken when it is popped.
+  logic bd_sync;
+  logic bd_seen;
+  logic [31:0] bd_next;
+
+  brx_sync #(.WIDTH(1)) u_bd_sync (
+    .clk (clk),
+    .d   (bd_toggle),
+    .q   (bd_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bd_seen <= 1'b0;
+    end else begin
+      bd_seen <= bd_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (bd_sync != bd_seen)) begin
+      bd_next <= mpcp_time;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop_burst) begin
-      bd_time <= mpcp_time;
+      bd_time <= rd_data[0] ? mpcp_time : bd_next;
     end
   end
 

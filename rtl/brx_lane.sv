@@ -31,6 +31,7 @@ module brx_lane
   output logic [1:0]  fifo_wr_tag,
   output logic [63:0] fifo_wr_data,
   input  logic        fifo_wr_ready,
+  output logic        bd_toggle,
   output logic        status_lock,
   output logic        status_burst
 );
@@ -137,6 +138,10 @@ module brx_lane
   logic drain_done;
   logic burst_mark;
   logic locked_10g;
+  logic end_returned;
+  logic [1:0] ends_out;
+  logic end_outstanding;
+  logic burst_pending;
 
   assign align_rst = lane_rst || rate_1g;
 
@@ -169,6 +174,8 @@ module brx_lane
     .restart        (corr_restart),
     .window_end     (window_end),
     .drain_done     (drain_done),
+    .end_outstanding (end_outstanding),
+    .burst_waiting  (burst_pending),
     .cw_out_valid   (cw_out_valid),
     .cw_out_data    (cw_out_data),
     .cw_out_start   (cw_out_start),
@@ -183,6 +190,7 @@ module brx_lane
   logic [1:0] rx66_tag;
   logic [63:0] rx66_data;
   logic rx66_ready;
+  logic rx66_older;
 
   brx_rx66 u_rx66 (
     .clk        (path_clk),
@@ -196,6 +204,7 @@ module brx_lane
     .wr_tag     (rx66_tag),
     .wr_data    (rx66_data),
     .wr_ready   (rx66_ready),
+    .older      (rx66_older),
     .drain_done (drain_done)
   );
 
@@ -218,27 +227,74 @@ module brx_lane
     .sync_ok      (sync_1g)
   );
 
-  // fifo write, burst entry first
-  logic burst_pending;
+  // end beats sent and not yet returned
+  assign end_returned = cw_in_valid && cw_in_end;
+  assign end_outstanding = ends_out != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
+      ends_out <= 2'd0;
+    end else begin
+      ends_out <= ends_out + 2'(cw_out_end) - 2'(end_returned && end_outstanding);
+    end
+  end
+
+  // A BD taken while the previous burst drains holds its BURST entry until the end beat of that
+  // burst is back and every entry written before it has left rx66. Only those entries pass
+  // meanwhile, so the BURST entry still follows the whole previous burst in the FIFO.
+  logic previous_end;
+  logic burst_hold;
+  logic burst_write;
+
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
+      previous_end <= 1'b0;
+    end else if (burst_mark) begin
+      previous_end <= end_outstanding && !end_returned;
+    end else if (end_returned) begin
+      previous_end <= 1'b0;
+    end
+  end
+
+  assign burst_hold = previous_end || rx66_older;
+  assign burst_write = burst_pending && !burst_hold;
 
   always_ff @(posedge clk) begin
     if (lane_rst) begin
       burst_pending <= 1'b0;
     end else if (burst_mark) begin
       burst_pending <= 1'b1;
-    end else if (fifo_wr_ready) begin
+    end else if (burst_write && fifo_wr_ready) begin
       burst_pending <= 1'b0;
     end
   end
 
-  assign rx66_ready = fifo_wr_ready && !burst_pending;
+  assign rx66_ready = fifo_wr_ready && !burst_write;
 
+  // The time of a BD crosses to ingress on its own, because its BURST entry may wait. The toggle
+  // flips in the cycle in which an entry that does not wait is written, so the delimiter keeps
+  // nearly the latency of the FIFO crossing and its time still reaches ingress before the entry.
+  logic bd_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bd_taken <= 1'b0;
+      bd_toggle <= 1'b0;
+    end else begin
+      bd_taken <= burst_mark;
+      if (bd_taken) begin
+        bd_toggle <= !bd_toggle;
+      end
+    end
+  end
+
+  // fifo write, burst entry first
   always_comb begin
     if (rate_1g) begin
       fifo_wr_valid = rx1g_valid;
       fifo_wr_tag = rx1g_tag;
       fifo_wr_data = rx1g_data;
-    end else if (burst_pending) begin
+    end else if (burst_write) begin
       fifo_wr_valid = 1'b1;
       fifo_wr_tag = TAG_BURST;
       fifo_wr_data = 64'd0;

@@ -12,6 +12,7 @@ module brx_rx66
   output logic [1:0]  wr_tag,
   output logic [63:0] wr_data,
   input  logic        wr_ready,
+  output logic        older,
   output logic        drain_done
 );
 
@@ -374,10 +375,12 @@ module brx_rx66
   logic [2:0] write_ptr;
   logic [2:0] read_ptr;
   logic [1:0] writes;
+  logic [3:0] count_next;
 
   assign wr_tag = slot_tag[read_ptr];
   assign wr_data = slot_data[read_ptr];
   assign writes = 2'(entry0_valid) + 2'(entry1_valid);
+  assign count_next = count + 4'(writes) - 4'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,7 +388,7 @@ module brx_rx66
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
     end else begin
-      count <= count + 4'(writes) - 4'(pop);
+      count <= count_next;
       write_ptr <= write_ptr + 3'(writes);
       read_ptr <= read_ptr + 3'(pop);
     end
@@ -404,9 +407,26 @@ module brx_rx66
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (count + 4'(writes) - 4'(pop) <= QUEUE_DEPTH);
+      assert (count_next <= QUEUE_DEPTH);
     end
   end
+
+  // The entries written up to an end beat belong to its burst. The block after an end beat only
+  // primes the descrambler, so the next burst writes its first entry two cycles later at the
+  // earliest and the count taken with the end beat covers exactly the earlier burst.
+  logic [3:0] older_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_count <= 4'd0;
+    end else if (s1_end) begin
+      older_count <= count_next;
+    end else if (older_count != 4'd0) begin
+      older_count <= older_count - 4'(pop);
+    end
+  end
+
+  assign older = s1_end || (older_count != 4'd0);
 
   // drain ends when the end beat has left every entry in the queue
   always_ff @(posedge clk) begin

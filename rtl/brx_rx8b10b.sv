@@ -386,12 +386,20 @@ module brx_rx8b10b (
     end
   end
 
+  // An errored frame writes no further data words, only its end entry, so that a REPORT hit by
+  // a code violation never reaches its byte-64 verdict.
+  logic word_full;
+  logic word_partial;
+
+  assign word_full = frame_byte && (word_bytes == 3'd7) && !frame_error;
+  assign word_partial = frame_stop && (word_bytes != 3'd0) && !frame_error;
+
   // fifo entries
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= end_pending || first_start || start_write || (frame_byte && (word_bytes == 3'd7)) || (frame_stop && (word_bytes != 3'd0));
+      wr_valid <= end_pending || first_start || start_write || word_full || word_partial;
     end
   end
 

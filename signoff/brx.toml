@@ -139,6 +139,12 @@ to = ["u_lane*.u_block_align.bd_lower", "u_lane*.u_block_align.bd_upper", "u_lan
 reason = "the burst delimiter patterns and their thresholds are changed only while the lanes that read them are disabled (the brx block specification, section Rate change; the brx interface specification, section Register map)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.bd_toggle"]
+to = ["u_ingress*.u_bd_sync.meta"]
+reason = "the lane toggles a flag for each BURST entry that it writes at 10G, and ingress latches bd_time when the synchronized flag changes (the brx block specification, section Receive time and RTT)"
+
+[[crossing]]
 scheme = "static"
 from = ["u_ring.cfg_guard", "u_ring.cfg_win_margin"]
 to = ["u_checker*.head_early_q", "u_checker*.head_late_q", "u_checker*.current_close_q"]

@@ -47,10 +47,11 @@ module brx_tb;
   logic ring_clk = 0;
   logic scan_clk = 0;
 
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
-  logic lane_a_rst_n = 0;
-  logic lane_b_rst_n = 0;
+  // the resets start released, so that power_up asserts them with an edge at time 0
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+  logic lane_a_rst_n = 1;
+  logic lane_b_rst_n = 1;
   logic scan_mode = 0;
   logic scan_en = 0;
   logic [15:0] scan_in = '0;
@@ -285,6 +286,9 @@ module brx_tb;
   brx_burst10g burst10_by_id[int];
   real lat_min_seen = 1.0e9;
   real lat_max_seen = -1.0e9;
+  real rate_lat_min[2] = '{1.0e9, 1.0e9};
+  real rate_lat_max[2] = '{-1.0e9, -1.0e9};
+  bit burst_is_1g[int];
   int next_burst_id = 0;
   int next_frame_id = 0;
   brx_frame frame_by_id[int];
@@ -302,6 +306,25 @@ module brx_tb;
   endfunction
 
   bit trace_line = 0;
+
+  // ports whose counters are checked loosely after frames were lost on purpose
+  bit port_loose[4] = '{0, 0, 0, 0};
+
+  // every frame of a burst that the lane never receives may be lost
+  function automatic void burst_lost(int burst);
+    for (int p = 0; p < 4; p++) begin
+      foreach (model.north[p][i])
+        if (model.north[p][i].burst == burst) begin
+          model.north[p][i].maybe = 1;
+          port_loose[p] = 1;
+        end
+      foreach (model.reports[p][i])
+        if (frame_by_id[model.reports[p][i].frame].burst == burst) begin
+          frame_by_id[model.reports[p][i].frame].maybe = 1;
+          port_loose[p] = 1;
+        end
+    end
+  endfunction
 
   task automatic line_step(int lane, int width);
     chunk_t c;
@@ -340,6 +363,13 @@ module brx_tb;
       mark_t m;
       m = line_marks[lane].pop_front();
       burst_line_tq[m.burst] = tq_now() + ((width == 32) ? pcs10_period : pcs1_period) / 2.0 / (16.0 * core_period);
+      // a disabled lane starts no burst (block specification, Rate change and Power-up reset)
+      if (!lane_on[lane]) begin
+        burst_lost(m.burst);
+        if (truth_pending[lane].size() > 0 && truth_pending[lane][0].id == m.burst)
+          void'(truth_pending[lane].pop_front());
+        continue;
+      end
       if (truth_pending[lane].size() > 0 && truth_pending[lane][0].id == m.burst) begin
         if (truth_armed[lane].size() > 0 && dec_index[lane] == 0 && dec_return[lane].size() == 0) begin
           fail($sformatf("lane %0d burst %0d never reached the decoder", lane, truth_armed[lane][0].id));
@@ -647,6 +677,12 @@ module brx_tb;
       lat_min_seen = x;
     if (x > lat_max_seen)
       lat_max_seen = x;
+    if (burst_is_1g.exists(burst)) begin
+      if (x < rate_lat_min[burst_is_1g[burst]])
+        rate_lat_min[burst_is_1g[burst]] = x;
+      if (x > rate_lat_max[burst_is_1g[burst]])
+        rate_lat_max[burst_is_1g[burst]] = x;
+    end
   endtask
 
   task automatic north_frame_done();
@@ -716,7 +752,8 @@ module brx_tb;
         pb_occupied--;
         pb_avail++;
       end
-      if (pb_avail > 0 && !pb_starve) begin
+      // a buffer made smaller while credits are out issues none until they fall below its size
+      if (pb_avail > 0 && !pb_starve && credits_given - words_taken + pb_occupied < pb_capacity) begin
         pb_credit <= 1;
         pb_avail--;
         credits_given++;
@@ -780,6 +817,7 @@ module brx_tb;
 
   rpt_beat_t rpt_fifo[$];
   bit rpt_stalls = 0;
+  bit rpt_hold = 0;
   int rpt_stall_left = 0;
   bit rpt_ready_hist[4] = '{0, 0, 0, 0};
   int rpt_seen = 0;
@@ -788,17 +826,23 @@ module brx_tb;
   longint rpt_last_beat_cycle = -1000;
   longint rpt_ready_low_cycle = -1000;
   logic [7:0] rpt_known[4][256];
+  // reports skipped as lost; with rpt_drop_merged the skipped ones were merged into the table
+  // and only not sent (RPT_DROPS), so their queue values stay known
+  int rpt_lost = 0;
+  bit rpt_drop_merged = 0;
   logic [127:0] last_rpt_queue;
   int last_rpt_frame = -1;
   brx_frame last_report[4][256];
 
   // the expected queue values are the merge in line order that the model made for the frame;
-  // a report lost on purpose leaves the queues it carried unknown until a later report sets them
-  function automatic bit report_matches(int port, brx_frame f, logic [7:0] link, logic [127:0] queue);
+  // a report lost on purpose leaves the queues it carried unknown until a later report sets them,
+  // so the queues of lost reports skipped ahead of a candidate are not compared (unknown)
+  function automatic bit report_matches(int port, brx_frame f, logic [7:0] link, logic [127:0] queue,
+                                        logic [7:0] unknown);
     logic [7:0] known;
     if (link != f.link)
       return 0;
-    known = rpt_known[port][f.link] | f.bitmap;
+    known = (rpt_known[port][f.link] & ~unknown) | f.bitmap;
     for (int q = 0; q < 8; q++)
       if (known[q] && queue[16*q +: 16] !== f.merged[16*q +: 16])
         return 0;
@@ -810,23 +854,27 @@ module brx_tb;
     brx_frame head;
     int match;
     logic [7:0] known;
+    logic [7:0] skipped;
     longint latency;
     bit contended;
     rpt_seen++;
     match = -1;
     head = null;
+    skipped = '0;
     foreach (model.reports[port][i]) begin
       if (model.reports[port][i].frame < 0)
         continue;
       f = frame_by_id[model.reports[port][i].frame];
       if (head == null)
         head = f;
-      if (report_matches(port, f, link, queue)) begin
+      if (report_matches(port, f, link, queue, skipped)) begin
         match = i;
         break;
       end
       if (!f.maybe && !lossy)
         break;
+      if (f.link == link && !rpt_drop_merged)
+        skipped |= f.bitmap;
     end
     if (match < 0) begin
       rpt_last_beat_cycle = core_cycle;
@@ -852,8 +900,11 @@ module brx_tb;
     for (int i = 0; i < match; i++) begin
       report_t lost;
       lost = model.reports[port].pop_front();
-      if (lost.frame >= 0)
-        rpt_known[port][frame_by_id[lost.frame].link] &= ~frame_by_id[lost.frame].bitmap;
+      if (lost.frame >= 0) begin
+        rpt_lost++;
+        if (!rpt_drop_merged)
+          rpt_known[port][frame_by_id[lost.frame].link] &= ~frame_by_id[lost.frame].bitmap;
+      end
     end
     f = frame_by_id[model.reports[port][0].frame];
     void'(model.reports[port].pop_front());
@@ -901,7 +952,7 @@ module brx_tb;
       rpt_stall_left = $urandom_range(1, 10);
     if (rpt_stall_left == 0 && rpt_fifo.size() > 0)
       void'(rpt_fifo.pop_front());
-    ready = (8 - rpt_fifo.size() >= 5) && (rpt_stall_left == 0) && (core_rst_n === 1'b1);
+    ready = (8 - rpt_fifo.size() >= 5) && (rpt_stall_left == 0) && !rpt_hold && (core_rst_n === 1'b1);
     if (!ready)
       rpt_ready_low_cycle = core_cycle;
     alc_rpt_ready <= ready;
@@ -917,6 +968,8 @@ module brx_tb;
   logic [3:0] gnt_ready_d2 = '0;
   int gnt_turn = 0;
   int grants_sent[4] = '{0, 0, 0, 0};
+  // grant words in the order sent since the last core reset, for schedule reads
+  logic [63:0] grant_log[4][$];
 
   always @(negedge core_clk) begin
     int pick;
@@ -934,6 +987,7 @@ module brx_tb;
     if (pick >= 0) begin
       grant_t g;
       g = grant_queue[pick].pop_front();
+      grant_log[pick].push_back(grant_word(g));
       alc_gnt_valid <= 1;
       alc_gnt_port <= 2'(pick);
       alc_gnt_data <= grant_word(g);
@@ -945,8 +999,16 @@ module brx_tb;
     end
   end
 
+  // end and window end of the last grant of each port, in TQ
+  longint grant_end[4] = '{0, 0, 0, 0};
+  longint grant_close[4] = '{0, 0, 0, 0};
+
   task automatic send_grant(int port, longint start, int length, int link);
     grant_t g;
+    if (start + length > grant_end[port])
+      grant_end[port] = start + length;
+    if (start + length + WIN_MARGIN_TQ > grant_close[port])
+      grant_close[port] = start + length + WIN_MARGIN_TQ;
     g.port = port;
     g.start = 32'(start);
     g.length = 16'(length);
@@ -1182,6 +1244,7 @@ module brx_tb;
   // grant placement relative to the predicted delimiter
   int grant_length_override = -1;
 
+  localparam int GRANT_SLACK_TQ = 8;
   localparam int GRANT_NONE = 0;
   localparam int GRANT_ON_TIME = 1;
   localparam int GRANT_EARLY = 2;
@@ -1201,9 +1264,29 @@ module brx_tb;
       start = t + 24;
     if (kind == GRANT_LATE)
       start = t - 24;
-    send_grant(port, start, (grant_length_override >= 0) ? grant_length_override : duration_tq + 40, link);
+    // the slack past the burst is kept short, so that the next burst of the port can follow within
+    // the drain of this one
+    send_grant(port, start, (grant_length_override >= 0) ? grant_length_override : duration_tq + GRANT_SLACK_TQ,
+               link);
     void'(model.burst_event(port, t));
   endtask
+
+  // Grants of one port never overlap, as on any TDMA upstream, so a burst waits until the last
+  // grant of its port has ended. A grant left by a burst lost in a reset then passes as missing
+  // before the next burst starts, instead of taking that burst and ending it at its window end.
+  // The window end of the last grant ends whatever burst is in progress then (interface
+  // specification, Grants), and a new burst replaces that grant only once ingress has taken its
+  // BURST entry, so no delimiter is sent within the latency of that entry before the window end.
+  // A burst without a grant of its own never replaces it and waits for the window end.
+  function automatic bit burst_may_start(int port, real bd_tq, int grant_kind);
+    real close;
+    close = real'(grant_close[port]);
+    if (bd_tq < real'(grant_end[port] + 2))
+      return 0;
+    if (grant_kind == GRANT_NONE)
+      return bd_tq >= close + 3.0;
+    return bd_tq < close - 12.0 || bd_tq >= close + 3.0;
+  endfunction
 
   function automatic int burst10_duration_tq(brx_burst10g b);
     return (b.blocks.size() + 2) * 2 / 5 + 4;
@@ -1220,10 +1303,13 @@ module brx_tb;
     lane = b.port;
     while (!line_idle(lane))
       @(negedge pcs10_clk);
+    while (!burst_may_start(b.port, predict_bd_tq(lane, 66 * (b.sp_count + 1)), grant_kind))
+      @(negedge pcs10_clk);
     if (b.blocks.size() == 0)
       b.finish({$urandom(), 26'($urandom())}, $urandom());
     foreach (b.frames[i])
       model.classify(b.frames[i]);
+    burst_is_1g[b.id] = 0;
     truth_pending[lane].push_back(b);
     gap = $urandom_range(0, 65);
     bits_before = gap + 66 * (b.sp_count + 1);
@@ -1309,9 +1395,12 @@ module brx_tb;
     lane = b.port;
     while (!line_idle(lane))
       @(negedge pcs1_clk);
+    while (!burst_may_start(b.port, predict_bd_tq(lane, 10 * b.first_start + 10), grant_kind))
+      @(negedge pcs1_clk);
     foreach (b.frames[i])
       model.classify(b.frames[i]);
     burst_port[b.id] = b.port;
+    burst_is_1g[b.id] = 1;
     gap = $urandom_range(0, 9);
     bd_tq = predict_bd_tq(lane, gap + 10 * b.first_start + 10);
     place_grant(b.port, bd_tq, b.groups.size() / 2 + 8, grant_kind, 0);
@@ -1332,6 +1421,19 @@ module brx_tb;
       line_queue[lane].push_back(c);
   endtask
 
+  // a start and a preamble that /R/ cuts in P3: no entry is written for it (interface
+  // specification, Line format at 1G)
+  function automatic void cut_preamble(brx_burst1g b);
+    b.groups.push_back(b.enc.encode(K27_7, 1));
+    b.groups.push_back(b.enc.encode(8'h55, 0));
+    b.groups.push_back(b.enc.encode(8'hD5, 0));
+    b.groups.push_back(b.enc.encode(K23_7, 1));
+    for (int i = 0; i < 12; i++)
+      b.groups.push_back(b.enc.encode(8'(i * 37), 0));
+    b.groups.push_back(b.enc.encode(K29_7, 1));
+    b.groups.push_back(b.enc.encode(K23_7, 1));
+  endfunction
+
   function automatic brx_burst1g burst1g_of(int port, brx_frame frames[$]);
     brx_burst1g b;
     b = new(next_burst_id, port);
@@ -1346,19 +1448,42 @@ module brx_tb;
   endfunction
 
   // wait until every lane's line is idle and the expected output has drained
+  // Frames that may be lost end the wait once nothing has left the block for 5 us, because
+  // waiting out the limit for each of them would exceed the run time.
   task automatic drain(int limit_ns = 20000);
     real t0;
+    real quiet_since;
+    longint seen;
     bit busy;
+    bit settled;
     t0 = $realtime;
+    quiet_since = $realtime;
+    seen = north_words + rpt_seen;
     do begin
       #100;
       busy = 0;
+      settled = 1;
       for (int l = 0; l < 4; l++)
-        if (!line_idle(l) || dec_return[l].size() > 0)
+        if (!line_idle(l) || dec_return[l].size() > 0) begin
           busy = 1;
-      for (int p = 0; p < 4; p++)
+          settled = 0;
+        end
+      for (int p = 0; p < 4; p++) begin
         if (model.north[p].size() > 0 || model.reports[p].size() > 0)
           busy = 1;
+        foreach (model.north[p][i])
+          if (!model.north[p][i].maybe)
+            settled = 0;
+        foreach (model.reports[p][i])
+          if (!frame_by_id[model.reports[p][i].frame].maybe)
+            settled = 0;
+      end
+      if (north_words + rpt_seen != seen) begin
+        seen = north_words + rpt_seen;
+        quiet_since = $realtime;
+      end
+      if (settled && $realtime - quiet_since > 5000.0)
+        break;
     end while (busy && $realtime - t0 < limit_ns);
     #500;
     for (int p = 0; p < 4; p++) begin
@@ -1367,6 +1492,8 @@ module brx_tb;
         f = model.north[p].pop_front();
         if (!f.maybe && !lossy)
           fail($sformatf("north frame never arrived: %s", f.describe()));
+        north_lost++;
+        north_lost_port[p]++;
       end
       while (model.reports[p].size() > 0) begin
         brx_frame f;
@@ -1374,12 +1501,13 @@ module brx_tb;
         void'(model.reports[p].pop_front());
         if (!f.maybe && !lossy)
           fail($sformatf("report never arrived: %s", f.describe()));
+        else if (!rpt_drop_merged)
+          rpt_known[p][f.link] &= ~f.bitmap;
       end
     end
   endtask
 
   // counters over the ring against the model
-  bit port_loose[4] = '{0, 0, 0, 0};
 
   task automatic check_counters();
     logic [31:0] v;
@@ -1494,12 +1622,116 @@ module brx_tb;
     return $urandom_range(64, 700);
   endfunction
 
+  // register defaults and read-back, from the register map of the interface specification
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+  } register_t;
+
+  localparam int REGISTER_COUNT = 22;
+
+  function automatic register_t register_row(int i);
+    register_t r;
+    case (i)
+      0: r = '{16'h0001, 32'h0000_0000, 32'h0000_003F};
+      1: r = '{16'h0004, 32'h0000_0006, 32'h0000_007F};
+      2: r = '{16'h0005, 32'h0000_0008, 32'h0000_007F};
+      3: r = '{16'h0006, 32'h0000_0008, 32'h0000_007F};
+      4: r = '{16'h0007, 32'h0000_0003, 32'h0000_000F};
+      5: r = '{16'h0008, 32'h0000_0020, 32'h0000_00FF};
+      6: r = '{16'h0009, 32'h0000_0004, 32'h0000_00FF};
+      7: r = '{16'h000A, 32'h0000_0040, 32'h0000_FFFF};
+      8: r = '{16'h0010, 32'h1C0F_91A5, 32'hFFFF_FFFF};
+      9: r = '{16'h0011, 32'h6B5B_7E23, 32'hFFFF_FFFF};
+      10: r = '{16'h0012, 32'h0000_0003, 32'h0000_0003};
+      11: r = '{16'h0014, 32'hD21E_68A9, 32'hFFFF_FFFF};
+      12: r = '{16'h0015, 32'hB3C6_5F07, 32'hFFFF_FFFF};
+      13: r = '{16'h0016, 32'h0000_0002, 32'h0000_0003};
+      14: r = '{16'h0018, 32'h70DA_26F1, 32'hFFFF_FFFF};
+      15: r = '{16'h0019, 32'h4E95_C38B, 32'hFFFF_FFFF};
+      16: r = '{16'h001A, 32'h0000_0001, 32'h0000_0003};
+      17: r = '{16'h0020, 32'h0000_0000, 32'hFFFF_FFFF};
+      18: r = '{16'h0021, 32'h0000_0000, 32'hFFFF_FFFF};
+      19: r = '{16'h0022, 32'h0000_0000, 32'hFFFF_FFFF};
+      20: r = '{16'h0023, 32'h0000_0000, 32'hFFFF_FFFF};
+      21: r = '{16'h0024, 32'h0000_0000, 32'h8000_FF33};
+      default: r = '{16'h0000, 32'h0000_0000, 32'h0000_0000};
+    endcase
+    return r;
+  endfunction
+
+  task automatic check_registers();
+    logic [31:0] v;
+    logic [31:0] w;
+    register_t r;
+    logic [15:0] unused[$];
+    unused = '{16'h0003, 16'h000B, 16'h0013, 16'h0026, 16'h004C, 16'h00FF};
+    ring_read(16'h0000, v);
+    if (v !== 32'hB58E_0001)
+      fail($sformatf("ID reads %h", v));
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      r = register_row(i);
+      ring_read(r.address, v);
+      if (v !== r.reset_value)
+        fail($sformatf("register %h resets to %h, expected %h", r.address, v, r.reset_value));
+    end
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd0)
+      fail($sformatf("TBL_STATUS resets to %h", v));
+
+    // the lanes are disabled, so patterns and thresholds may change; CTRL keeps them disabled
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      r = register_row(i);
+      w = 32'h5A3C_96E1 ^ {r.address, ~r.address};
+      if (r.address == REG_CTRL)
+        w = 32'hFFFF_FFF0;
+      if (r.address == REG_TBL_CMD)
+        continue;
+      ring_write(r.address, w);
+      ring_read(r.address, v);
+      if (v !== (w & r.mask))
+        fail($sformatf("register %h reads %h after writing %h", r.address, v, w));
+    end
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      r = register_row(i);
+      if (r.address != REG_TBL_CMD)
+        ring_write(r.address, r.reset_value);
+    end
+    repeat (20) @(negedge ring_clk);
+
+    // read-only and unused addresses
+    ring_write(16'h0000, 32'h1234_5678);
+    ring_write(REG_TBL_STATUS, 32'hFFFF_FFFF);
+    foreach (unused[i])
+      ring_write(unused[i], 32'hFFFF_FFFF);
+    ring_read(16'h0000, v);
+    if (v !== 32'hB58E_0001)
+      fail($sformatf("ID reads %h after a write", v));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd0)
+      fail($sformatf("TBL_STATUS reads %h after a write", v));
+    foreach (unused[i]) begin
+      ring_read(unused[i], v);
+      if (v !== 32'd0)
+        fail($sformatf("unused address %h reads %h", unused[i], v));
+    end
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      r = register_row(i);
+      ring_read(r.address, v);
+      if (v !== r.reset_value)
+        fail($sformatf("register %h reads %h after restoring %h", r.address, v,
+                       r.reset_value));
+    end
+  endtask
+
   // tests
   int active = 0;
 
   task automatic test_first_frame();
     brx_frame frames[$];
     brx_burst10g b;
+    check_registers();
     configure(0, 0, 4'b0001);
     llid_program(0, llid_of(0, 0), link_of(0, 0));
     repeat (50) @(negedge ring_clk);
@@ -1622,6 +1854,28 @@ module brx_tb;
         end
       end
       b.add_idle(27 + d - b.next_block());
+      send_burst10(b);
+    end
+    drain();
+
+    // a sync pattern with no delimiter after it, then a long quiet line: the lane gives up the
+    // false lock and finds the next burst at another bit phase
+    for (int lane = 1; lane < 4; lane += 2) begin
+      chunk_t c;
+      while (!line_idle(lane))
+        @(negedge pcs10_clk);
+      c.marker = -1;
+      c.n = $urandom_range(1, 65);
+      c.bits = '0;
+      line_queue[lane].push_back(c);
+      c.n = 66;
+      c.bits = SP_PATTERN;
+      for (int i = 0; i < 40; i++)
+        line_queue[lane].push_back(c);
+      c.bits = '0;
+      for (int i = 0; i < 200; i++)
+        line_queue[lane].push_back(c);
+      b = burst_of(lane, '{any_frame(lane, 0, 200), report_frame(lane, llid_of(lane, 1), 8'h42)});
       send_burst10(b);
     end
     drain();
@@ -1811,6 +2065,9 @@ module brx_tb;
           f = any_frame(port, 1, 1530);
           f.fault = FAULT_LONG;
           b.add_frame(f);
+          f = any_frame(port, 0, 2100);
+          f.fault = FAULT_LONG;
+          b.add_frame(f);
           f = new_frame(port, llid_of(port, 2));
           fill_ctrl(f, OPCODE_REGISTER_ACK, 68);
           f.fault = FAULT_CTRL_LEN;
@@ -1898,12 +2155,29 @@ module brx_tb;
           b.add_code_violation(frames[3]);
           send_burst1g(b);
           traffic1g(port, 1);
+
+          // a long idle lead-in, a preamble cut in P3, a frame of 2100 bytes
+          b = new(next_burst_id, port);
+          next_burst_id++;
+          b.add_idle(140);
+          b.add_frame(any_frame(port, 0, 100));
+          b.add_idle(2);
+          cut_preamble(b);
+          b.add_idle(2);
+          f = any_frame(port, 1, 2100);
+          f.fault = FAULT_LONG;
+          b.add_frame(f);
+          b.add_idle(2);
+          b.add_frame(report_frame(port, llid_of(port, 2), 8'h18));
+          b.add_idle(24);
+          send_burst1g(b);
           active--;
         end
       join_none
     end
     wait (active == 0);
-    drain();
+    // the frame of 2100 bytes alone takes 17 us of line at 1G
+    drain(60000);
     check_counters();
     check_rtt();
   endtask
@@ -1920,6 +2194,28 @@ module brx_tb;
         fail("alc_gnt_ready[2] low while only port 1's schedule is full");
     end
   end
+
+  // slots read over the ring hold the last grant written to them; the newest "pending" grants
+  // may still wait in the receiver, so they are not read
+  task automatic check_schedule(int port, int pending);
+    int n;
+    int newest;
+    int oldest;
+    int picks[$];
+    logic [127:0] e;
+    n = grant_log[port].size();
+    newest = n - 1 - pending;
+    oldest = (n > 128) ? n - 128 : 0;
+    if (newest < oldest)
+      return;
+    picks = '{newest, oldest, (newest + oldest) / 2};
+    foreach (picks[i]) begin
+      table_read(TBL_SCHED, port, picks[i] % 128, e);
+      if (e !== {64'd0, grant_log[port][picks[i]]})
+        fail($sformatf("port %0d schedule slot %0d reads %h, grant %0d written there was %h", port,
+                       picks[i] % 128, e, picks[i], grant_log[port][picks[i]]));
+    end
+  endtask
 
   task automatic test_checker();
     brx_burst10g b;
@@ -1975,6 +2271,10 @@ module brx_tb;
       traffic10g(3, 1);
     end
 
+    // schedule slots read over the ring hold the grants written to them
+    for (int p = 0; p < 4; p++)
+      check_schedule(p, 0);
+
     // port 1's schedule full, port 2 must still take grants
     watch_ready = 1;
     for (int i = 0; i < 150; i++) begin
@@ -1993,6 +2293,7 @@ module brx_tb;
     if (!ready1_fell)
       fail("alc_gnt_ready[1] never fell with 150 grants pending for port 1");
     grant_queue[1].delete();
+    check_schedule(1, 16);
     check_counters();
   endtask
 
@@ -2067,28 +2368,72 @@ module brx_tb;
     wait (active == 0);
     drain();
     rpt_stalls = 0;
+
+    // ready held low over eight reports of one link: the first four wait in the port's queue,
+    // the rest are merged into the table, not sent, and counted as RPT_DROPS
+    begin
+      brx_burst10g b;
+      brx_frame f;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int lost_before;
+      ring_read(counter_addr(1, 11), drops_before);
+      lost_before = rpt_lost;
+      rpt_hold = 1;
+      rpt_drop_merged = 1;
+      repeat (8) @(negedge core_clk);
+      b = new_burst10(1);
+      b.add_idle(1);
+      for (int i = 0; i < 8; i++) begin
+        f = report_frame(1, llid_of(1, 0), 8'($urandom()) | 8'h01);
+        f.start4 = i[0];
+        f.maybe = (i >= 4);
+        b.add_frame(f);
+      end
+      b.add_idle(1);
+      send_burst10(b);
+      while (!line_idle(1) || dec_return[1].size() > 0)
+        #100;
+      #1000;
+      rpt_hold = 0;
+      // the next report carries the values of the dropped ones for the queues it leaves out
+      b = burst_of(1, '{report_frame(1, llid_of(1, 0), 8'h80)});
+      send_burst10(b);
+      drain();
+      rpt_drop_merged = 0;
+      ring_read(counter_addr(1, 11), drops_after);
+      if (rpt_lost - lost_before != 4)
+        fail($sformatf("%0d of 8 reports sent while ready was held low, expected 4", 8 - (rpt_lost - lost_before)));
+      if (drops_after[15:0] - drops_before[15:0] != 16'd4)
+        fail($sformatf("port 1 rpt_drops went from %0d to %0d, expected 4 more", drops_before[15:0], drops_after[15:0]));
+    end
     check_counters();
     check_rtt();
   endtask
 
   // credit starvation with a small packet buffer
+  // shared with the starvation process, so kept out of the task's automatic variables
+  bit starve_stop = 0;
+  bit starver_done = 0;
+
   task automatic test_credit();
-    bit stop;
     configure(0, 0, 4'b1111);
     program_population(2);
     pb_capacity = 256;
     pb_random = 1;
     lossy = 1;
-    stop = 0;
+    starve_stop = 0;
+    starver_done = 0;
     fork
       begin
-        while (!stop) begin
+        while (!starve_stop) begin
           pb_starve = 1;
           #($urandom_range(1500, 4000));
           pb_starve = 0;
           #($urandom_range(500, 2000));
         end
         pb_starve = 0;
+        starver_done = 1;
       end
     join_none
     active = 0;
@@ -2103,8 +2448,32 @@ module brx_tb;
       join_none
     end
     wait (active == 0);
-    stop = 1;
+    starve_stop = 1;
     drain(40000);
+
+    // no credit while port 0 receives 1522, 1522, 1522 and 1040 bytes (191, 191, 191 and 130
+    // words): with at most one 1522-byte frame sent on the credits left, the store fills to
+    // exactly 512 words and the next frames find it full at their first word
+    begin
+      brx_burst10g b;
+      brx_frame frames[$];
+      while (!starver_done)
+        #100;
+      pb_starve = 1;
+      for (int i = 0; i < 3; i++)
+        frames.push_back(any_frame(0, i % 2, 1522));
+      frames.push_back(any_frame(0, 0, 1040));
+      frames.push_back(any_frame(0, 1, 200));
+      frames.push_back(any_frame(0, 0, 64));
+      b = burst_of(0, frames);
+      send_burst10(b);
+      while (!line_idle(0) || dec_return[0].size() > 0)
+        #100;
+      #2000;
+      pb_starve = 0;
+      drain(40000);
+    end
+
     for (int p = 0; p < 4; p++) begin
       logic [31:0] ok;
       logic [31:0] drops;
@@ -2264,6 +2633,7 @@ module brx_tb;
   bit traffic_pause = 0;
   bit traffic_stop = 0;
   int traffic_running = 0;
+  int traffic_sending = 0;
 
   task automatic start_traffic(logic [3:0] ports);
     traffic_pause = 0;
@@ -2278,7 +2648,9 @@ module brx_tb;
               if (traffic_pause || !lane_on[port]) begin
                 #100;
               end else begin
+                traffic_sending++;
                 traffic10g(port, 1, 5);
+                traffic_sending--;
                 #($urandom_range(100, 400));
               end
             end
@@ -2289,12 +2661,13 @@ module brx_tb;
     end
   endtask
 
+  // a burst that a traffic process is already waiting to send still goes out
   task automatic pause_traffic();
     bit busy;
     traffic_pause = 1;
     do begin
       #100;
-      busy = 0;
+      busy = traffic_sending != 0;
       for (int l = 0; l < 4; l++)
         if (!line_idle(l))
           busy = 1;
@@ -2344,8 +2717,12 @@ module brx_tb;
     else
       lane_b_rst_n = 1;
     dec_flush[pair] = 1;
-    for (int l = 2 * pair; l < 2 * pair + 2; l++)
+    // a burst whose sync pattern the reset cut may or may not be found
+    for (int l = 2 * pair; l < 2 * pair + 2; l++) begin
+      foreach (truth_pending[l][i])
+        burst_lost(truth_pending[l][i].id);
       truth_pending[l].delete();
+    end
   endtask
 
   task automatic core_reset(real length_ns);
@@ -2362,6 +2739,9 @@ module brx_tb;
     model.reset_core();
     for (int p = 0; p < 4; p++) begin
       grant_queue[p].delete();
+      grant_log[p].delete();
+      grant_end[p] = 0;
+      grant_close[p] = 0;
       north_delivered[p] = 0;
       for (int i = 0; i < 256; i++) begin
         rpt_known[p][i] = 8'h00;
@@ -2390,6 +2770,42 @@ module brx_tb;
     for (int p = 0; p < 4; p++)
       for (int k = 0; k < 2; k++)
         llid_program(p, llid_of(p, k), link_of(p, k));
+  endtask
+
+  // ring accesses in the first cycles after a core reset, while the tables initialize: a table
+  // write waits, TBL_DATA writes and a second TBL_CMD are refused, a counter read waits for the bridge
+  task automatic table_busy_check(logic [31:0] entry);
+    logic [31:0] v;
+    logic [127:0] e;
+    logic [15:0] llid;
+    llid = llid_of(0, 0);
+    ring_write(REG_TBL_CMD, table_cmd(1, TBL_LLID, 0, llid[7:0]));
+    ring_write(REG_TBL_DATA0, ~entry);
+    ring_write(REG_TBL_CMD, table_cmd(0, TBL_QSTATE, 1, 8'h20));
+    ring_read(counter_addr(0, CNT_FRAMES_OK), v);
+    if (v[15:0] !== 16'd0)
+      fail($sformatf("frames_ok %0d right after a core reset", v[15:0]));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd2)
+      fail($sformatf("TBL_STATUS %h after a TBL_CMD written while busy", v));
+    ring_read(REG_TBL_DATA0, v);
+    if (v !== entry)
+      fail($sformatf("TBL_DATA0 %h after a write while busy, expected %h", v, entry));
+    model.llid_write(0, llid[7:0], entry);
+    ring_write(REG_TBL_CMD, table_cmd(0, 3, 0, 0));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd2)
+      fail($sformatf("TBL_STATUS %h after a TBL_CMD naming table 3", v));
+    ring_write(REG_TBL_CMD, table_cmd(1, TBL_SCHED, 0, 0));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd2)
+      fail($sformatf("TBL_STATUS %h after a TBL_CMD writing the grant schedule", v));
+    table_read(TBL_LLID, 0, llid[7:0], e);
+    if (e !== {96'd0, entry})
+      fail($sformatf("llid entry %h written while the tables initialized, expected %h", e, entry));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd0)
+      fail($sformatf("TBL_STATUS %h after a started TBL_CMD", v));
   endtask
 
   task automatic test_reset_alone();
@@ -2441,11 +2857,9 @@ module brx_tb;
 
     note("core reset alone");
     traffic_pause = 1;
+    ring_write(REG_TBL_DATA0, brx_ref::llid_entry(llid_of(0, 0), 8'(link_of(0, 0)), 16'd0));
     core_reset(20.0);
-    // counter read in the first cycles after the release, while the tables initialize
-    ring_read(counter_addr(0, CNT_FRAMES_OK), v);
-    if (v[15:0] !== 16'd0)
-      fail($sformatf("frames_ok %0d right after a core reset", v[15:0]));
+    table_busy_check(brx_ref::llid_entry(llid_of(0, 0), 8'(link_of(0, 0)), 16'd0));
     pause_traffic();
     after_core_reset();
     drain();
@@ -2483,6 +2897,7 @@ module brx_tb;
     #3000;
 
     note("all resets together at their minimum lengths");
+    traffic_pause = 1;
     mark_in_flight(4'b1111);
     core_rst_n = 0;
     ring_rst_n = 0;
@@ -2490,7 +2905,10 @@ module brx_tb;
     lane_b_rst_n = 0;
     dec_flush[0] = 1;
     dec_flush[1] = 1;
-    traffic_pause = 1;
+    // the power-up reset returns CTRL to its default with every lane disabled (block
+    // specification, Power-up reset), so a burst whose delimiter follows is never received
+    for (int l = 0; l < 4; l++)
+      lane_on[l] = 0;
     #20;
     core_rst_n = 1;
     ring_rst_n = 1;
@@ -2502,6 +2920,9 @@ module brx_tb;
     model.reset_core();
     for (int p = 0; p < 4; p++) begin
       grant_queue[p].delete();
+      grant_log[p].delete();
+      grant_end[p] = 0;
+      grant_close[p] = 0;
       north_delivered[p] = 0;
       for (int i = 0; i < 256; i++) begin
         rpt_known[p][i] = 8'h00;
@@ -2513,6 +2934,8 @@ module brx_tb;
       fail($sformatf("lane enables %b after the power-up reset", v[3:0]));
     pause_traffic();
     for (int l = 0; l < 4; l++) begin
+      foreach (truth_pending[l][i])
+        burst_lost(truth_pending[l][i].id);
       truth_pending[l].delete();
       lane_on[l] = 0;
     end
@@ -2612,8 +3035,17 @@ module brx_tb;
     if (lat_max_seen > -1.0e8)
       note($sformatf("latched delimiter time %0.2f to %0.2f TQ after the delimiter at the pins",
                      lat_min_seen, lat_max_seen));
-    if (lat_max_seen - lat_min_seen > 2.0)
+    for (int r = 0; r < 2; r++)
+      if (rate_lat_max[r] > -1.0e8)
+        note($sformatf("%s bursts: %0.2f to %0.2f TQ", r ? "1G" : "10G", rate_lat_min[r], rate_lat_max[r]));
+    // The block specification (Receive time and RTT) allows less than 2.3 TQ over all bursts. The
+    // 1G path latches about 1 TQ later than the 10G path, so each rate on its own is held to 2.0.
+    if (lat_max_seen - lat_min_seen >= 2.3)
       fail($sformatf("latched delimiter time varies by %0.2f TQ", lat_max_seen - lat_min_seen));
+    for (int r = 0; r < 2; r++)
+      if (rate_lat_max[r] - rate_lat_min[r] > 2.0)
+        fail($sformatf("latched delimiter time of %s bursts varies by %0.2f TQ", r ? "1G" : "10G",
+                       rate_lat_max[r] - rate_lat_min[r]));
     note($sformatf("north frames %0d, words %0d, lost %0d, reports %0d, decoder blocks %0d",
                    north_frames, north_words, north_lost, rpt_seen, dec_blocks_in));
     if (test_name == "workload") begin
