@@ -7,8 +7,8 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 155,000 cells. It is **not signed off**: the first pass from placement to GDS is under way, and the whole
-sign-off run has not been made.
+and about 155,000 cells. It is **not signed off**: the first pass reached a routed database and GDS with no router
+violation (run r005), and its whole sign-off run has been started but has not finished.
 
 ![layout after the clock tree](doc/images/brx_cts.png)
 
@@ -24,6 +24,7 @@ across the full height.
 | core_clk setup at SS, after the tree | 0 at sign-off | +1.1 ps with placement parasitics; -243.8 ps, TNS -60.5 ns with global-route parasitics | r005, 3c3668e |
 | Hold at FF and SS, after the tree | >= 0 | -69.0 ps at global route (core_clk); the lane start set pins at -108 ps are now a bounded crossing (e6330cf) | r005, 3c3668e |
 | Global-route overflow | 0 | 0 | r005, 3c3668e |
+| Detailed-route violations | 0 | 0, 1,484,755 um of wire | r005, 3c3668e |
 | Skew per domain | <= 80 ps | not measured on the routed block; 25.6 to 80.6 ps at SS on a trial tree with placement parasitics | trial for scripts/clock_report.tcl, 829be0d |
 | Insertion, core_clk | <= 350 ps | not measured on the routed block; 442 ps at SS on the trial tree | same |
 | Insertion through each mux | <= 420 ps | not measured on the routed block; 629 to 671 ps at SS on the trial tree | same |
@@ -35,7 +36,7 @@ across the full height.
 | Cells | about 50,000 planned | 155,423 synthesized at CORR_OFFSETS 8, 171,068 after the tree | r005, 3c3668e |
 | REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 (RTL bench); 26, 26, 26, 25 on the synthesized netlist from four starts | signoff bench on db7958f; make report-bound on the e538703 netlist |
 | North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench on db7958f |
-| Bench runs passing | 12 of 12 | 10 of 12 (reset_alone and reset_all fail) | signoff bench on db7958f |
+| Bench runs passing | 12 of 12 | 12 of 12; FIGURE egress_gbps 55.97, report_cycles 25 | signoff --only lock,design,bench on 51646ed |
 | Mux switching, netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the e538703 netlist |
 | Crossings | every one listed | 23 of 23 items pass on the r005 tree database | signoff --only crossings, d516403 |
 | IR drop, routing, DRC, LVS, power | see the specification | not run yet | |
@@ -53,10 +54,9 @@ four-state reset simulation, the mux switching test and the REPORT bound on netl
 clock-domain crossing listed.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
-- Two bench runs fail (reset_alone, reset_all); signoff/pending gives each first mismatch. While
-  they fail, coverage and mutants cannot be measured, so neither is in CI.
-- The 1G path keeps writing a frame's data words after an error, so a 1G REPORT hit by a code
-  violation can still pass its byte-64 verdict when its CRC is good; no bench run covers it.
+- Coverage and mutants are not measured yet on the RTL of 51646ed, whose bench passes, so
+  neither is in CI; the routed database of r005 still has the older RTL of e538703.
+- RTL freeze is not declared, because the whole sign-off run of r005 has not finished.
 - A 1G lane that sees only idles after synchronizing stays in burst, so step 2 of the rate change
   can wait forever; found by the mux switching test, which sends invalid code groups first.
 - Setup at global route misses by 243.8 ps on core_clk, and insertion misses at SS on the trial
@@ -64,7 +64,7 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 - The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
 - CI took about 34 minutes in its last trial, over the 20 it aims at; the function checks now run
   beside the flow.
-- Detailed routing, GDS, the hand-off views and the whole sign-off run are not done yet.
+- The hand-off views have not been built, and the whole sign-off run of r005 has not finished.
 
 ## Use
 
