@@ -59,8 +59,72 @@ Detailed route
 --------------
 
 Detailed routing on 8 threads grew to 46 GB resident, nearly all of the
-machine's 47 GB, and went on with swap added. The first iteration ended with 56,164 violations
-after 38 minutes.
+machine's 47 GB, and went on with swap added. It took 7,471 s and ended with
+no violation::
+
+   [INFO DRT-0199]   Number of violations = 56164.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6938.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 169.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1484755 um.
+
+Fill cells, the finishing stage (extraction with the platform's rules) and the
+GDS followed. The finishing stage's own static drop estimate read 3.93%; it is
+not the sign-off figure, which comes from the workload's power.
+
+Sign-off
+--------
+
+The whole sign-off ran on this database from a checkout of commit 4acd145
+(RTL of e538703), in five groups side by side (timing, layout, logic, decks,
+function) with 3 jobs each. The lock check was not applicable in that
+checkout, and the bench there still fails its two listed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, macros, grid, routing, power, ir
+     - pass (antenna not applicable)
+   * - drc, lvs
+     - pass
+   * - size, structure, equiv, crossings
+     - pass
+   * - rtl
+     - fail: 8,496 of 25,289 registers and 532 macro inputs differ from the RTL,
+       not diagnosed
+   * - corners, parasitics, clocks, sdc, exceptions
+     - pass
+   * - slack
+     - fail: setup -240.7 ps at SS (1,028 endpoints), output setup -164.8 ps,
+       hold -57.9 ps at FF (328 endpoints), shift recovery -838.6 ps at the
+       lane start set pins, shift hold -123.9 ps from scan_in
+   * - electrical
+     - fail: 2,450 slew violations at SS (801 ps against 320 ps), 2 capacitance
+   * - constrained
+     - fail: scan_out has no output delay in the functional modes
+   * - bench, gatesim
+     - the two reset runs fail on the RTL and on the synthesized and final
+       netlists from every start; the other ten runs pass everywhere
+   * - coverage, mutants
+     - not measured: coverage needs a passing bench, and test=rates fails on
+       the RTL as Yosys reads it with no mutant on
+
+Own checks on the routed netlist: the scan shift passes on all 16 chains
+(10,312 scan_clk cycles), the four-state run passes, and the mux switching
+test failed with exit 1; its log was not read. The clock report with the
+extracted SPEF fails at SS on insertion in every limited domain (core_clk
+545.8 ps, lane clocks 591.2 to 650.7 ps) and on skew for core_clk (187.1 ps)
+and lane_clk_b (91.2 ps); at FF only core_clk fails (159.3 ps skew, 367.5 ps
+insertion). Setup came out at -240.7 ps, close to the global-route estimate
+(-243.8 ps) and not to the placement estimate.
+
+Next: repair after the tree and at global route, an ECO on the routed
+database, the root cells held at their pins for the tree, scan_out budgets
+in the functional constraints, the shift recovery bound, and a diagnosis of
+the rtl check and the mux switching failure.
 
 Clock report trial
 ------------------

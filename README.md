@@ -8,7 +8,8 @@ consumed and their queue state goes to the grant allocator; a checker per port t
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
 and about 155,000 cells. It is **not signed off**: the first pass reached a routed database and GDS with no router
-violation (run r005), and its whole sign-off run has been started but has not finished.
+violation (run r005), and its whole sign-off run (r005) passes layout, DRC, LVS, equivalence and crossings but
+misses setup, hold, slew, skew and insertion; every miss is in signoff/pending.
 
 ![layout after the clock tree](doc/images/brx_cts.png)
 
@@ -25,6 +26,11 @@ across the full height.
 | Hold at FF and SS, after the tree | >= 0 | -69.0 ps at global route (core_clk); the lane start set pins at -108 ps are now a bounded crossing (e6330cf) | r005, 3c3668e |
 | Global-route overflow | 0 | 0 | r005, 3c3668e |
 | Detailed-route violations | 0 | 0, 1,484,755 um of wire | r005, 3c3668e |
+| Setup at SS, routed, extracted | >= 0 | -240.7 ps, 1,028 endpoints | r005 sign-off, 4acd145 |
+| Hold at FF, routed, extracted | >= 0 | -57.9 ps, 328 endpoints | r005 sign-off, 4acd145 |
+| Skew / insertion at SS, routed | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 187.1 / 545.8 ps, lane_clk_a 73.5 / 650.7 ps, lane_clk_b 91.2 / 617.2 ps | make clock-report on r005 |
+| IR drop, power, routing, DRC, LVS | see the specification | pass | r005 sign-off, 4acd145 |
+| Scan shift, four-state, routed netlist | pass | both pass | r005 |
 | Skew per domain | <= 80 ps | not measured on the routed block; 25.6 to 80.6 ps at SS on a trial tree with placement parasitics | trial for scripts/clock_report.tcl, 829be0d |
 | Insertion, core_clk | <= 350 ps | not measured on the routed block; 442 ps at SS on the trial tree | same |
 | Insertion through each mux | <= 420 ps | not measured on the routed block; 629 to 671 ps at SS on the trial tree | same |
@@ -39,7 +45,6 @@ across the full height.
 | Bench runs passing | 12 of 12 | 12 of 12; FIGURE egress_gbps 55.97, report_cycles 25 | signoff --only lock,design,bench on 51646ed |
 | Mux switching, netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the e538703 netlist |
 | Crossings | every one listed | 23 of 23 items pass on the r005 tree database | signoff --only crossings, d516403 |
-| IR drop, routing, DRC, LVS, power | see the specification | not run yet | |
 
 Every figure comes from the run record named in runs/.
 
@@ -64,7 +69,8 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 - The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
 - CI took about 34 minutes in its last trial, over the 20 it aims at; the function checks now run
   beside the flow.
-- The hand-off views have not been built, and the whole sign-off run of r005 has not finished.
+- The hand-off views have not been built. The mux switching test failed on the routed netlist,
+  cause not read. The rtl check fails on r005, not diagnosed.
 
 ## Use
 
