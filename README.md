@@ -64,6 +64,8 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 - RTL freeze is not declared, because the whole sign-off run of r005 has not finished.
 - A 1G lane that sees only idles after synchronizing stays in burst, so step 2 of the rate change
   can wait forever; found by the mux switching test, which sends invalid code groups first.
+- A BD is still refused when a drain outlasts the next burst and the sync pattern after it
+  (seen at a decoder latency of 120 cycles with 64-byte bursts in a debug bench).
 - Setup at global route misses by 243.8 ps on core_clk, and insertion misses at SS on the trial
   tree (the tree builder moves the mux output cells and test clock muxes to their sinks' centre).
 - The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
