@@ -236,7 +236,7 @@ module brx_rx8b10b (
   logic        end_pending;
 
   assign sync_gain = !sync_ok && enable && comma_hit[align] && (comma_count == 2'd2);
-  assign idle_end = in_burst && burst_seen_start && (frame_state == FRAME_IDLE) && is_idle && ({1'b0, idle_count} + 9'd1 >= {1'b0, cfg_idle_run});
+  assign idle_end = in_burst && (frame_state == FRAME_IDLE) && is_idle && ({1'b0, idle_count} + 9'd1 >= {1'b0, cfg_idle_run});
   assign first_start = sync_ok && !sync_lost && is_start && (!in_burst || !burst_seen_start);
 
   always_ff @(posedge clk) begin

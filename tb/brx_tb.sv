@@ -1858,6 +1858,30 @@ module brx_tb;
     end
     drain();
 
+    // The next burst follows at once with a short sync pattern while the decoder holds the last
+    // codeword of the previous one for 30 to 96 lane cycles, so its delimiter arrives before,
+    // around and after the end of the drain. The lane takes it in every case, and its BURST entry
+    // follows every entry of the previous burst.
+    for (int k = 0; k < 12; k++) begin
+      int lane;
+      lane = (k < 8) ? 0 : 3;
+      b = new_burst10(lane);
+      b.add_idle(1);
+      b.add_frame(any_frame(lane, 0, 200));
+      b.add_frame(report_frame(lane, llid_of(lane, 1), 8'h24));
+      b.add_idle(54 - b.next_block());
+      b.decoder_latency = 30 + 6 * k;
+      send_burst10(b, GRANT_NONE);
+      b = new_burst10(lane);
+      b.sp_count = 26;
+      b.add_idle(1);
+      b.add_frame(any_frame(lane, 1, 100));
+      b.add_frame(report_frame(lane, llid_of(lane, 0), 8'h81));
+      b.add_idle(1);
+      send_burst10(b, GRANT_NONE);
+    end
+    drain();
+
     // a sync pattern with no delimiter after it, then a long quiet line: the lane gives up the
     // false lock and finds the next burst at another bit phase
     for (int lane = 1; lane < 4; lane += 2) begin
@@ -2012,7 +2036,7 @@ module brx_tb;
       join_none
     end
     wait (active == 0);
-    drain();
+    drain(60000);
     note("mixed provisioning");
     configure(0, 1, 4'b1111);
     repeat (40) @(negedge ring_clk);
@@ -2031,7 +2055,8 @@ module brx_tb;
       join_none
     end
     wait (active == 0);
-    drain();
+    // a 1G burst with two frames of 1522 bytes takes 27 us of line
+    drain(60000);
     check_counters();
     check_rtt();
   endtask
