@@ -42,3 +42,10 @@ set_input_delay -clock pcs10_clk -min 150 [get_ports lane*_data*]
 
 source $constraints/brx_interfaces.sdc
 source $constraints/brx_crossings.sdc
+
+# Each scan_out carries the last register of its chain, which the tester
+# strobes only in shift. In functional operation the port has no receiver,
+# so it keeps only a bound, like an asynchronous output.
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+# hold is not checked on scan_out in functional operation
+set_false_path -hold -to [get_ports scan_out*]

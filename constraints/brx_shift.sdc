@@ -57,3 +57,12 @@ set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Each lane start synchronizer is set asynchronously by its pair's power-up
+# hold on pcs10_clk, which keeps running in shift, and releases through its
+# own stages on scan_clk, so its set pins keep only a bound, as in the
+# functional modes.
+set start_sets [get_pins {u_start_a.*/SETN u_start_b.*/SETN}]
+set_max_delay 3103 -ignore_clock_latency -to $start_sets
+# removal is not checked on the lane start synchronizers' set pins
+set_false_path -hold -to $start_sets

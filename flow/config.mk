@@ -66,10 +66,12 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing
-# Repair at global route takes longer than the tree stage on this block, and
-# the tree stage leaves setup met with placement parasitics, so the first
-# routed pass goes straight on; the routed database is repaired by ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Placement parasitics missed the routed slack by 240 ps on the first routed
+# block (long nets behind weak drivers), so design and timing are repaired
+# again with global-route parasitics. The last-gasp pass is left out to
+# bound the stage's time.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_LAST_GASP = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5

@@ -64,11 +64,12 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan flow/post_place.tcl flow/place_re
 
 # From the tree on, the HB delay cells are free for hold repair.
 CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/lane_hold.tcl \
-  flow/clock_cells.tcl)
+  flow/clock_cells.tcl flow/clock_roots.tcl flow/shift_hold.tcl)
 
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(CTS_SCRIPTS)
 	$(ORFS_HOLD) clean_cts
 	$(ORFS_HOLD) do-cts
+	$(ORFS_HOLD) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl run
 	touch $@
 
 $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)

@@ -4,10 +4,16 @@
 # reaches the flow's margin. Left to repair_timing, these endpoints stalled
 # it: it kept inserting buffers without moving their slack.
 proc brx_lane_input_hold {margin} {
+  lassign [brx_port_hold [get_ports lane*_data*] $margin brx_lane_hold] cells worst
+  utl::info FLW 931 [format "Lane input hold: %d delay cells on %d inputs, worst hold slack %.1f ps." \
+    $cells [llength [get_ports lane*_data*]] $worst]
+}
+
+proc brx_port_hold {ports margin prefix} {
   set index 0
   set cells 0
   set worst ""
-  foreach port [get_ports lane*_data*] {
+  foreach port $ports {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
       set inst [get_cells -of_objects $pin]
@@ -32,7 +38,7 @@ proc brx_lane_input_hold {margin} {
         break
       }
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads \
-        -buffer_name brx_lane_hold_$index -net_name brx_lane_hold_net_$index \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr index
       incr added
@@ -42,8 +48,7 @@ proc brx_lane_input_hold {margin} {
       set worst $slack
     }
   }
-  utl::info FLW 931 [format "Lane input hold: %d delay cells on %d inputs, worst hold slack %.1f ps." \
-    $cells [llength [get_ports lane*_data*]] $worst]
+  return [list $cells $worst]
 }
 
 proc brx_min_slack {pins} {

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 # released for it and held again before repair.
 source $::env(BRX_FLOW)/clock_cells.tcl
 unset_dont_touch [brx_clock_nets]
+source $::env(BRX_FLOW)/clock_roots.tcl
 
 # SRAM clock pins join the register tree after it is built
 source $::env(BRX_FLOW)/sram_clock.tcl
