@@ -1,8 +1,9 @@
 # Clock roots at their pins. The tree builder otherwise moves the mux output
 # stages and the test clock muxes to the centre of their sinks, which put a
 # long unbuffered wire behind each glitch-free gate (about 290 ps at SS on
-# the lane clocks). Each root group is placed beside the pin of its clock,
-# gets a root buffer beside its output and is held there.
+# the lane clocks). Each root group is placed beside the pin of its clock
+# and held there. No buffer may be added after a root here: the tree
+# builder skips a net that already has a buffer of its list (CTS-0105).
 
 proc brx_pin_point {port inward} {
   set block [ord::get_db_block]
@@ -45,30 +46,14 @@ proc brx_place_group {pattern point} {
 set line_point [brx_pin_point pcs10_clk 1.5]
 lassign $line_point line_x line_y
 set roots [list \
-  u_mux_a.* [list [expr {$line_x - 6.0}] $line_y] u_mux_a.u_out clkroot_lane_a \
-  u_mux_b.* [list [expr {$line_x + 6.0}] $line_y] u_mux_b.u_out clkroot_lane_b \
-  u_core_clk_mux.* [brx_pin_point core_clk 1.5] u_core_clk_mux.u_mux clkroot_core \
-  u_ring_clk_mux.* [brx_pin_point ring_clk 1.5] u_ring_clk_mux.u_mux clkroot_ring]
+  u_mux_a.* [list [expr {$line_x - 6.0}] $line_y] \
+  u_mux_b.* [list [expr {$line_x + 6.0}] $line_y] \
+  u_core_clk_mux.* [brx_pin_point core_clk 1.5] \
+  u_ring_clk_mux.* [brx_pin_point ring_clk 1.5]]
 
 set held {}
-set buffers {}
-foreach {pattern point driver buffer} $roots {
+foreach {pattern point} $roots {
   lappend held {*}[brx_place_group $pattern $point]
-  set net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction == output"]]
-  lappend buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net \
-    -location $point -buffer_name $buffer -net_name ${buffer}_net]]
-}
-
-# the root buffers' nets belong to the tree
-foreach inst $buffers {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-      $net setSigType CLOCK
-      $net setDoNotTouch 0
-    }
-  }
-  lappend held $inst
 }
 
 detailed_placement

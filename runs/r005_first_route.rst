@@ -155,5 +155,8 @@ Every domain passes at FF. The tree builder moves the mux output stages and
 the test clock muxes to the centre of their sinks (u_mux_a.u_out from
 (192, 59) to (96, 71)), so each glitch-free gate drives about 23 fF and the
 gate and output stage take about 290 ps. With those cells held at their pins
-the lanes came to 540 and 545 ps; a buffer beside each root driver brought
-them to 485 and 498 ps and core_clk to 445 ps. Both are still over the limits.
+the lanes came to 540 and 545 ps. A trial with a buffer beside each root
+driver read 485 and 498 ps and 445 ps on core_clk, but those figures are void:
+the tree builder skips a net that already has a buffer of its own list
+(CTS-0105), so in that trial no tree was built below the root buffers, as run
+r006 found.
