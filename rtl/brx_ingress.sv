@@ -76,6 +76,32 @@ module brx_ingress
   localparam logic [7:0] WORDS_MPCP = 8'd8;
   localparam logic [7:0] WORDS_MAX  = 8'd191;
 
+  // end entry split
+  // An END entry with bit 63 set carries the partial last word in [55:0] and the end fields in
+  // [60:56]. It is taken as that DATA word, and its end half follows one cycle later while the
+  // fifo waits.
+  logic        split_now;
+  logic        split_q;
+  logic [4:0]  split_end_q;
+  logic        entry_valid;
+  logic [1:0]  entry_tag;
+  logic [63:0] entry_data;
+
+  assign split_now = rd_valid & (rd_tag == TAG_END) & rd_data[63] & ~split_q;
+  assign entry_valid = rd_valid | split_q;
+
+  always_comb begin
+    entry_tag = rd_tag;
+    entry_data = rd_data;
+    if (split_q) begin
+      entry_tag = TAG_END;
+      entry_data = {59'd0, split_end_q};
+    end else if (split_now) begin
+      entry_tag = TAG_DATA;
+      entry_data[63:56] = 8'd0;
+    end
+  end
+
   // fifo pop
   logic pop;
   logic pop_burst;
@@ -83,12 +109,26 @@ module brx_ingress
   logic pop_data;
   logic pop_end;
 
-  assign pop = rd_valid & ~init_busy;
-  assign rd_pop = pop;
-  assign pop_burst = pop & (rd_tag == TAG_BURST);
-  assign pop_start = pop & (rd_tag == TAG_START);
-  assign pop_data = pop & (rd_tag == TAG_DATA);
-  assign pop_end = pop & (rd_tag == TAG_END);
+  assign pop = entry_valid & ~init_busy;
+  assign rd_pop = pop & ~split_q;
+  assign pop_burst = pop & (entry_tag == TAG_BURST);
+  assign pop_start = pop & (entry_tag == TAG_START);
+  assign pop_data = pop & (entry_tag == TAG_DATA);
+  assign pop_end = pop & (entry_tag == TAG_END);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_q <= 1'b0;
+    end else begin
+      split_q <= pop & split_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (split_now) begin
+      split_end_q <= rd_data[60:56];
+    end
+  end
 
   // frame state
   logic        frame_open;
@@ -118,8 +158,8 @@ module brx_ingress
   logic mpcp_now;
   logic report_now;
 
-  assign mpcp_now = ({rd_data[39:32], rd_data[47:40]} == ETHERTYPE_MPCP);
-  assign report_now = mpcp_now & ({rd_data[55:48], rd_data[63:56]} == OPCODE_REPORT);
+  assign mpcp_now = ({entry_data[39:32], entry_data[47:40]} == ETHERTYPE_MPCP);
+  assign report_now = mpcp_now & ({entry_data[55:48], entry_data[63:56]} == OPCODE_REPORT);
 
   // crc step
   // The cycle after an END never pops a DATA word, so the same tree then
@@ -131,7 +171,7 @@ module brx_ingress
   logic [31:0] crc_next;
 
   assign step_state = crc & {32{~check_valid}};
-  assign step_data = (rd_data & {64{~check_valid}}) | unused_bytes;
+  assign step_data = (entry_data & {64{~check_valid}}) | unused_bytes;
 
   brx_crc32 u_crc (
     .crc_in  (step_state),
@@ -180,14 +220,14 @@ module brx_ingress
 
   always_ff @(posedge clk) begin
     if (frame_data) begin
-      held_word <= rd_data;
+      held_word <= entry_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop_start) begin
-      llid <= rd_data[14:0];
-      rx_time <= bd_time + {12'd0, rd_data[35:16]};
+      llid <= entry_data[14:0];
+      rx_time <= bd_time + {12'd0, entry_data[35:16]};
     end
   end
 
@@ -229,7 +269,7 @@ module brx_ingress
 
   always_ff @(posedge clk) begin
     if (pop_burst) begin
-      bd_time <= rd_data[0] ? mpcp_time : bd_next;
+      bd_time <= entry_data[0] ? mpcp_time : bd_next;
     end
   end
 
@@ -266,7 +306,7 @@ module brx_ingress
 
   always_ff @(posedge clk) begin
     if (pop_start) begin
-      lk_llid <= rd_data[14:0];
+      lk_llid <= entry_data[14:0];
     end
     if (rsp_match) begin
       hit <= lk_hit;
@@ -324,12 +364,12 @@ module brx_ingress
   logic       mpcp_length_ok;
   logic       end_bad;
 
-  assign end_bytes = rd_data[2:0];
+  assign end_bytes = entry_data[2:0];
   assign end_full = (end_bytes == 3'd0);
   assign length_ok = ((word_count > WORDS_MPCP) | ((word_count == WORDS_MPCP) & end_full))
                    & ((word_count < WORDS_MAX) | ((word_count == WORDS_MAX) & ((end_bytes == 3'd1) | (end_bytes == 3'd2))));
   assign mpcp_length_ok = ~is_mpcp | ((word_count == WORDS_MPCP) & end_full);
-  assign end_bad = rd_data[3] | rd_data[4] | ~length_ok | ~mpcp_length_ok | is_report;
+  assign end_bad = entry_data[3] | entry_data[4] | ~length_ok | ~mpcp_length_ok | is_report;
 
   logic       check_bad;
   logic       check_hit;
@@ -438,7 +478,7 @@ module brx_ingress
   logic       report_word4;
   logic       report_last;
 
-  assign bitmap_now = rd_data[47:40];
+  assign bitmap_now = entry_data[47:40];
   assign report_word2 = frame_data & is_report & (word_count == 8'd2);
   assign report_word3 = frame_data & is_report & (word_count == 8'd3);
   assign report_word4 = frame_data & is_report & (word_count == 8'd4);
@@ -462,7 +502,7 @@ module brx_ingress
   always_ff @(posedge clk) begin
     if (report_word2) begin
       rpt_bitmap <= bitmap_now;
-      rpt_rtt <= rx_time[15:0] - {rd_data[23:16], rd_data[31:24]};
+      rpt_rtt <= rx_time[15:0] - {entry_data[23:16], entry_data[31:24]};
     end
   end
 
@@ -487,11 +527,11 @@ module brx_ingress
   always_ff @(posedge clk) begin
     for (int unsigned q = 0; q < 8; q++) begin
       if (report_word2) begin
-        rpt_values[16 * q +: 16] <= first_present[q] ? field_at(rd_data, 2'd3) : 16'd0;
+        rpt_values[16 * q +: 16] <= first_present[q] ? field_at(entry_data, 2'd3) : 16'd0;
       end else if (report_word3 & rpt_bitmap[q] & (slot[q] >= 3'd1) & (slot[q] <= 3'd4)) begin
-        rpt_values[16 * q +: 16] <= field_at(rd_data, 2'(slot[q] - 3'd1));
+        rpt_values[16 * q +: 16] <= field_at(entry_data, 2'(slot[q] - 3'd1));
       end else if (report_word4 & rpt_bitmap[q] & (slot[q] >= 3'd5)) begin
-        rpt_values[16 * q +: 16] <= field_at(rd_data, 2'(slot[q] - 3'd5));
+        rpt_values[16 * q +: 16] <= field_at(entry_data, 2'(slot[q] - 3'd5));
       end
     end
   end

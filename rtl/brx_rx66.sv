@@ -153,8 +153,6 @@ module brx_rx66
   logic [2:0] pending;
   logic [55:0] held;
   logic [19:0] start4_tq;
-  logic defer_end;
-  logic [63:0] defer_data;
   logic draining;
   logic [3:0] count;
   logic pop;
@@ -237,6 +235,8 @@ module brx_rx66
   logic [63:0] start_data;
   logic [63:0] end_data;
   logic [63:0] part_word;
+  logic merge_end;
+  logic [63:0] last_data;
 
   assign room = (QUEUE_DEPTH - count + 4'(pop)) >= ROOM_ENTRIES;
   assign want_start = open_start0 || second_data || second_bad;
@@ -260,6 +260,12 @@ module brx_rx66
   assign end_data = {59'd0, runt, close_error, frame_bytes_next[2:0]};
   assign part_word = {8'd0, leftover};
 
+  // A partial last word travels in its end entry, flagged by bit 63 with the end fields in
+  // [60:56], so that a frame never adds an entry over its blocks and the queue cannot build up
+  // in front of a REPORT while the decoder returns a block every cycle.
+  assign merge_end = part_ok && end_ok;
+  assign last_data = {1'b1, 2'b00, end_data[4:0], leftover};
+
   // up to two entries a cycle, in frame order
   logic entry0_valid;
   logic [1:0] entry0_tag;
@@ -267,20 +273,19 @@ module brx_rx66
   logic entry1_valid;
   logic [1:0] entry1_tag;
   logic [63:0] entry1_data;
-  logic defer_next;
 
   always_comb begin
     entry0_valid = 1'b1;
     entry0_tag = TAG_END;
     entry0_data = end_data;
-    if (defer_end) begin
-      entry0_data = defer_data;
-    end else if (start_ok) begin
+    if (start_ok) begin
       entry0_tag = TAG_START;
       entry0_data = start_data;
     end else if (full_ok) begin
       entry0_tag = TAG_DATA;
       entry0_data = combined[63:0];
+    end else if (merge_end) begin
+      entry0_data = last_data;
     end else if (part_ok) begin
       entry0_tag = TAG_DATA;
       entry0_data = part_word;
@@ -292,25 +297,20 @@ module brx_rx66
   always_comb begin
     entry1_tag = TAG_END;
     entry1_data = end_data;
-    if (defer_end) begin
-      entry1_valid = start_ok;
-      entry1_tag = TAG_START;
-      entry1_data = start_data;
-    end else if (start_ok) begin
+    if (start_ok) begin
       entry1_valid = end_ok;
     end else if (full_ok) begin
       entry1_valid = part_ok || end_ok;
-      if (part_ok) begin
+      if (merge_end) begin
+        entry1_data = last_data;
+      end else if (part_ok) begin
         entry1_tag = TAG_DATA;
         entry1_data = part_word;
       end
     end else begin
-      entry1_valid = part_ok && end_ok;
+      entry1_valid = 1'b0;
     end
   end
-
-  // a terminate block that completes two words sends its end entry one cycle later
-  assign defer_next = full_ok && part_ok && end_ok;
 
   // frame state
   always_ff @(posedge clk) begin
@@ -322,9 +322,7 @@ module brx_rx66
       frame_bytes <= 11'd0;
       pending <= 3'd0;
       held <= 56'd0;
-      defer_end <= 1'b0;
     end else begin
-      defer_end <= defer_next;
       if (open_start0) begin
         in_frame <= 1'b1;
         frame_dropped <= !start_ok;
@@ -363,9 +361,6 @@ module brx_rx66
   always_ff @(posedge clk) begin
     if (open_start4) begin
       start4_tq <= s1_tq;
-    end
-    if (defer_next) begin
-      defer_data <= end_data;
     end
   end
 
@@ -437,7 +432,7 @@ module brx_rx66
       drain_done <= 1'b0;
       if (s1_end) begin
         draining <= 1'b1;
-      end else if (draining && !defer_end && count == 4'd0) begin
+      end else if (draining && count == 4'd0) begin
         draining <= 1'b0;
         drain_done <= 1'b1;
       end
