@@ -85,8 +85,12 @@ The decoder returns only data blocks, corrected. ``brx_rx66`` descrambles them
 (x^58 + x^39 + 1), decodes 64b/66b, delineates frames, extracts the LLID from
 the preamble and packs the frame bytes into 64-bit words with the first byte in
 bits [7:0]. A word is written into the lane's FIFO as soon as its eighth byte is
-decoded. The end of a frame follows as a separate END entry, so a word never
-waits for the next block. After the first error in a frame (a failed codeword,
+decoded. The end of a frame follows as an END entry, so a word never waits
+for the next block. At 10G a frame whose last word is partial carries that word
+in its END entry, so a frame never writes more entries than it has blocks and
+the lane queue cannot build up in front of a REPORT while the decoder returns
+one lane's blocks every cycle. Ingress takes such an entry as the DATA word and
+then as the END, one cycle apart. After the first error in a frame (a failed codeword,
 a code violation, a frame over 1522 bytes or a FIFO overflow) the lane writes no
 more data words of that frame, only its END entry with the error bit set. A
 REPORT, whose verdict is taken at byte 64 before its END entry, therefore never
@@ -375,10 +379,12 @@ tag column is kept in flops beside the register file.
      - eight frame bytes, first in [7:0]
    * - 10
      - END
-     - [2:0] valid bytes in the last DATA entry (0 meaning 8), [3] error (code
+     - [2:0] valid bytes in the last DATA word (0 meaning 8), [3] error (code
        violation, FEC failure on a block of the frame, burst ended with the
        frame open, longer than 1522 bytes, lane queue overflow), [4] runt
-       (shorter than 64 bytes)
+       (shorter than 64 bytes). With [63] set (10G only), the entry also
+       carries the partial last word in [55:0] and the fields above in
+       [60:56] instead of [4:0].
 
 The pointers are 7-bit Gray codes that cross through two-flop synchronizers. A
 write at a lane edge is visible to the read side after the second core edge,
