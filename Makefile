@@ -20,7 +20,7 @@ mutants:
 
 # the function checks as CI runs them
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
 
 -include flow/flow.mk
 -include flow/scan.mk

@@ -215,3 +215,34 @@ name = "pcs1_clk"
 modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.008, 0.240]
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "brx_block_align"
+text = ["default: begin"]
+reason = "state is only ever assigned RESTART, HUNT, WAIT or BURST, and every one of them has its own case item"
+
+[[coverage.exclude]]
+module = "brx_ring_node"
+text = ["default: state <= ST_RECEIVE;"]
+reason = "state is only ever assigned one of the five listed states, and every one of them has its own case item"
+
+[[coverage.exclude]]
+module = "brx_ingress"
+text = ["if (word_count != 8'hFF) begin"]
+reason = "both lanes stop writing the data words of a frame after its first error, and a frame longer than 1522 bytes is an error, so ingress counts at most 192 words of a frame and the word count never reaches 255"
+
+[[coverage.exclude]]
+module = "brx_store"
+text = ["if (start_held & take_now) begin", "if (pop & ~take_now) begin"]
+reason = "brx_egress launches a frame only when its issue count of the previous frame is at most one, and that count runs one cycle ahead of the store's own read count, so a start never finds more than one word of a frame left to issue and is never held"
+
+[[coverage.exclude]]
+module = "brx_alloc_if"
+text = ["end else if ((overflow != 4'd0) && (cnt_gnt_overflow != 16'hFFFF)) begin"]
+reason = "a grant reaches a full receiver only when the allocator breaks the handshake rule of the interface specification, and that fails the no_overflow assertion, so no passing run can count it"
+
+# mutants
+[[mutants.keep]]
+module = "brx_rx8b10b"
+reason = "Yosys writes the byte packing word[8 * word_bytes +: 8] as a part-select of the 8-bit code byte with a negative base, which Verilator reads as the whole byte at bit 0 instead of per bit, so bytes 1 to 6 of every 1G word are lost and every 1G frame fails its CRC (test=rates and test=errors); the source form simulates correctly in Verilator, and the Yosys form does in Icarus"

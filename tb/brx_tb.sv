@@ -6,6 +6,7 @@ module brx_tb;
   // register map of the ring node
   localparam logic [15:0] REG_CTRL       = 16'h0001;
   localparam logic [15:0] REG_LANE_STATUS = 16'h0002;
+  localparam logic [15:0] REG_IDLE_RUN   = 16'h0008;
   localparam logic [15:0] REG_GUARD      = 16'h0009;
   localparam logic [15:0] REG_WIN_MARGIN = 16'h000A;
   localparam logic [15:0] REG_TBL_DATA0  = 16'h0020;
@@ -743,6 +744,8 @@ module brx_tb;
       words_taken = 0;
       if (pb_valid === 1'b1 && armed)
         fail("pb_valid while pb_rst is high");
+      if ((pb_sof === 1'b1 || pb_eof === 1'b1) && armed)
+        fail($sformatf("pb_sof %b pb_eof %b while pb_rst is high", pb_sof, pb_eof));
       if (north_in_frame) begin
         north_in_frame = 0;
         north_lost++;
@@ -2019,7 +2022,57 @@ module brx_tb;
     end
   endtask
 
+  // A 1G lane that synchronizes on idles and never sees /S/ leaves burst after IDLE_RUN idle
+  // code groups (interface specification, Line format at 1G). The run is set to 200 groups so
+  // that one ring read fits before its end and one after it, with the idles still running.
+  task automatic idle_only_burst(int lane);
+    brx_burst1g b;
+    chunk_t c;
+    real t0;
+    real t_done;
+    logic [31:0] v;
+    ring_write(REG_IDLE_RUN, 32'd200);
+    configure(1, 1, 4'(1 << lane));
+    b = new(-1, lane);
+    b.add_idle(300);
+    c.n = 10;
+    c.marker = -1;
+    foreach (b.groups[i]) begin
+      c.bits = {56'd0, b.groups[i]};
+      line_queue[lane].push_back(c);
+    end
+    @(negedge pcs1_clk);
+    t0 = $realtime;
+
+    // about 140 groups after synchronization, and done before the run can end
+    #(150 * pcs1_period - ($realtime - t0));
+    ring_read(REG_LANE_STATUS, v);
+    t_done = $realtime;
+    if (t_done - t0 > 200 * pcs1_period)
+      fail($sformatf("lane status read took until group %0d, too late for the idle run check", int'((t_done - t0) / pcs1_period)));
+    else if (v[lane] !== 1'b1 || v[4 + lane] !== 1'b1)
+      fail($sformatf("lane %0d lock %b burst %b after 150 idle groups, expected both 1", lane, v[lane], v[4 + lane]));
+
+    // past the run and its pipeline, with idles still on the line
+    #(240 * pcs1_period - ($realtime - t0));
+    ring_read(REG_LANE_STATUS, v);
+    if (v[lane] !== 1'b1 || v[4 + lane] !== 1'b0)
+      fail($sformatf("lane %0d lock %b burst %b after 240 idle groups with an idle run of 200, expected lock 1 burst 0",
+                     lane, v[lane], v[4 + lane]));
+    note($sformatf("idle-only burst on lane %0d: lock %b burst %b", lane, v[lane], v[4 + lane]));
+
+    // restore the idle run with the lanes disabled
+    while (!line_idle(lane))
+      @(negedge pcs1_clk);
+    repeat (40) @(negedge pcs1_clk);
+    ring_write(REG_CTRL, ctrl_word(1, 1, 4'b0000));
+    lane_on[lane] = 0;
+    repeat (20) @(negedge ring_clk);
+    ring_write(REG_IDLE_RUN, 32'(IDLE_RUN));
+  endtask
+
   task automatic test_rates();
+    idle_only_burst(1);
     configure(1, 1, 4'b1111);
     program_population(3);
     for (int p = 0; p < 4; p++)
@@ -2651,7 +2704,60 @@ module brx_tb;
       rpt_known[0][link] = 8'hFF;
     end
     note($sformatf("queue-state entry: ring write first %0d times, report first %0d times", orders[0], orders[1]));
+    table_alias_check();
     check_counters();
+  endtask
+
+  // Two unused entries of each port's LLID and queue-state tables that differ only in index bit
+  // 7 keep their own contents, and TBL_CMD reads back the port and index of every command.
+  task automatic table_alias_check();
+    logic [127:0] e;
+    logic [31:0] v;
+    logic [31:0] cmd;
+    logic [7:0] index[2] = '{8'h5A, 8'hDA};
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [31:0] entry;
+        entry = brx_ref::llid_entry(16'h0A00 | 16'(index[k]), 8'(90 + 10 * p + k), 16'(p * 256 + k));
+        table_write(TBL_LLID, p, index[k], {96'd0, entry});
+        model.llid_write(p, index[k], entry);
+        qstate_program(p, index[k], {32'(p), 32'(k), 32'hC0DE_0000 | 32'(index[k]), 32'(p * 2 + k)});
+      end
+      for (int k = 0; k < 2; k++) begin
+        cmd = table_cmd(0, TBL_QSTATE, p, index[k]);
+        ring_write(REG_TBL_CMD, cmd);
+        repeat (k * 3 + p) @(negedge ring_clk);
+        ring_read(REG_TBL_CMD, v);
+        if (v !== cmd)
+          fail($sformatf("TBL_CMD reads %h after a command %h", v, cmd));
+        table_wait();
+        e = '0;
+        for (int i = 0; i < 4; i++) begin
+          ring_read(REG_TBL_DATA0 + 16'(i), v);
+          e[32*i +: 32] = v;
+        end
+        if (e !== model.qstate[p][index[k]])
+          fail($sformatf("port %0d queue-state entry %h reads %h, written %h", p, index[k], e,
+                         model.qstate[p][index[k]]));
+        table_read(TBL_LLID, p, index[k], e);
+        if (e[31:0] !== model.llid_table[p][index[k]])
+          fail($sformatf("port %0d llid entry %h reads %h, written %h", p, index[k], e[31:0],
+                         model.llid_table[p][index[k]]));
+      end
+    end
+
+    // a command naming table 3 is not started, and TBL_CMD keeps the last started one
+    cmd = table_cmd(0, TBL_QSTATE, 2, index[0]);
+    ring_write(REG_TBL_CMD, cmd);
+    table_wait();
+    ring_write(REG_TBL_CMD, table_cmd(0, 3, 0, index[1]));
+    ring_read(REG_TBL_STATUS, v);
+    if (v !== 32'd2)
+      fail($sformatf("TBL_STATUS reads %h after a command naming table 3, expected error", v));
+    repeat (3) @(negedge ring_clk);
+    ring_read(REG_TBL_CMD, v);
+    if (v !== cmd)
+      fail($sformatf("TBL_CMD reads %h after a refused command, expected the last started %h", v, cmd));
   endtask
 
   // resets
