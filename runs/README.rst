@@ -70,3 +70,23 @@ exclude the 24 SRAM macros.
      - -69.0 at global route (core_clk)
      - 0
      - see the record
+   * - `r006 <r006_roots_grt_repair.rst>`_
+     - a765447 (RTL of 2a60b85)
+     - clock tree with the roots held, repair at global route; detailed route under way
+     - 156,658 synthesized, 159,876 placed, 174,270 at global route
+     - not recorded
+     - -2.0 placed; 0 endpoints after the tree; -305.2 before and +1.7 after repair at global route
+     - 0 at global route, after its repair
+     - +15.0 at global route, after its repair (FF)
+     - 0
+     - not yet routed
+   * - `r007 <r007_frozen_rtl.rst>`_
+     - a765447 flow, RTL frozen at 5c223ce
+     - clock tree, global route
+     - 160,734 placed
+     - 23,258 of cells placed, core 71,644
+     - -5.4 placed; +0.003 after the tree; -285.9 before and +0.370 after repair at global route
+     - 0 at global route, after its repair
+     - +4.4 after the tree (FF); global route in progress
+     - 0
+     - not routed

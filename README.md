@@ -7,9 +7,12 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 155,000 cells. It is **not signed off**: the first pass reached a routed database and GDS with no router
-violation (run r005), and its whole sign-off run (r005) passes layout, DRC, LVS, equivalence and crossings but
-misses setup, hold, slew, skew and insertion; every miss is in signoff/pending.
+and about 160,000 cells. It is **not signed off**. The first pass reached a routed database and GDS
+with no router violation (run r005), and its whole sign-off run passes layout, DRC, LVS,
+equivalence and crossings but misses setup, hold, slew, skew and insertion; every miss is in
+signoff/pending. The RTL is frozen at commit 5c223ce (see below). Run r006 (RTL of 2a60b85) met
+setup and hold with global-route parasitics after repair at that stage, and run r007 takes the
+frozen RTL through the same flow.
 
 ![layout after the clock tree](doc/images/brx_cts.png)
 
@@ -22,57 +25,75 @@ across the full height.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, after the tree | 0 at sign-off | +1.1 ps with placement parasitics; -243.8 ps, TNS -60.5 ns with global-route parasitics | r005, 3c3668e |
-| Hold at FF and SS, after the tree | >= 0 | -69.0 ps at global route (core_clk); the lane start set pins at -108 ps are now a bounded crossing (e6330cf) | r005, 3c3668e |
-| Global-route overflow | 0 | 0 | r005, 3c3668e |
-| Detailed-route violations | 0 | 0, 1,484,755 um of wire | r005, 3c3668e |
-| Setup at SS, routed, extracted | >= 0 | -240.7 ps, 1,028 endpoints | r005 sign-off, 4acd145 |
+| core_clk setup at SS, global route | 0 at sign-off | -305.2 ps before the stage's repair, +1.7 ps after it (global-route parasitics) | r006, a765447 (RTL of 2a60b85) |
+| Hold at FF, global route | >= 0 | 15.0 ps at worst after the stage's repair (flow margin 15 ps) | r006, a765447 |
+| Setup at SS, after the tree | 0 | 0 violating endpoints after repair (+0.003 ps), placement parasitics | r007, 49b8984 (frozen RTL) |
+| Setup at SS, global route | 0 | -285.9 ps before the stage's repair, +0.370 ps after it (global-route parasitics) | r007, 49b8984 (frozen RTL) |
+| Global-route overflow | 0 | 0 | r006, a765447 |
+| Setup at SS, routed, extracted | >= 0 | -240.7 ps, 1,028 endpoints (before repair at global route existed) | r005 sign-off, 4acd145 |
 | Hold at FF, routed, extracted | >= 0 | -57.9 ps, 328 endpoints | r005 sign-off, 4acd145 |
+| Shift hold from scan_in | >= 0 | -123.9 ps at SS in r005; 45.2 ps (r006) and 25.4 ps (r007) after the new shift hold step | r005 sign-off; r006, r007 tree stage |
+| Shift recovery, lane start set pins | bounded crossing | -838.6 ps in r005; no setup or recovery violation in shift at SS with the constraints of cede7b2 on the r005 database | signoff --only sdc,constrained,exceptions, cede7b2 |
+| Every output constrained | check_setup clean | scan_out bounded in the functional modes: constrained passes its output items on the r005 database | same run |
+| Detailed-route violations | 0 | 0, 1,484,755 um of wire | r005, 3c3668e |
 | Skew / insertion at SS, routed | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 187.1 / 545.8 ps, lane_clk_a 73.5 / 650.7 ps, lane_clk_b 91.2 / 617.2 ps | make clock-report on r005 |
 | IR drop, power, routing, DRC, LVS | see the specification | pass | r005 sign-off, 4acd145 |
 | Scan shift, four-state, routed netlist | pass | both pass | r005 |
-| Skew per domain | <= 80 ps | not measured on the routed block; 25.6 to 80.6 ps at SS on a trial tree with placement parasitics | trial for scripts/clock_report.tcl, 829be0d |
-| Insertion, core_clk | <= 350 ps | not measured on the routed block; 442 ps at SS on the trial tree | same |
-| Insertion through each mux | <= 420 ps | not measured on the routed block; 629 to 671 ps at SS on the trial tree | same |
-| SLVT share | <= 25% | 12.2% of 171,068 cells after the tree | r005, 3c3668e |
-| Starting utilization | 52% | 52.3% at the floorplan; 55.3% after the tree | r003 306c638, r005 3c3668e |
+| SLVT share | <= 25% | 13.5% of 160,734 placed cells | r007, 49b8984 |
+| Starting utilization | 52% | 52% at the floorplan, 53.4% placed | r007, 49b8984 |
 | Die | 2:1 | 385.02 x 192.51 um | r003, 306c638 |
 | M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r005, 3c3668e |
-| Scan chains | 16, each within one clock tree | 16 chains (9 core_clk of 1,711 or 1,712, 1 ring_clk of 576, 3 per lane clock of 1,507 or 1,508), 25,022 scan flops | floorplan check on the r005 tree database |
-| Cells | about 50,000 planned | 155,423 synthesized at CORR_OFFSETS 8, 171,068 after the tree | r005, 3c3668e |
-| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 26 (RTL bench); 26, 26, 26, 25 on the synthesized netlist from four starts | signoff bench on db7958f; make report-bound on the e538703 netlist |
-| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 55.44 Gb/s | signoff bench on db7958f |
-| Bench runs passing | 12 of 12 | 12 of 12; FIGURE egress_gbps 55.97, report_cycles 25 | signoff --only lock,design,bench on 51646ed |
-| Mux switching, netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the e538703 netlist |
+| Scan chains | 16, each within one clock tree | 16 chains (9 core_clk, 1 ring_clk, 3 per lane clock), 25,022 scan flops | floorplan check on the r005 tree database |
+| Cells | about 50,000 planned | 156,658 synthesized (RTL of 2a60b85), 160,734 placed (frozen RTL), 174,270 at global route (r006) | r006, r007 |
+| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 22 in the bench; before the fix of 5c223ce, 25, 28, 25, 29 from four starts on the routed netlist of r005 and the synthesized netlist of 2a60b85 | signoff bench on 5c223ce; make report-bound |
+| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 56.4 Gb/s | signoff bench on 5c223ce |
+| Coverage, lines and branches | 90% | lines 99.68% (1,871 of 1,877), branches 99.62% (787 of 790), five written exclusions | signoff --only coverage on the RTL of a765447 |
+| Mutants | 85% caught | all 22 of 30 (73.3%), control 18 of 20 (90%), before the new tests of 816ff2a; no mutant in brx_rx8b10b (see below) | signoff --only mutants on the RTL of a765447 |
+| Bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | signoff --only lock,design,bench on 5c223ce |
+| Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the r005 routed netlist |
 | Crossings | every one listed | 23 of 23 items pass on the r005 tree database | signoff --only crossings, d516403 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF, Liberty and SPEF for slow, typical and fast written by flow/views.tcl from the r005 database, one session a corner | r005 database, a765447 |
 
 Every figure comes from the run record named in runs/.
+
+## RTL freeze
+
+The RTL is frozen at commit 5c223ce (the REPORT latency fix; the documents follow in 49b8984). The
+frozen floorplan is the die of 385.02 x 192.51 um with a core of 380.70 x 188.19 um, 52% utilized
+at the floorplan and 53.4% after placement (run r007). From here on an RTL change needs a reason
+from a report, a review finding or a failing test, and the run records name it.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/); the Murphi models (`make model`);
 the full RTL at full size; the reference model and the twelve-run testbench; constraints per mode;
 synthesis, floorplan, power grid and placement of the full design; 16 scan chains stitched by
-location with a shift simulation (`make scan-shift`); the clock tree with the SRAM clock pins on
-the register tree; lane input hold by delay cells; global routing with no overflow; the
-four-state reset simulation, the mux switching test and the REPORT bound on netlists; every
-clock-domain crossing listed.
+location with a shift simulation (`make scan-shift`); the clock trees with the SRAM clock pins on
+the register tree and the root cells held at their pins; lane input and scan input hold by delay
+cells; repair at global route; global routing with no overflow; detailed routing, fill and GDS
+(r005); the four-state reset simulation, the mux switching test and the REPORT bound on netlists;
+every clock-domain crossing listed; the hand-off views.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
-- Coverage and mutants are not measured yet on the RTL of 51646ed, whose bench passes, so
-  neither is in CI; the routed database of r005 still has the older RTL of e538703.
-- RTL freeze is not declared, because the whole sign-off run of r005 has not finished.
-- A 1G lane that sees only idles after synchronizing stays in burst, so step 2 of the rate change
-  can wait forever; found by the mux switching test, which sends invalid code groups first.
+- No routed database has been through sign-off since r005. The routed database of r006 (RTL of
+  2a60b85, before the REPORT latency fix) and the tree and global route of r007 (frozen RTL) are
+  in progress; their figures are in their run records.
+- Insertion misses at SS (core_clk 545.8 ps against 350 ps, lanes about 600 ps against 420 ps on
+  r005); holding the roots at their pins is not enough, and the tree needs fewer levels.
+- The rtl check fails on r005: registers of the final netlist without names, and RTL registers
+  without a partner, leave 8,036 registers unmatched.
+- The bench draws the start phases of its clocks before it reseeds, so every sign-off bench run
+  sees one phase set; the REPORT latency fault showed only at other seeds.
+- The REPORT bound has not yet run on a netlist of the frozen RTL.
+- The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
+- CI took about 25 minutes in its last run, over the 20 it aims at.
+- Mutants miss the 85% bar on the measurement before the new tests (22 of 30). brx_rx8b10b is
+  kept out of the mutants: Yosys writes its byte packing as a part-select with a negative base,
+  which Verilator reads as the whole byte, so the mutant build of that unit loses bytes 1 to 6 of
+  every 1G word. This is a limit of the tool chain behind the mutant check, not of the RTL, whose
+  source form simulates correctly; no mutant is drawn in the 1G receive unit.
 - A BD is still refused when a drain outlasts the next burst and the sync pattern after it
   (seen at a decoder latency of 120 cycles with 64-byte bursts in a debug bench).
-- Setup at global route misses by 243.8 ps on core_clk, and insertion misses at SS on the trial
-  tree (the tree builder moves the mux output cells and test clock muxes to their sinks' centre).
-- The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
-- CI took about 34 minutes in its last trial, over the 20 it aims at; the function checks now run
-  beside the flow.
-- The hand-off views have not been built. The mux switching test failed on the routed netlist,
-  cause not read. The rtl check fails on r005, not diagnosed.
 
 ## Use
 
