@@ -87,6 +87,6 @@ exclude the 24 SRAM macros.
      - 23,258 of cells placed, core 71,644
      - -5.4 placed; +0.003 after the tree; -285.9 before and +0.370 after repair at global route
      - 0 at global route, after its repair
-     - +4.4 after the tree (FF); global route in progress
+     - +4.4 after the tree; +15.0 at global route, after its repair (FF)
      - 0
      - not routed

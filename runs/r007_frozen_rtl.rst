@@ -29,5 +29,7 @@ Global routing took 9 minutes and ended with no overflow (1,859,985 um).
 With global-route parasitics setup read -285.9 ps at SS (TNS -94.4 ns, 1,138
 endpoints). repair_design fixed 641 slew and 4 capacitance violations with
 1,197 buffers and 196 resized cells in 1,114 s, and repair_timing brought
-setup to +0.370 ps with no violating endpoint. Hold repair then started from
-1,066 endpoints at FF; its result is not in this record yet.
+setup to +0.370 ps with no violating endpoint. Hold repair then took 1,066
+endpoints at FF to 15.0 ps at worst with 272 buffers. The stage took 68
+minutes and its database, 5_1_grt.odb, waits for detailed routing, which did
+not fit in this session beside that of run r006.

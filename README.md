@@ -27,6 +27,7 @@ across the full height.
 |---|---|---|---|
 | core_clk setup at SS, global route | 0 at sign-off | -305.2 ps before the stage's repair, +1.7 ps after it (global-route parasitics) | r006, a765447 (RTL of 2a60b85) |
 | Hold at FF, global route | >= 0 | 15.0 ps at worst after the stage's repair (flow margin 15 ps) | r006, a765447 |
+| Hold at FF, global route, frozen RTL | >= 0 | 15.0 ps at worst after the stage's repair | r007, 49b8984 |
 | Setup at SS, after the tree | 0 | 0 violating endpoints after repair (+0.003 ps), placement parasitics | r007, 49b8984 (frozen RTL) |
 | Setup at SS, global route | 0 | -285.9 ps before the stage's repair, +0.370 ps after it (global-route parasitics) | r007, 49b8984 (frozen RTL) |
 | Global-route overflow | 0 | 0 | r006, a765447 |
