@@ -72,14 +72,14 @@ exclude the 24 SRAM macros.
      - see the record
    * - `r006 <r006_roots_grt_repair.rst>`_
      - a765447 (RTL of 2a60b85)
-     - clock tree with the roots held, repair at global route; detailed route under way
+     - clock tree with the roots held, repair at global route, detailed route, GDS
      - 156,658 synthesized, 159,876 placed, 174,270 at global route
      - not recorded
      - -2.0 placed; 0 endpoints after the tree; -305.2 before and +1.7 after repair at global route
      - 0 at global route, after its repair
      - +15.0 at global route, after its repair (FF)
      - 0
-     - not yet routed
+     - 0 (1,517,940 um)
    * - `r007 <r007_frozen_rtl.rst>`_
      - a765447 flow, RTL frozen at 5c223ce
      - clock tree, global route

@@ -6,9 +6,10 @@ Run r006 took the RTL of commit 2a60b85 (the 1G burst ends after its idle run)
 from a clean synthesis through the tree stage and global routing with the flow
 of commit a765447, on 8 threads a stage. It tried three changes that run r005
 called for: the clock root cells held at their pins, a shift-mode hold step for
-the scan inputs, and repair with global-route parasitics. It was stopped after
-global routing, because a REPORT latency fault found during the run changed
-the RTL (commit 5c223ce); run r007 takes the new RTL through the same flow.
+the scan inputs, and repair with global-route parasitics. A REPORT latency
+fault found during the run changed the RTL (commit 5c223ce), and run r007
+takes the new RTL through the same flow; r006 went on to detailed routing
+and GDS, because only its routing could finish in the session.
 
 Synthesis and placement
 -----------------------
@@ -97,5 +98,75 @@ are not reported by the flow; the routed block's sign-off will show them.
      - not run
      - +1.7 ps, hold 15.0 ps
 
-Detailed routing of this database started at 16:54 on 8 threads, beside the
-tree and global-route stages of run r007.
+
+Detailed route and finishing
+----------------------------
+
+Detailed routing ran on 8 threads beside the tree and global-route stages
+of run r007, with about 12 GB in swap at its peak, and ended with no
+violation after 7,987 s (r005: 7,471 s)::
+
+   [INFO DRT-0199]   Number of violations = 54962.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6136.
+   [INFO DRT-0199]   Number of violations = 4595.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1517940 um.
+
+Fill, the finishing stage and the GDS followed in about 15 minutes. The
+flow's power report reads 0.155 W at its own activity; it is not the
+sign-off figure.
+
+Clock report
+------------
+
+scripts/clock_report.tcl on the final database with its extracted SPEF
+(skew / insertion, ps; both line modes gave the same figures within 1.3 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - SS, r005
+     - SS, r006
+     - FF, r006
+   * - core_clk (limit 80 / 350)
+     - 187.1 / 545.8
+     - 111.5 / 486.5
+     - 93.0 / 313.6
+   * - lane_clk_a (limit 80 / 420)
+     - 73.5 / 650.7
+     - 76.1 / 493.8
+     - 52.9 / 280.9
+   * - lane_clk_b (limit 80 / 420)
+     - 91.2 / 617.2
+     - 76.7 / 488.7
+     - 48.6 / 279.2
+   * - ring_clk
+     - not recorded
+     - 17.6 / 295.9
+     - 12.8 / 180.8
+
+Holding the roots at their pins took about 60 ps off core_clk and 130 to 160
+ps off the lanes, and brought lane skew within the limit. Insertion at SS
+and core_clk skew still miss. The sign-off run of this database has not been
+made; its RTL predates the REPORT latency fix, so the next sign-off is of run
+r007.
+
+Timing of the routed database
+-----------------------------
+
+OpenSTA in the flow, on the final database with its extracted SPEF read for
+the slow and the fast corner and the flow constraints (not the sign-off
+constraints, modes or corners)::
+
+   worst slack max -34.8
+   tns max -700.7
+   worst slack min -1.0
+   u_ingress1.st_wr_sof$_SDFF_PP0_/D      -34.78 (VIOLATED)
+   u_mpcp0.out_entry_q[0][85]$_DFFE_PP_/D -31.04 (VIOLATED)
+   max slew: 618 pins over 320 ps, worst 450.05 ps (_224379_/A2)
+
+Run r005 read -240.7 ps (1,028 endpoints), -57.9 ps of hold at FF and 2,450
+slew pins up to 801 ps at sign-off. The remaining misses are for an ECO on
+the routed database of the frozen RTL.

@@ -14,12 +14,11 @@ signoff/pending. The RTL is frozen at commit 5c223ce (see below). Run r006 (RTL 
 setup and hold with global-route parasitics after repair at that stage, and run r007 takes the
 frozen RTL through the same flow.
 
-![layout after the clock tree](doc/images/brx_cts.png)
+![routed layout](doc/images/brx_route.png)
 
-The picture is the database of run r005 after the clock tree (commit 3c3668e, RTL of e538703):
-SRAM columns along the north edge, the central channel for the egress and the allocator
-interface, the lane logic in the south band, M5 to M7 supply straps and the M7 reserve bands
-across the full height.
+The picture is the routed database of run r006 (flow of a765447, RTL of 2a60b85), drawn by
+flow/route_image.tcl with the signal wiring on M2 to M4: SRAM columns along the north edge, the
+central channel for the egress and the allocator interface, and the lane logic in the south band.
 
 ## Targets and measured results
 
@@ -31,13 +30,15 @@ across the full height.
 | Setup at SS, after the tree | 0 | 0 violating endpoints after repair (+0.003 ps), placement parasitics | r007, 49b8984 (frozen RTL) |
 | Setup at SS, global route | 0 | -285.9 ps before the stage's repair, +0.370 ps after it (global-route parasitics) | r007, 49b8984 (frozen RTL) |
 | Global-route overflow | 0 | 0 | r006, a765447 |
-| Setup at SS, routed, extracted | >= 0 | -240.7 ps, 1,028 endpoints (before repair at global route existed) | r005 sign-off, 4acd145 |
-| Hold at FF, routed, extracted | >= 0 | -57.9 ps, 328 endpoints | r005 sign-off, 4acd145 |
+| Setup at SS, routed, extracted | >= 0 | -34.8 ps, TNS -700.7 ps, flow constraints in the flow's OpenSTA (r005 sign-off: -240.7 ps, 1,028 endpoints) | r006, a765447 |
+| Hold, routed, extracted | >= 0 | -1.0 ps at worst, same analysis (r005 sign-off: -57.9 ps at FF) | r006, a765447 |
+| Slew at SS, routed | <= 320 ps | 618 pins over, worst 450 ps, same analysis (r005 sign-off: 2,450 pins, 801 ps) | r006, a765447 |
 | Shift hold from scan_in | >= 0 | -123.9 ps at SS in r005; 45.2 ps (r006) and 25.4 ps (r007) after the new shift hold step | r005 sign-off; r006, r007 tree stage |
 | Shift recovery, lane start set pins | bounded crossing | -838.6 ps in r005; no setup or recovery violation in shift at SS with the constraints of cede7b2 on the r005 database | signoff --only sdc,constrained,exceptions, cede7b2 |
 | Every output constrained | check_setup clean | scan_out bounded in the functional modes: constrained passes its output items on the r005 database | same run |
-| Detailed-route violations | 0 | 0, 1,484,755 um of wire | r005, 3c3668e |
-| Skew / insertion at SS, routed | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 187.1 / 545.8 ps, lane_clk_a 73.5 / 650.7 ps, lane_clk_b 91.2 / 617.2 ps | make clock-report on r005 |
+| Detailed-route violations | 0 | 0, 1,517,940 um of wire, 7,987 s on 8 threads; fill and GDS written | r006, a765447 |
+| Skew / insertion at SS, routed | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 111.5 / 486.5 ps, lane_clk_a 76.1 / 493.8 ps, lane_clk_b 76.7 / 488.7 ps, ring_clk 17.6 / 295.9 ps (r005: core_clk 187.1 / 545.8, lanes up to 91.2 / 650.7) | scripts/clock_report.tcl on r006, extracted |
+| Skew / insertion at FF, routed | same | core_clk 93.0 / 313.6 ps (skew fails); lanes 52.9 / 280.9 ps and below, pass | same |
 | IR drop, power, routing, DRC, LVS | see the specification | pass | r005 sign-off, 4acd145 |
 | Scan shift, four-state, routed netlist | pass | both pass | r005 |
 | SLVT share | <= 25% | 13.5% of 160,734 placed cells | r007, 49b8984 |
@@ -72,15 +73,17 @@ synthesis, floorplan, power grid and placement of the full design; 16 scan chain
 location with a shift simulation (`make scan-shift`); the clock trees with the SRAM clock pins on
 the register tree and the root cells held at their pins; lane input and scan input hold by delay
 cells; repair at global route; global routing with no overflow; detailed routing, fill and GDS
-(r005); the four-state reset simulation, the mux switching test and the REPORT bound on netlists;
+(r005, r006); the four-state reset simulation, the mux switching test and the REPORT bound on netlists;
 every clock-domain crossing listed; the hand-off views.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
-- No routed database has been through sign-off since r005. The routed database of r006 (RTL of
-  2a60b85, before the REPORT latency fix) and the tree and global route of r007 (frozen RTL) are
-  in progress; their figures are in their run records.
-- Insertion misses at SS (core_clk 545.8 ps against 350 ps, lanes about 600 ps against 420 ps on
-  r005); holding the roots at their pins is not enough, and the tree needs fewer levels.
+- No routed database has been through sign-off since r005. Run r006 (RTL of 2a60b85, before the
+  REPORT latency fix) is routed with no violation and has GDS, but its sign-off has not run; run
+  r007 (frozen RTL) has reached global route with setup and hold met there and waits for
+  detailed routing.
+- Insertion misses at SS (core_clk 486.5 ps against 350 ps, lanes about 490 ps against 420 ps on
+  r006) and core_clk skew misses at SS and FF (111.5 and 93.0 ps); holding the roots at their pins
+  took about 60 ps off core_clk and 130 to 160 ps off the lanes, and the tree needs fewer levels.
 - The rtl check fails on r005: registers of the final netlist without names, and RTL registers
   without a partner, leave 8,036 registers unmatched.
 - The bench draws the start phases of its clocks before it reseeds, so every sign-off bench run
