@@ -49,8 +49,8 @@ central channel for the egress and the allocator interface, and the lane logic i
 | Cells | about 50,000 planned | 156,658 synthesized (RTL of 2a60b85), 160,734 placed (frozen RTL), 174,270 at global route (r006) | r006, r007 |
 | REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 22 in the bench; before the fix of 5c223ce, 25, 28, 25, 29 from four starts on the routed netlist of r005 and the synthesized netlist of 2a60b85 | signoff bench on 5c223ce; make report-bound |
 | North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 56.4 Gb/s | signoff bench on 5c223ce |
-| Coverage, lines and branches | 90% | lines 99.68% (1,871 of 1,877), branches 99.62% (787 of 790), five written exclusions | signoff --only coverage on the RTL of a765447 |
-| Mutants | 85% caught | all 22 of 30 (73.3%), control 18 of 20 (90%), before the new tests of 816ff2a; no mutant in brx_rx8b10b (see below) | signoff --only mutants on the RTL of a765447 |
+| Coverage, lines and branches | 90% | lines 99.36% (1,876 of 1,888), branches 99.37% (790 of 795), five written exclusions | signoff --only lock,design,bench,coverage,mutants on 1224736 (frozen RTL) |
+| Mutants | 85% caught | all 26 of 30 (86.7%), control 18 of 20 (90%); no mutant in brx_rx8b10b (see below); survivors 10, 12, 22, 23, 97 and 109 are not yet answered by a test | same run |
 | Bench runs passing | 12 of 12 | 12 of 12 (19 of 19 items) | signoff --only lock,design,bench on 5c223ce |
 | Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns; lane back in 13 cycles at 10G, 4 at 1G | make mux-switch on the r005 routed netlist |
 | Crossings | every one listed | 23 of 23 items pass on the r005 tree database | signoff --only crossings, d516403 |
@@ -91,7 +91,9 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 - The REPORT bound has not yet run on a netlist of the frozen RTL.
 - The synthesized size is about three times the planned 50,000 cells (runs/r001_first_synthesis.rst).
 - CI took about 25 minutes in its last run, over the 20 it aims at.
-- Mutants miss the 85% bar on the measurement before the new tests (22 of 30). brx_rx8b10b is
+- Six mutants survive (10, 12, 22, 23, 97, 109): 12, 23 and 97 are argued unreachable, not proved,
+  and 10, 22 and 109 have no test yet (for 10, test=first_frame prints LANE_STATUS without
+  checking it). brx_rx8b10b is
   kept out of the mutants: Yosys writes its byte packing as a part-select with a negative base,
   which Verilator reads as the whole byte, so the mutant build of that unit loses bytes 1 to 6 of
   every 1G word. This is a limit of the tool chain behind the mutant check, not of the RTL, whose
