@@ -1,5 +1,6 @@
-# Timing and slew ECO on the routed block, first step: functional repair on
-# the extracted parasitics of the finishing stage. Every cell that repair
+# Timing and slew ECO on the routed block, second step (after the clock
+# moves of eco_clock.tcl): functional repair on the extracted parasitics of
+# the finishing stage. Every cell that repair
 # leaves untouched keeps its place. eco_shift.tcl adds the shift hold cells
 # and opens the changed nets, and eco_route.tcl routes them.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -7,7 +8,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source_dir $::env(BRX_ECO_SOURCE)
-read_db $source_dir/6_final.odb
+# the routed block after the clock moves of eco_clock.tcl
+read_db $::env(RESULTS_DIR)/6_0_eco_clock.odb
 read_sdc $source_dir/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
@@ -47,10 +49,50 @@ foreach inst [$block getInsts] {
 # parasitics and the sign-off extraction, and the resized nets, whose new
 # wires repair cannot see until they are routed.
 repair_design -slew_margin $::env(BRX_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+
+# Pins that repair_design leaves over the slew limit (on r008, three pins
+# 1.3% over at the end of long wires) get a buffer halfway between their
+# driver and themselves, which halves the wire that the pin sees.
+proc brx_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+set split 0
+foreach name [brx_slew_violators] {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 949 "ECO: slew pin $name has no cell driving it."
+    continue
+  }
+  set driver [$driver getInst]
+  set load [$iterm getInst]
+  lassign [$driver getLocation] x1 y1
+  lassign [$load getLocation] x2 y2
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin \
+    -buffer_name brx_eco_slew_$split -net_name brx_eco_slew_net_$split \
+    -location [list [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]] \
+      [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]]
+  incr split
+}
+utl::info FLW 948 "ECO: $split slew pins split from their wire by a buffer."
 repair_timing -setup -setup_margin $::env(BRX_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(BRX_ECO_HOLD_MARGIN) -max_passes 5 -verbose
 eco_report "after repair, before routing"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -format end
 
 # Only new and resized cells move in legalization.
 set held {}

@@ -31,7 +31,7 @@ close $channel
 
 utl::info FLW 943 [format "Shift before repair: hold %.1f ps." [worst_slack -min]]
 set margin $::env(BRX_ECO_HOLD_MARGIN)
-set endpoints [brx_shift_hold_endpoints $margin]
+set endpoints [brx_shift_hold_endpoints $margin 1]
 lassign [brx_endpoint_hold $endpoints $budgets $margin brx_eco_shift_hold] cells skipped
 utl::info FLW 944 [format "Shift hold: %d delay cells on %d register pins, %d pins without setup budget." \
   $cells [llength $endpoints] [llength $skipped]]

@@ -104,11 +104,13 @@ ECO_SETTINGS = FLOW_VARIANT=eco BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
 
 eco: $(FLOW_STAMPS)/eco
 
-$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-  flow/eco_hold.py flow/eco_compare.py flow/modes.tcl
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco_clock.tcl flow/eco.tcl flow/eco_shift.tcl \
+  flow/eco_route.tcl flow/eco_hold.py flow/eco_compare.py flow/modes.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS_HOLD) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock run
+	test -f $(ECO_RESULTS)/6_0_eco_clock.odb
 	$(ORFS_HOLD) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_0_eco_func.odb
 	$(ORFS_HOLD) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run

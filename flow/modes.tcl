@@ -49,24 +49,33 @@ proc brx_hold_violators {scene} {
   return [dict size $endpoints]
 }
 
-# Setup slack of each pin over every loaded scene, written as a Tcl dict.
+# Setup slack of each pin and of every output port over every loaded scene,
+# written as a Tcl dict.
 proc brx_write_setup_budgets {pins file} {
   set budgets [dict create]
   foreach pin $pins {
     dict set budgets [get_full_name $pin] [get_property $pin slack_max]
+  }
+  foreach port [all_outputs] {
+    dict set budgets [get_full_name $port] [get_property $port slack_max]
   }
   set channel [open $file w]
   puts $channel $budgets
   close $channel
 }
 
-proc brx_shift_hold_endpoints {margin} {
+# Register pins that miss hold by the margin in the loaded mode; with ports
+# set, output ports too (the ECO: r008 missed shift hold on two ring
+# outputs, which the tree stage does not repair).
+proc brx_shift_hold_endpoints {margin {ports 0}} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$path pin]
-    # register pins only, because the outputs met shift hold at sign-off
-    if {[string first / [get_full_name $pin]] >= 0 && [lsearch -exact $endpoints $pin] < 0} {
+    if {!$ports && [string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    if {[lsearch -exact $endpoints $pin] < 0} {
       lappend endpoints $pin
     }
   }
@@ -88,10 +97,18 @@ proc brx_endpoint_hold {pins budgets margin prefix} {
       continue
     }
     set budget [expr {[dict get $budgets $name] - $margin}]
+    set port [expr {[string first / $name] < 0}]
+    if {$port} {
+      # an output port: the cell goes in front of the port, beside its driver
+      set bterm [[ord::get_db_block] findBTerm $name]
+      set driver [[[$bterm getNet] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+    } else {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      lassign $location x y
+    }
     set setup [get_property $pin slack_max]
     set step 150.0
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    lassign $location x y
     set added 0
     while {[get_property $pin slack_min] < $margin && $added < 8} {
       set used [expr {$setup - [get_property $pin slack_max]}]
