@@ -78,7 +78,7 @@ def hold(net):
     return shapes
 
 
-def main(source, target):
+def main(source, target, wire_map):
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
     block = db.getChip().getBlock()
@@ -86,15 +86,22 @@ def main(source, target):
     held = 0
     open_nets = 0
     shapes = 0
-    for net in block.getNets():
-        if net.isSpecial() or net.getSigType() not in ("SIGNAL", "CLOCK"):
-            continue
-        if net.getWire() is None:
-            if net.getITermCount() + net.getBTermCount() > 1:
-                open_nets += 1
-            continue
-        shapes += hold(net)
-        held += 1
+    with open(wire_map, "w") as listing:
+        for net in block.getNets():
+            if net.isSpecial() or net.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            if net.getWire() is None:
+                if net.getITermCount() + net.getBTermCount() > 1:
+                    open_nets += 1
+                continue
+            shapes += hold(net)
+            # The router rewrites the wire of every net that it reads, held
+            # ones included, so the wire is detached from its net for the
+            # route and attached again after it (flow/eco_droute.tcl).
+            wire = net.getWire()
+            listing.write(f"{wire.getId()}\t{net.getName()}\n")
+            wire.detach()
+            held += 1
 
     total = held + open_nets
     print(f"eco hold: {held} routed nets held as special wiring ({shapes} shapes), "
@@ -103,4 +110,4 @@ def main(source, target):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3])

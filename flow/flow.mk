@@ -105,7 +105,7 @@ ECO_SETTINGS = FLOW_VARIANT=eco BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
 eco: $(FLOW_STAMPS)/eco
 
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco_clock.tcl flow/eco.tcl flow/eco_shift.tcl \
-  flow/eco_route.tcl flow/eco_hold.py flow/eco_compare.py flow/modes.tcl
+  flow/eco_route.tcl flow/eco_droute.tcl flow/eco_hold.py flow/eco_compare.py flow/modes.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
@@ -115,7 +115,13 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco_clock.tcl flow/eco.tcl flow/e
 	test -f $(ECO_RESULTS)/6_0_eco_func.odb
 	$(ORFS_HOLD) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
 	test -f $(ECO_RESULTS)/6_0_eco.odb
-	$(ORFS_HOLD) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
+	done
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	openroad -python -no_init -exit flow/eco_compare.py $(FLOW_RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_nets.txt \
