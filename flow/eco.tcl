@@ -44,6 +44,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+source $::env(BRX_FLOW)/modes.tcl
+set channel [open $::env(RESULTS_DIR)/6_0_eco_net_pins.tcl w]
+puts $channel [brx_net_pins $block]
+close $channel
 
 # Slew first, then setup, then hold. The margins cover the gap between these
 # parasitics and the sign-off extraction, and the resized nets, whose new
@@ -116,7 +120,6 @@ foreach inst $held {
 check_placement -verbose
 
 # functional setup slack of every register pin, which the shift hold step spends
-source $::env(BRX_FLOW)/modes.tcl
 brx_write_setup_budgets [all_registers -data_pins] $::env(RESULTS_DIR)/6_0_eco_setup_budgets.tcl
 
 set channel [open $::env(RESULTS_DIR)/6_0_eco_before.tcl w]

@@ -79,6 +79,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and of every net whose pins changed without a cell changing (pin swaps,
+# loads moved to a clone)
+set channel [open $::env(RESULTS_DIR)/6_0_eco_net_pins.tcl]
+set pins_before [read $channel]
+close $channel
+set moved_pins 0
+dict for {name pins} [brx_net_pins $block] {
+  if { [dict exists $dirty $name] } {
+    continue
+  }
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+    dict set dirty $name [$block findNet $name]
+    incr moved_pins
+  }
+}
+utl::info FLW 953 "ECO: $moved_pins nets changed their pins on unchanged cells."
 set rewired 0
 dict for {name net} $dirty {
   set wire [$net getWire]

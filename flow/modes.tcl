@@ -127,3 +127,25 @@ proc brx_endpoint_hold {pins budgets margin prefix} {
   }
   return [list $cells $skipped]
 }
+
+# The pins of every signal and clock net, as a dict from net name to a sorted
+# list of pin names. The ECO compares it before and after its repairs: pin
+# swaps and load moves change a net's pins without touching the cells that
+# its wire ends on, and such a net keeps a wire that no longer meets its pins.
+proc brx_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
