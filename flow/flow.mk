@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -133,6 +133,48 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco_clock.tcl flow/eco.tcl flow/e
 	cp $(ECO_RESULTS)/6_final.odb build/brx/final.odb
 	cp $(ECO_RESULTS)/6_final.gds build/brx/final.gds
 	cp $(ECO_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
+# A second ECO round on the routed and extracted result of the first. The
+# first round times the nets that it opens with their old parasitics, so a
+# rerouted net can change a path that it judged met (r009: three FIFO-store
+# SRAM data inputs at -21.4 ps of FF hold, after a scan flop's output net
+# lost its far scan load), and its delay cells in front of output ports
+# drove the whole port wire (17 slew pins). This round repairs on the
+# fresh extraction, without clock moves, and routes the same way.
+ECO2_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco2
+ECO2_SETTINGS = FLOW_VARIANT=eco2 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10
+
+eco2: $(FLOW_STAMPS)/eco2
+
+$(FLOW_STAMPS)/eco2: $(FLOW_STAMPS)/eco
+	rm -rf $(ECO2_RESULTS)
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO2_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO2_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO2_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
+	test -f $(ECO2_RESULTS)/6_0_eco.odb
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO2_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO2_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO2_RESULTS)/6_1_fill.odb && break; \
+	done
+	test -f $(ECO2_RESULTS)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(ECO_RESULTS)/6_final.odb \
+	  $(ECO2_RESULTS)/6_0_eco.odb $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/eco2_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
+	$(ORFS_HOLD) FLOW_VARIANT=eco2 do-gds
+	mkdir -p build/brx
+	cp $(ECO2_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(ECO2_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(ECO2_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(ECO2_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
 # floorplan and scan targets on the placed database
