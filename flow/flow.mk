@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -177,46 +177,6 @@ $(FLOW_STAMPS)/eco2: $(FLOW_STAMPS)/eco
 	cp $(ECO2_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
-# A third round on the second one's extraction. The second round's shift
-# step put new delay cells in front of output ports at the port's own net,
-# after its design repair, and they drove the whole port wire again (r010:
-# 8 pins over the slew and capacitance limits). Design repair here buffers
-# them, and flow/modes.tcl now puts such cells in front of the port's buffer.
-ECO3_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco3
-ECO3_SETTINGS = FLOW_VARIANT=eco3 BRX_ECO_SOURCE=$(CURDIR)/$(ECO2_RESULTS) \
-  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10
-
-eco3: $(FLOW_STAMPS)/eco3
-
-$(FLOW_STAMPS)/eco3: $(FLOW_STAMPS)/eco2
-	rm -rf $(ECO3_RESULTS)
-	mkdir -p $(ECO3_RESULTS)
-	cp $(ECO2_RESULTS)/1_2_yosys.v $(ECO3_RESULTS)/
-	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_0_eco_clock.odb
-	$(ORFS_HOLD) $(ECO3_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $(ECO3_RESULTS)/6_0_eco_func.odb
-	$(ORFS_HOLD) $(ECO3_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
-	test -f $(ECO3_RESULTS)/6_0_eco.odb
-	for pass in 1 2 3; do \
-	  $(ORFS_HOLD) $(ECO3_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
-	  $(ORFS_HOLD) $(ECO3_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
-	  test -f $(ECO3_RESULTS)/6_1_fill.odb && break; \
-	done
-	test -f $(ECO3_RESULTS)/6_1_fill.odb
-	openroad -python -no_init -exit flow/eco_compare.py $(ECO2_RESULTS)/6_final.odb \
-	  $(ECO3_RESULTS)/6_0_eco.odb $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/eco_nets.txt \
-	  | tee $(FLOW_BUILD)/eco3_compare.txt
-	$(ORFS_HOLD) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report
-	$(ORFS_HOLD) FLOW_VARIANT=eco3 do-gds
-	mkdir -p build/brx
-	cp $(ECO3_RESULTS)/1_2_yosys.v build/brx/synth.v
-	cp $(ECO3_RESULTS)/6_final.odb build/brx/final.odb
-	cp $(ECO3_RESULTS)/6_final.gds build/brx/final.gds
-	cp $(ECO3_RESULTS)/6_final.v build/brx/final.v
-	touch $@
-
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -247,13 +207,13 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # skew and insertion of every domain, both line modes, SS and FF, on the
 # routed database with extracted parasitics; the bad input is a limit that
 # the tree cannot meet
-clock-report: $(FLOW_STAMPS)/eco3
-	set -o pipefail; BRX_CLOCK_ODB=$(ECO3_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO3_RESULTS)/6_final.spef \
+clock-report: $(FLOW_STAMPS)/eco2
+	set -o pipefail; BRX_CLOCK_ODB=$(ECO2_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO2_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
-clock-report-bad: $(FLOW_STAMPS)/eco3
+clock-report-bad: $(FLOW_STAMPS)/eco2
 	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
-	  BRX_CLOCK_ODB=$(ECO3_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO3_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(ECO2_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO2_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 

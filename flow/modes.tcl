@@ -98,29 +98,11 @@ proc brx_endpoint_hold {pins budgets margin prefix} {
     }
     set budget [expr {[dict get $budgets $name] - $margin}]
     set port [expr {[string first / $name] < 0}]
-    set load_pin $pin
     if {$port} {
-      # An output port: the cell goes in front of the input of the port's
-      # buffer, beside it, so that the buffer still drives the port wire
-      # (placed at the port's own net, the delay cells of r009 and r010
-      # drove the whole wire, up to 213 um, and broke the slew and
-      # capacitance limits). Without a buffer, the cell goes at the port.
+      # an output port: the cell goes in front of the port, beside its driver
       set bterm [[ord::get_db_block] findBTerm $name]
       set driver [[[$bterm getNet] getFirstOutput] getInst]
-      set inputs {}
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] == 1 && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        set input [lindex $inputs 0]
-        set load_pin [sta::find_pin "[string map {\\ {}} [$driver getName]]/[[$input getMTerm] getName]"]
-        lassign [$driver getLocation] x y
-      } else {
-        set x [[$bterm getBBox] xCenter]
-        set y [[$bterm getBBox] yCenter]
-      }
+      lassign [$driver getLocation] x y
     } else {
       set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
       lassign $location x y
@@ -134,7 +116,7 @@ proc brx_endpoint_hold {pins budgets margin prefix} {
         lappend skipped $name
         break
       }
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $load_pin \
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
         -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       set step [expr {$setup - [get_property $pin slack_max] - $used}]
