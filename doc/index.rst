@@ -15,3 +15,5 @@ four OLT ports, implemented flat in ASAP7 at 1.0 GHz.
   mutants and known weaknesses.
 - `brx integration notes <integration.html>`_: what the chip provides and
   observes.
+- `brx release 1.0 notes <release_notes.html>`_: the final database, its
+  verdict, the views and the listed misses.

@@ -62,7 +62,8 @@ Pins
 
 Signal pins lie on M5 at the south and north edges and on M4 at the west and
 east edges. The supply pins are the M7 straps described under Supplies. The
-counts are those of the abstract of run r007.
+counts are those of the abstract of run r010, which ``make views-check``
+compares with this section.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +306,7 @@ Supplies
 The block has one supply domain, VDD and VSS at 0.63 V to 0.77 V across the
 corners. Its supply pins are M7 straps 0.544 um wide from y = 2.151 um to
 190.359 um, two in every gap between the reserved bands. In the abstract of run
-r007 the VSS strap lies west of the gap's centre (x = 10.456 + 12.0 k um) and
+r010 the VSS strap lies west of the gap's centre (x = 10.456 + 12.0 k um) and
 the VDD strap east of it (x = 12.456 + 12.0 k um). The strip east of the last
 band holds only a VSS strap, so there are 32 VSS and 31 VDD straps. The chip's
 grid must connect to every strap from above.
@@ -320,7 +321,7 @@ Hand-off views
 
 The views are written by ``make views`` from one routed database, each timing
 view in an OpenROAD session of its own, and read back by ``make
-views-check``. The sizes are those of the views of run r007.
+views-check``. The sizes are those of the views of run r010 (commit 207f705).
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +329,11 @@ views-check``. The sizes are those of the views of run r007.
 
    * - View
      - File
-     - Size (r007)
+     - Size (r010)
      - Content
    * - GDS
      - brx.gds
-     - 245.3 MB
+     - 248.0 MB
      - layout of the block with its fill and decap cells. The SRAMs are
        empty cells, as the kit ships no layout for them
    * - LEF
@@ -342,19 +343,19 @@ views-check``. The sizes are those of the views of run r007.
        reserve
    * - Liberty
      - brx_slow.lib, brx_typical.lib, brx_fast.lib
-     - 672 to 674 kB each
+     - 671 to 672 kB each
      - timing model of func_10g at SS, TT and FF
    * - Netlist
      - brx.v
-     - 20.7 MB
+     - 21.1 MB
      - Verilog netlist after routing, with the scan chains stitched
    * - SPEF
      - brx_slow.spef, brx_typical.spef, brx_fast.spef
-     - 318.4 MB each
+     - 323.2 MB each
      - parasitics extracted with the kit's rules, one file per corner
    * - SDC
      - brx_func_10g.sdc, brx_func_1g.sdc, brx_shift.sdc
-     - 337 to 350 kB each
+     - 342 to 357 kB each
      - the constraints of each mode, flattened to this layout's pins
    * - Mean arrivals
      - brx_slow_latency.txt, brx_typical_latency.txt, brx_fast_latency.txt
@@ -381,7 +382,7 @@ only a propagated clock at the chip takes into account.
 
 The port budgets count from these mean register arrivals.
 
-.. list-table:: Mean register arrival (ps), run r007
+.. list-table:: Mean register arrival (ps), run r010
    :header-rows: 1
 
    * - Clock
@@ -389,17 +390,17 @@ The port budgets count from these mean register arrivals.
      - TT
      - FF
    * - core_clk
-     - 391.2
-     - 292.8
-     - 237.5
+     - 332.5
+     - 273.4
+     - 243.0
    * - pcs10_clk (lane registers)
-     - 397.4
-     - 283.8
-     - 220.7
+     - 311.9
+     - 249.1
+     - 217.1
    * - ring_clk
-     - 264.4
-     - 198.8
-     - 161.9
+     - 202.9
+     - 165.1
+     - 146.0
 
 Read-back
 ---------
@@ -414,19 +415,23 @@ the kit's cells at all three corners, and each SPEF must annotate every driver
 in it. The GDS is opened in KLayout, where the top cell must be brx alone,
 with the die's size as its bounding box, its fill cells and the 24 SRAMs.
 
-Every part passes on the views of run r007. The 1,842 clock-tree dummy loads
+Every part passes on the views of run r010 (commit 207f705). The clock-tree dummy loads
 have outputs without a net, which carry no parasitics and are not counted as
 unannotated.
 
-Figures of run r007
-===================
+Figures of the final database
+=============================
 
-The figures in this section come from the routed database of run r007 (frozen
-RTL) and its sign-off. The final database is still being routed, and its
-figures replace these. At SS and FF the SRAMs are timed with their typical
-views and twice the derate of the kit cells, and their power and currents come
-from the same views, so every figure that rests on the SRAMs is an estimate and
-is marked so.
+The figures in this section come from the final routed database, run r010
+(the r008 route of the RTL of commit 1b47e42 after two ECO rounds), and its
+sign-off from a checkout of commit 207f705, or from the project's scripts on
+the same database where named. At SS and FF the SRAMs are timed with their
+typical views and twice the derate of the kit cells, and their power and
+currents come from the same views, so every figure that rests on the SRAMs
+is an estimate and is marked so. The sign-off of r010 had not ended when
+this section was written, so the timing and power tables below are still
+those of run r007, each marked with its run; the port margins, the clock
+trees, the mean arrivals and the views are those of r010.
 
 Timing per mode and corner
 --------------------------
@@ -531,16 +536,18 @@ the 113 shift misses involve an SRAM and are estimates.
 Port margins
 ------------
 
-The worst slack of each budgeted port group in func_10g, from the sign-off of
-the block and from its timing model with the budgets applied as described
-under Read-back. Setup is at SS and hold at FF, both in ps. Output setup
-agrees within 9 ps. The model's input constraints are single values, written
-with an ideal input transition, and its clock-tree arcs carry no on-chip
-variation, so it reads up to 67 ps more setup margin on the inputs and up to
-29 ps more hold margin on every group than the block does. The chip must use
-the block's margins where the two differ.
+The worst slack of each budgeted port group in func_10g, for the block from
+scripts/port_margins.tcl (the routed database of run r010 with the flow's
+extraction and the block's own constraints) and for its timing model with the
+budgets applied as described under Read-back (``make views-check`` on the
+views of run r010). Setup is at SS and hold at FF, both in ps. The model's
+input constraints are single values, written with an ideal input transition,
+and its clock-tree arcs carry no on-chip variation, so it reads up to 62 ps
+more setup margin on the inputs and up to 32 ps more hold margin than the
+block does; on the codeword and packet-buffer outputs its setup margin is up
+to 42 ps below the block's. The chip must use the smaller of the two.
 
-.. list-table:: Port margins in func_10g, run r007
+.. list-table:: Port margins in func_10g, run r010
    :header-rows: 1
 
    * - Ports
@@ -549,65 +556,67 @@ the block's margins where the two differ.
      - Model setup (SS)
      - Model hold (FF)
    * - lane0_data to lane3_data
-     - +1,086.4
-     - +135.4
-     - +1,149.1
-     - +159.6
+     - +1,182.6
+     - +62.9
+     - +1,235.8
+     - +84.3
    * - cwa_in_*, cwb_in_*
-     - +1,242.5
-     - +17.7
-     - +1,294.1
-     - +32.4
+     - +1,195.8
+     - +27.0
+     - +1,255.1
+     - +43.8
    * - cwa_out_*, cwb_out_*
-     - +1,183.8
-     - +49.0
-     - +1,175.8
-     - +65.9
+     - +1,085.6
+     - +79.9
+     - +1,043.4
+     - +99.4
    * - pb_credit
-     - +124.9
-     - +68.4
-     - +186.7
-     - +97.7
+     - +154.7
+     - +48.9
+     - +212.0
+     - +80.3
    * - pb_* outputs
-     - +312.6
-     - +24.9
-     - +303.9
-     - +38.3
+     - +271.4
+     - +39.7
+     - +233.9
+     - +54.6
    * - alc_* inputs
-     - +87.6
-     - +11.7
-     - +153.2
-     - +38.4
+     - +72.6
+     - +34.5
+     - +132.2
+     - +66.2
    * - alc_* outputs
-     - -17.8
-     - +46.3
-     - -13.2
-     - +60.7
+     - +99.1
+     - +53.5
+     - +95.8
+     - +68.7
    * - mpcp_time
-     - +198.9
-     - +21.5
-     - +265.4
-     - +48.8
+     - +182.5
+     - +29.1
+     - +244.8
+     - +61.0
    * - ring_in_*
-     - +2,597.3
-     - +40.2
-     - +2,639.2
-     - +59.5
+     - +2,584.7
+     - +63.7
+     - +2,630.2
+     - +83.1
    * - ring_out_*
-     - +2,585.8
-     - +88.9
-     - +2,582.6
-     - +102.8
+     - +2,008.0
+     - +179.7
+     - +2,001.8
+     - +202.4
 
 Clock trees
 -----------
 
 Insertion delay from the clock pin to the register and SRAM clock pins in
-func_10g, with extracted parasitics. Each range runs from the earliest to the
-latest sink. The limits are 80 ps of skew, 350 ps of insertion on core_clk and
-420 ps through each mux.
+func_10g, with the extracted parasitics of run r010 (the final database), from
+scripts/clock_report.tcl (``make clock-report``) at commit 207f705. Each
+range runs from the earliest to the latest sink; the lane clocks count from
+pcs10_clk through their glitch-free mux. The limits are 80 ps of skew,
+350 ps of insertion on core_clk and 420 ps through each mux.
 
-.. list-table:: Clock trees, run r007
+.. list-table:: Clock trees, run r010
    :header-rows: 1
 
    * - Clock
@@ -617,46 +626,51 @@ latest sink. The limits are 80 ps of skew, 350 ps of insertion on core_clk and
      - FF insertion (ps)
      - FF skew (ps)
    * - core_clk
-     - 15,592 (24)
-     - 390.7 to 520.1
-     - 129.5
-     - 230.1 to 341.9
-     - 111.8
+     - 15,646 (24)
+     - 335.3 to 437.6
+     - 102.3
+     - 235.3 to 341.4
+     - 106.1
    * - lane_clk_a
-     - 4,534 (2)
-     - 425.7 to 522.1
-     - 96.4
-     - 231.3 to 302.5
-     - 71.2
+     - 4,572 (2)
+     - 334.5 to 392.6
+     - 58.1
+     - 220.0 to 274.8
+     - 54.7
    * - lane_clk_b
-     - 4,534 (2)
-     - 417.6 to 508.5
-     - 90.9
-     - 227.1 to 299.1
-     - 72.0
+     - 4,572 (2)
+     - 327.5 to 417.6
+     - 90.1
+     - 217.5 to 311.2
+     - 93.7
    * - ring_clk
-     - 580
-     - 276.7 to 305.0
-     - 28.3
-     - 167.0 to 186.5
-     - 19.6
+     - 578
+     - 209.4 to 233.1
+     - 23.7
+     - 146.0 to 169.7
+     - 23.7
    * - pcs10_clk
-     - 8
-     - 492.0 to 494.3
-     - 2.4
-     - 296.1 to 298.2
-     - 2.1
+     - 12
+     - 415.9 to 418.1
+     - 2.2
+     - 280.5 to 282.1
+     - 1.6
    * - pcs1_clk
      - 8
-     - 481.9 to 482.4
-     - 0.5
-     - 288.6 to 289.0
-     - 0.4
+     - 388.4 to 389.0
+     - 0.6
+     - 260.0 to 260.6
+     - 0.6
 
-In func_1g the lane trees read 523.4 and 509.0 ps of insertion at SS, with the
-same skew. core_clk misses its skew and insertion limits at SS and its skew
-limit at FF, and both lane trees miss theirs at SS. The chip's tree must
-balance against the insertion delays of the final database.
+In func_1g the lane trees read 333.0 to 391.1 ps (lane_clk_a) and 327.7 to
+417.8 ps (lane_clk_b) at SS, with the same skew. core_clk misses its
+insertion limit at SS (437.6 ps, on u_ingress0.st_link[2]) and its skew
+limit at SS and FF, and lane_clk_b misses its skew limit at both corners
+(latest sink u_fifo3.tag_mem[46][1]); lane_clk_a, ring_clk and the source
+trees pass. scan_clk is not in this report: in shift the timer passes no
+edge through the clock gates whose test enable is held high, so the report
+measures the functional modes only. The chip's tree must balance against
+the mean arrivals under Timing models, from the same database.
 
 Power and IR drop
 -----------------

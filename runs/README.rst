@@ -104,3 +104,23 @@ sign-off's record check compares later runs with it.
      - -2.3 at sign-off (FF); -46.8 in shift (SS)
      - 0
      - 0 router violations (1,514,114 um)
+   * - `r009 <r009_eco.rst>`_
+     - 75c3816 ECO on r008
+     - first ECO round: clock pin moves, repair in all modes, route of 740 nets
+     - 403 cells new, resized or moved
+     - not recorded
+     - +10.9 before its route (flow); -62.3 on its own extraction
+     - 0 before its route
+     - +5.3 (flow, FF); -21.4 at sign-off (FF, SRAM data); shift +10.1 (flow)
+     - 0
+     - 0 router violations; LVS 5 of 7 in attempt 1, fixed in attempt 2
+   * - `r010 <r010_eco_round2.rst>`_
+     - bb11424 ECO on r009
+     - second ECO round, final database; sign-off running at landing
+     - 83 cells new, resized or moved
+     - not recorded
+     - +10.3 before its route (flow); +164.5 at sign-off (TT); -87.0 on its own extraction (flow, SS)
+     - 0 before its route
+     - +10.2 (flow); +16.0 at sign-off (TT), shift +5.0 (TT)
+     - 0
+     - 0 router violations; LVS 7 of 7

@@ -2,8 +2,8 @@
 r010: the second ECO round, final database
 ==========================================
 
-Run r010 is the second ECO round (``make eco2``, commit bb11424, with the
-recipe of the later commit 207f705 unchanged for it) on the routed and
+Run r010 is the second ECO round (``make eco2``, commit bb11424; the recipe
+is unchanged in the later commits 207f705 and a575685) on the routed and
 extracted database of run r009, the first round. It repairs on the fresh
 extraction, without clock moves, and routes the same way. Its database is the
 final database of the block: the sign-off, the clock report, the netlist
@@ -41,3 +41,38 @@ flow/eco_compare.py against r009::
    eco compare: 177325 signal and clock nets, 177186 exactly as before, 93 rerouted, 46 new, 0 open, 139 touched (0.08%), 7 held nets changed
 
 The seven held nets that changed are among those released for pass 2.
+
+Project checks on the final database
+------------------------------------
+
+- REPORT bound: 22 core cycles (limit 26), egress 56.29 Gb/s; pass.
+- Mux switching: shortest pulse 1.5515 ns on both pairs, lane back within
+  13 cycles; pass.
+- Four-state reset: pass. Scan shift: all 16 chains over 10,456 cycles.
+- Clock report, insertion / skew in ps at SS: core_clk 437.6 / 102.3 (fails
+  both), lane_clk_a 392.6 / 58.1, lane_clk_b 417.6 / 90.1 (fails skew),
+  ring_clk 233.1 / 23.7; at FF core_clk skew 106.1 and lane_clk_b 93.7 fail.
+- Views: ``make views`` and ``make views-check`` pass on every part; the
+  SPEF annotates every driver.
+- Port margins (scripts/port_margins.tcl): doc/integration.rst.
+
+Sign-off (running at landing)
+-----------------------------
+
+The whole sign-off from a checkout of 207f705 (-j 12) had passed size,
+placement, structure, design, grid, equivalence (6 of 6), bench (19 of 19),
+coverage (9 of 9), LVS (7 of 7) and rtl (7 of 7) when this record was
+written, and its timing group had written TT: setup +164.5 ps, hold
++16.0 ps, shift hold +5.0 ps, and 8 pins over the slew and capacitance
+limits (up to 510.8 ps and 34.3 fF): the delay cells that this round's shift
+step put in front of ring outputs at the port's own net, after its design
+repair, which drive the whole port wire.
+
+A third round (make eco3, commit ae6c2b7, reverted in a575685) read on this
+database's own extraction setup -87.0 ps (u_mpcp1.u_qstate.u_mem/wd_in[104];
+u_alloc.alc_rpt_link[1] at -37.5 ps, which this round had put at +10 ps),
+15 slew and 15 capacitance pins, hold +10.2 ps. The ECO times the nets that
+it creates without wire parasitics and those it changes with their old
+wires, so each round's route takes back part of its repair; the third round
+was stopped before its route. r010 is therefore expected to miss setup at SS
+in its sign-off.

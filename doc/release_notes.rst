@@ -1,0 +1,91 @@
+=========================
+brx release 1.0: notes
+=========================
+
+Release 1.0 of ``brx`` is the final routed database of the closure work,
+run r010: the routed block of run r008 (RTL of commit 1b47e42, flow of
+commit 6086504) after two ECO rounds (``make eco``, ``make eco2``; commits
+75c3816 and bb11424). The figures below come from the project's own checks
+on that database and from its sign-off from a checkout of commit 207f705,
+which had not ended when these notes were written; runs/r010_eco_round2.rst
+records both.
+
+Verdict
+=======
+
+The block is **not signed off**. No SIGNOFF PASS has been given: the
+whole sign-off of r010 had not ended, the flow's timer on r010's extraction
+reads setup -87.0 ps at SS, its TT timing shows 8 pins over the slew and
+capacitance limits, and the project's clock report fails. ``signoff run
+--release`` has not been run, since it is for a signed-off block, and
+``make signoff`` from a clean checkout has not been run either (the flow to
+GDS and both ECO rounds take about six hours).
+
+Views delivered
+===============
+
+``make views`` writes each view in an OpenROAD session of its own from the
+final database, and ``make views-check`` reads each back (OpenROAD for the
+abstract, the timing models, the netlist and the SPEF, KLayout for the
+GDS). Views are build outputs and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS, with the fill it was signed off with
+     - brx.gds
+   * - Abstract: pins by side and layer, M1 to M6 obstructed, the M7
+       reserve bands open
+     - brx.lef
+   * - Timing models of func_10g at SS, TT and FF, with the port budgets as
+       arcs, and the mean register arrival per clock
+     - brx_slow.lib, brx_typical.lib, brx_fast.lib, brx_*_latency.txt
+   * - The final netlist, as the sign-off judged it
+     - brx.v
+   * - Parasitics per corner
+     - brx_slow.spef, brx_typical.spef, brx_fast.spef
+   * - Constraints per mode, flattened to this layout's pins
+     - brx_func_10g.sdc, brx_func_1g.sdc, brx_shift.sdc
+
+All of them were written from r010 and read back: ``make views-check``
+passes on the abstract, the Liberty models at SS, TT and FF, the netlist, the
+SPEF of each corner (every driver annotated) and the GDS. doc/integration.rst
+gives their sizes, the mean arrivals and the port margins.
+
+Checks of the project on the final netlist
+==========================================
+
+- REPORT bound: 22 core cycles from the corrected block holding the FCS at
+  the codeword pins (limit 26); pass.
+- Mux switching, both muxes, both directions, both sources running:
+  shortest pulse 1.5515 ns (limit half a pcs10_clk period, 1.5515 ns), the
+  lane back within 13 cycles (limit 16); pass.
+- Four-state reset and scan shift (16 chains, 10,456 cycles): pass.
+- Clock report: fails (below).
+
+Listed misses
+=============
+
+Each miss below is in signoff/pending (where the sign-off command judges
+it) or in the README, with its figure and cause.
+
+- Setup at SS: the flow's timer on r010's own extraction reads -87.0 ps
+  (u_mpcp1.u_qstate.u_mem/wd_in[104]); the ECO times new nets without wire
+  parasitics and changed nets with their old wires, so each round's route
+  takes back part of its repair.
+- Slew and capacitance on 8 pins at TT (up to 510.8 ps and 34.3 fF): delay
+  cells of the second round's shift step in front of ring outputs drive the
+  whole port wire.
+- Clock trees: core_clk 437.6 ps of insertion and 102.3 ps of skew at SS
+  (limits 350 and 80), lane_clk_b 90.1 ps of skew.
+- Sign-off groups not ended at the time of these notes: timing at SS and FF,
+  clocks, electrical at SS and FF, DRC, power, IR, routing, macros,
+  crossings, the constraint group, gatesim and mutants (r008's DRC, power,
+  grid and placement passed; runs/r008_closure_batch.rst).
+- The Liberty models read up to 62 ps more input setup margin and up to
+  32 ps more hold margin than the block; the M7 supply straps sit VSS west
+  and VDD east of each reserve band, 0.272 um off the specified positions.
+- A decoder latency of 120 lane cycles at the shortest burst spacing is
+  outside the bound that the block supports (85 lane cycles).
