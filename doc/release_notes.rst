@@ -15,8 +15,8 @@ Verdict
 
 The block is **not signed off**. No SIGNOFF PASS has been given: the
 whole sign-off of r010 had not ended, the flow's timer on r010's extraction
-reads setup -87.0 ps at SS, its TT timing shows 8 pins over the slew and
-capacitance limits, and the project's clock report fails. ``signoff run
+shows setup -86.2 ps at SS and shift hold -10.0 ps at FF, 8 pins over the
+slew and capacitance limits, and the project's clock report fails. ``signoff run
 --release`` has not been run, since it is for a signed-off block, and
 ``make signoff`` from a clean checkout has not been run either (the flow to
 GDS and both ECO rounds take about six hours).
@@ -71,18 +71,20 @@ Listed misses
 Each miss below is in signoff/pending (where the sign-off command judges
 it) or in the README, with its figure and cause.
 
-- Setup at SS: the flow's timer on r010's own extraction reads -87.0 ps
-  (u_mpcp1.u_qstate.u_mem/wd_in[104]); the ECO times new nets without wire
-  parasitics and changed nets with their old wires, so each round's route
-  takes back part of its repair.
+- Setup at SS, func_10g and func_1g: -86.2 ps on 8 endpoints
+  (u_mpcp1.merge_pend_q to u_mpcp1.u_qstate.u_mem/wd_in[104], through two
+  HB1 delay cells that the ECO's design repair used as wire repeaters; the
+  others from u_mpcp0.out_count_q[2] into the allocator's output
+  registers). The ECO also times new nets without wire parasitics and
+  changed nets with their old wires.
+- Shift hold at FF: -10.0 ps on the mpcp_time inputs into their registers.
 - Slew and capacitance on 8 pins at TT (up to 510.8 ps and 34.3 fF): delay
   cells of the second round's shift step in front of ring outputs drive the
   whole port wire.
 - Clock trees: core_clk 437.6 ps of insertion and 102.3 ps of skew at SS
   (limits 350 and 80), lane_clk_b 90.1 ps of skew.
-- Sign-off groups not ended at the time of these notes: timing at SS and FF,
-  clocks, electrical at SS and FF, DRC, power, IR, routing, macros,
-  crossings, the constraint group, gatesim and mutants (r008's DRC, power,
+- Sign-off groups not ended at the time of these notes: clocks, electrical,
+  DRC, power, IR, routing, macros, the constraint group and mutants (r008's DRC, power,
   grid and placement passed; runs/r008_closure_batch.rst).
 - The Liberty models read up to 62 ps more input setup margin and up to
   32 ps more hold margin than the block; the M7 supply straps sit VSS west

@@ -76,3 +76,14 @@ it creates without wire parasitics and those it changes with their old
 wires, so each round's route takes back part of its repair; the third round
 was stopped before its route. r010 is therefore expected to miss setup at SS
 in its sign-off.
+
+Cause of the setup miss on r010's worst path (sign-off, SS): after
+u_mpcp1.merge_pend_q the path to u_mpcp1.u_qstate.u_mem/wd_in[104] runs
+through wire16464 and wire16463, two HB1xp67 delay cells that the ECO's
+design repair inserted as wire repeaters (112.6 and 119.5 ps, 204.5 ps of
+slew). The flow frees the HB cells for hold repair from the tree stage on,
+and flow/eco.tcl runs design and setup repair with the same cell list: the
+base database has no HB cell among its repair buffers, r009 has 21 and r010
+25. The sign-off's slack check passes 69 of 77 items; it misses setup at SS
+in func_10g and func_1g (-86.2 ps, 8 endpoints) and shift hold at FF
+(-10.0 ps, mpcp_time[9] into mpcp_time_q[9], inputs at the budget's minimum).

@@ -14,10 +14,9 @@ and bb11424) that move 33 register clock pins between leaves for port skew and c
 slew, setup and hold in all three modes and route only the changed nets around every unchanged
 wire. The whole sign-off of r010 (from a checkout of 207f705) was still running at landing: size,
 placement, structure, design, grid, equivalence, bench, coverage, LVS and rtl pass, and its timing
-group had written TT only, where setup, hold and shift hold pass and 8 pins (delay cells of the
-second round in front of ring outputs) break the slew and capacitance limits. The flow's timer on
-r010's own extraction reads setup -87.0 ps at SS (runs/r010_eco_round2.rst), so r010 is expected
-to miss setup. The rows of signoff/pending are still those of r008 until that run ends; every
+group shows setup -86.2 ps at SS on 8 endpoints, shift hold -10.0 ps at FF on the mpcp_time
+inputs, and 8 pins (delay cells of the second round in front of ring outputs) over the slew and
+capacitance limits, while functional hold passes at every corner; gatesim and crossings pass too. The rows of signoff/pending are still those of r008 until that run ends; every
 miss found so far is listed below and in the run records.
 
 ![routed layout](doc/images/brx_route.png)
@@ -35,12 +34,13 @@ name their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, TT (sign-off) | >= 0 | +164.5 ps (func_10g, TT); SS and FF not written at landing; the flow's timer on r010's extraction reads -87.0 ps at SS (u_mpcp1.u_qstate.u_mem/wd_in[104]) | r010 sign-off (partial), 207f705 |
-| Hold, TT (sign-off) | >= 0 | +16.0 ps functional, +5.0 ps shift (r008: -46.8 ps shift at SS) | r010 sign-off (partial) |
-| Slew and capacitance, TT | Liberty, 320 ps | 8 pins over both (up to 510.8 ps, 34.3 fF): delay cells of the second round's shift step in front of ring outputs, which drive the whole port wire | r010 sign-off (partial) |
-| LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r010 sign-off (partial) |
-| Size, placement, structure, design, grid | pass | pass | r010 sign-off (partial) |
-| Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; lines and branches 99.37% (9 of 9 items) | r010 sign-off (partial) |
+| Setup (sign-off), func_10g and func_1g | >= 0 | -86.2 ps at SS on 8 endpoints (u_mpcp1.merge_pend_q to u_mpcp1.u_qstate.u_mem/wd_in[104], through two HB1 delay cells used as repeaters; the rest u_mpcp0.out_count_q[2] into the allocator's output registers, -35.3 ps and less); +164.5 ps at TT, +214.0 ps at FF | r010 sign-off, 207f705 |
+| Hold (sign-off) | >= 0 | functional +19.1 / +16.0 / +10.4 ps at SS / TT / FF (r008: -2.3 ps at FF); shift +5.0 ps at TT, -10.0 ps at FF on the mpcp_time inputs into their registers (r008: -46.8 ps at SS on the FIFO synchronizers) | r010 sign-off |
+| Slew and capacitance | Liberty, 320 ps | 8 pins over both at SS and TT (up to 510.8 ps and 34.3 fF at TT), 2 slew pins at FF: delay cells of the second round's shift step in front of ring outputs, which drive the whole port wire (r008: 8 slew pins at SS) | r010 sign-off |
+| LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r010 sign-off |
+| Gate-level runs, crossings | pass | gatesim 24 of 24 runs, crossings 24 of 24 | r010 sign-off |
+| Size, placement, structure, design, grid | pass | pass | r010 sign-off |
+| Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; lines and branches 99.37% (9 of 9 items) | r010 sign-off |
 | Whole sign-off of r008 (before the ECO) | pass | setup -19.6 ps at SS, FF hold -2.3 ps, shift hold -46.8 ps, 8 slew pins, clock slew 62.8 ps at TT, core_clk port skew 68.8 ps; DRC, LVS, power, grid, placement pass | r008 sign-off, 334d0b0 |
 | Mutants | 85% caught | 27 of 30 (90%), control 19 of 20 (95%) | signoff --only lock,design,bench,mutants on 178348d with the bench of c4de096 |
 | Setup and hold after the ECO repair, before its routing (flow's timer) | >= 0 | round 1: +10.9 ps setup (was -21.6), +5.3 ps hold, shift hold +10.1 ps (was -58.8); round 2 on round 1's extraction: setup -62.3 -> +10.3 ps, hold -21.5 -> +10.2 ps, shift hold -43.7 -> +10.0 ps, 17 slew pins -> 0 | r009, r010 |
@@ -84,17 +84,20 @@ with every survivor answered by a test or an argument; the hand-off views of the
 read back (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The whole sign-off of r010 had not ended at landing (timing at SS and FF, clocks, electrical at
-  SS and FF, DRC, power, IR, routing, macros, crossings, the constraint group, gatesim, mutants).
+- The whole sign-off of r010 had not ended at landing (clocks, electrical, DRC, power, IR,
+  routing, macros, the constraint group, mutants); its slack check passes 69 of 77 items.
 - Slew and capacitance on 8 pins of r010: the second round's shift step puts delay cells in front
   of output ports at the port's own net, after its design repair, so they drive the whole port
   wire. The fix (the cell in front of the port's buffer) was written and withdrawn with the third
   round (a575685), so that `make eco2` rebuilds the final database; it is not applied.
-- The ECO does not converge: it times the nets that it creates without wire parasitics and the
-  nets that it changes with their old wires, so each round's routing takes back part of its
-  repair (round 1: +10.9 ps, then -62.3 ps on its extraction; round 2: +10.3 ps, then -87.0 ps).
-  A third round of the same kind was stopped. Estimating the new and changed nets (from their
-  global route) before each repair is the fix, not made.
+- The ECO does not converge (round 1: +10.9 ps before its route, then -62.3 ps on its
+  extraction; round 2: +10.3 ps, then -86.2 ps at sign-off). Two causes were found on r010's worst
+  path: the ECO's design repair uses the HB delay cells, which the flow frees for hold repair from
+  the tree stage on, as wire repeaters (25 of them in r010, two in a row on that path at 112 and
+  120 ps each), and it times the nets that it creates without wire parasitics and those that it
+  changes with their old wires. A third round of the same kind was stopped. The fixes (HB cells
+  barred from design and setup repair in the ECO; the new and changed nets estimated before each
+  repair) are not made.
 - Clock trees after routing (the project's clock report): core_clk 437.6 ps of insertion and
   102.3 ps of skew at SS (limits 350 and 80), lane_clk_b 90.1 ps of skew. The SLVT tree met every
   limit at placement parasitics on the r007 placement (347.9 ps), read 379.7 ps on r008's, and rose
