@@ -429,9 +429,9 @@ the same database where named. At SS and FF the SRAMs are timed with their
 typical views and twice the derate of the kit cells, and their power and
 currents come from the same views, so every figure that rests on the SRAMs
 is an estimate and is marked so. The sign-off of r010 had not ended when
-this section was written, so the timing and power tables below are still
-those of run r007, each marked with its run; the port margins, the clock
-trees, the mean arrivals and the views are those of r010.
+this section was first written; the timing table, the port margins, the
+clock trees, the mean arrivals and the views are those of r010, and the
+power table is still that of run r007, marked with its run.
 
 Timing per mode and corner
 --------------------------
@@ -440,7 +440,7 @@ Slack is in ps. An endpoint is a timed pin with its worst slack: register,
 SRAM and output checks, with recovery and removal. Paths into and out of the
 SRAMs at SS and FF are estimates.
 
-.. list-table:: Sign-off timing, run r007
+.. list-table:: Sign-off timing, run r010
    :header-rows: 1
 
    * - Mode
@@ -453,85 +453,87 @@ SRAMs at SS and FF are estimates.
      - Hold endpoints, violating of timed
    * - func_10g
      - SS
-     - -63.8
-     - -1,394.5
-     - 96 of 52,749
-     - +22.7
+     - -86.2
+     - -217.8
+     - 8 of 53,011
+     - +19.1
      - 0
-     - 0 of 52,617
+     - 0 of 52,875
    * - func_10g
      - TT
-     - +110.0
+     - +164.5
      - 0
-     - 0 of 52,749
-     - +17.9
+     - 0 of 53,011
+     - +16.0
      - 0
-     - 0 of 52,617
+     - 0 of 52,875
    * - func_10g
      - FF
-     - +185.3
+     - +214.0
      - 0
-     - 0 of 52,749
-     - -5.3 (estimate)
-     - -13.7 (estimate)
-     - 7 of 52,617
+     - 0 of 53,011
+     - +10.4
+     - 0
+     - 0 of 52,875
    * - func_1g
      - SS
-     - -63.8
-     - -1,394.5
-     - 96 of 52,749
-     - +22.7
+     - -86.2
+     - -217.8
+     - 8 of 53,011
+     - +19.1
      - 0
-     - 0 of 52,617
+     - 0 of 52,875
    * - func_1g
      - TT
-     - +110.0
+     - +164.5
      - 0
-     - 0 of 52,749
-     - +17.9
+     - 0 of 53,011
+     - +16.0
      - 0
-     - 0 of 52,617
+     - 0 of 52,875
    * - func_1g
      - FF
-     - +185.3
+     - +214.0
      - 0
-     - 0 of 52,749
-     - -5.3 (estimate)
-     - -13.7 (estimate)
-     - 7 of 52,617
+     - 0 of 53,011
+     - +10.4
+     - 0
+     - 0 of 52,875
    * - shift
      - SS
-     - +2,703.1
+     - +2,766.8
      - 0
-     - 0 of 52,741
-     - -82.5
-     - -2,113.5
-     - 71 of 52,737
+     - 0 of 52,999
+     - +11.7
+     - 0
+     - 0 of 52,995
    * - shift
      - TT
-     - +2,801.1
+     - +2,845.1
      - 0
-     - 0 of 52,741
-     - -80.2
-     - -2,335.5
-     - 82 of 52,737
+     - 0 of 52,999
+     - +5.0
+     - 0
+     - 0 of 52,995
    * - shift
      - FF
-     - +2,853.5
+     - +2,890.0
      - 0
-     - 0 of 52,741
-     - -78.1
-     - -2,868.3
-     - 113 of 52,737
+     - 0 of 52,999
+     - -10.0
+     - -76.7
+     - 17 of 52,995
 
+The table is written by scripts/timing_summary.py from the sign-off's timing
+dumps (OUT/timing/MODE/CORNER/sta.tsv) of r010, from a checkout of 207f705.
 func_10g and func_1g differ only in the lane clocks, and no path on them is
-among the worst, so their figures are equal. At SS the 96 setup misses include
-one output, alc_rpt_queue[1] at -17.8 ps, and five paths to or from an SRAM.
-The seven hold misses at FF in the functional modes all end at SRAM data
-inputs, so they rest on the typical SRAM view and are estimates. In shift, the
-worst hold misses are the FIFO Gray pointers into their synchronizers, which
-are timed as ordinary paths when every register runs on scan_clk. At FF, 14 of
-the 113 shift misses involve an SRAM and are estimates.
+among the worst, so their figures are equal. The 8 setup misses at SS are
+u_mpcp1.merge_pend_q into the SRAM input u_mpcp1.u_qstate.u_mem/wd_in[104]
+(-86.2 ps, an estimate, as it rests on the SRAM's typical view) and
+u_mpcp0.out_count_q[2] into seven of the allocator's output registers
+(-35.3 ps and less). The 17 hold misses in shift at FF are inputs into
+their first registers: 14 of mpcp_time, 2 of alc_gnt_data and alc_gnt_port,
+at the budget's minimum input delay.
 
 Port margins
 ------------

@@ -81,10 +81,12 @@ it) or in the README, with its figure and cause.
 - Slew and capacitance on 8 pins at TT (up to 510.8 ps and 34.3 fF): delay
   cells of the second round's shift step in front of ring outputs drive the
   whole port wire.
+- IR drop on VDD: 2.47% against 2%, under three SLVT core_clk tree buffers
+  stacked beside a macro's edge.
 - Clock trees: core_clk 437.6 ps of insertion and 102.3 ps of skew at SS
   (limits 350 and 80), lane_clk_b 90.1 ps of skew.
 - Sign-off groups not ended at the time of these notes: clocks, electrical,
-  DRC, power, IR, routing, macros, the constraint group and mutants (r008's DRC, power,
+  DRC, routing, macros, the constraint group and mutants (r008's DRC, power,
   grid and placement passed; runs/r008_closure_batch.rst).
 - The Liberty models read up to 62 ps more input setup margin and up to
   32 ps more hold margin than the block; the M7 supply straps sit VSS west

@@ -39,6 +39,9 @@ name their run.
 | Slew and capacitance | Liberty, 320 ps | 8 pins over both at SS and TT (up to 510.8 ps and 34.3 fF at TT), 2 slew pins at FF: delay cells of the second round's shift step in front of ring outputs, which drive the whole port wire (r008: 8 slew pins at SS) | r010 sign-off |
 | LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r010 sign-off |
 | Gate-level runs, crossings | pass | gatesim 24 of 24 runs, crossings 24 of 24 | r010 sign-off |
+| Shift output hold | >= 0 | +62.9 ps at FF (r008: -5.9 ps on two ring outputs) | r010 sign-off |
+| IR drop | <= 2% | VDD 2.47% (15.5 mV) at a stack of SLVT core_clk tree buffers (clkbuf_6_60__f, clkbuf_5_29_0, clkbuf_3_7_0) beside a macro's edge at (289.1, 146.6) um; VSS 1.49% (r007 with the LVT tree: 1.36% and 1.48%) | r010 sign-off |
+| Power | reported | pass, 7 of 7 items | r010 sign-off |
 | Size, placement, structure, design, grid | pass | pass | r010 sign-off |
 | Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; lines and branches 99.37% (9 of 9 items) | r010 sign-off |
 | Whole sign-off of r008 (before the ECO) | pass | setup -19.6 ps at SS, FF hold -2.3 ps, shift hold -46.8 ps, 8 slew pins, clock slew 62.8 ps at TT, core_clk port skew 68.8 ps; DRC, LVS, power, grid, placement pass | r008 sign-off, 334d0b0 |
@@ -84,8 +87,12 @@ with every survivor answered by a test or an argument; the hand-off views of the
 read back (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The whole sign-off of r010 had not ended at landing (clocks, electrical, DRC, power, IR,
-  routing, macros, the constraint group, mutants); its slack check passes 69 of 77 items.
+- The whole sign-off of r010 had not ended at landing (clocks, electrical, DRC, routing, macros,
+  the constraint group, mutants); its slack check passes 69 of 77 items.
+- Static IR drop on VDD is 2.47% against 2%: the worst point lies under three BUFx24 SLVT tree
+  buffers of core_clk stacked beside a macro's edge, where the rails end; r007, with its LVT tree,
+  read 1.36%. Spreading the upper tree levels away from macro edges or a strap over that corner
+  is the fix, not made.
 - Slew and capacitance on 8 pins of r010: the second round's shift step puts delay cells in front
   of output ports at the port's own net, after its design repair, so they drive the whole port
   wire. The fix (the cell in front of the port's buffer) was written and withdrawn with the third
