@@ -428,10 +428,7 @@ sign-off from a checkout of commit 207f705, or from the project's scripts on
 the same database where named. At SS and FF the SRAMs are timed with their
 typical views and twice the derate of the kit cells, and their power and
 currents come from the same views, so every figure that rests on the SRAMs
-is an estimate and is marked so. The sign-off of r010 had not ended when
-this section was first written; the timing table, the port margins, the
-clock trees, the mean arrivals and the views are those of r010, and the
-power table is still that of run r007, marked with its run.
+is an estimate and is marked so.
 
 Timing per mode and corner
 --------------------------
@@ -677,21 +674,26 @@ the mean arrivals under Timing models, from the same database.
 Power and IR drop
 -----------------
 
-.. list-table:: Power and static IR drop at SS, run r007
+.. list-table:: Power and static IR drop at SS, run r010
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Power on the sustained workload
-     - 183.7 mW, of which 143.2 mW in the SRAMs (estimate)
+     - 197.4 mW, of which 143.2 mW in the SRAMs and 29.9 mW in the clock
+       network (estimate)
      - reported
    * - IR drop on VDD
-     - 1.36%, 8.6 mV (estimate)
+     - 2.47%, 15.5 mV (estimate), fails
      - 2%, 12.6 mV
    * - IR drop on VSS
-     - 1.48%, 9.3 mV (estimate)
+     - 1.49%, 9.4 mV (estimate)
      - 2%, 12.6 mV
+
+The worst VDD drop lies under three BUFx24 SLVT core_clk tree buffers
+stacked beside a macro's edge at (289.1, 146.6) um, where the rails end; the
+chip's grid above that corner adds to it.
 
 The SRAMs are characterized at the typical corner only, and both the power and
 the IR drop rest on their currents at SS, so all three are estimates.

@@ -6,20 +6,20 @@ Release 1.0 of ``brx`` is the final routed database of the closure work,
 run r010: the routed block of run r008 (RTL of commit 1b47e42, flow of
 commit 6086504) after two ECO rounds (``make eco``, ``make eco2``; commits
 75c3816 and bb11424). The figures below come from the project's own checks
-on that database and from its sign-off from a checkout of commit 207f705,
-which had not ended when these notes were written; runs/r010_eco_round2.rst
-records both.
+on that database and from its whole sign-off from a checkout of commit
+207f705; runs/r010_eco_round2.rst records both.
 
 Verdict
 =======
 
-The block is **not signed off**. No SIGNOFF PASS has been given: the
-whole sign-off of r010 had not ended, the flow's timer on r010's extraction
-shows setup -86.2 ps at SS and shift hold -10.0 ps at FF, 8 pins over the
-slew and capacitance limits, and the project's clock report fails. ``signoff run
---release`` has not been run, since it is for a signed-off block, and
-``make signoff`` from a clean checkout has not been run either (the flow to
-GDS and both ECO rounds take about six hours).
+The block is **not signed off**. The whole sign-off of r010 gives::
+
+   SIGNOFF FAIL brx (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's clock report fails as well. ``signoff run --release`` has not
+been run, since it is for a signed-off block, and ``make signoff`` from a
+clean checkout has not been run either (the flow to GDS and both ECO rounds
+take about six hours).
 
 Views delivered
 ===============
@@ -78,16 +78,14 @@ it) or in the README, with its figure and cause.
   registers). The ECO also times new nets without wire parasitics and
   changed nets with their old wires.
 - Shift hold at FF: -10.0 ps on the mpcp_time inputs into their registers.
-- Slew and capacitance on 8 pins at TT (up to 510.8 ps and 34.3 fF): delay
-  cells of the second round's shift step in front of ring outputs drive the
-  whole port wire.
+- Slew and capacitance on 15 pins (up to 810.8 ps at SS and 34.27 fF):
+  delay cells of the second round's shift step in front of ring outputs
+  drive the whole port wire.
+- core_clk port skew 50.3 ps at FF against 50 ps on 3 of 326 port registers.
 - IR drop on VDD: 2.47% against 2%, under three SLVT core_clk tree buffers
   stacked beside a macro's edge.
 - Clock trees: core_clk 437.6 ps of insertion and 102.3 ps of skew at SS
   (limits 350 and 80), lane_clk_b 90.1 ps of skew.
-- Sign-off groups not ended at the time of these notes: clocks, electrical,
-  DRC, routing, macros, the constraint group and mutants (r008's DRC, power,
-  grid and placement passed; runs/r008_closure_batch.rst).
 - The Liberty models read up to 62 ps more input setup margin and up to
   32 ps more hold margin than the block; the M7 supply straps sit VSS west
   and VDD east of each reserve band, 0.272 um off the specified positions.

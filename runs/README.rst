@@ -8,7 +8,7 @@ the flow constraints; before the clock tree the clocks are ideal. Cell counts
 exclude the 24 SRAM macros.
 
 signoff.csv is written by the sign-off command (signoff run --record) and
-holds the main figures of the last whole sign-off, that of run r007; the
+holds the main figures of the last whole sign-off, that of run r010; the
 sign-off's record check compares later runs with it.
 
 .. list-table::
@@ -116,11 +116,11 @@ sign-off's record check compares later runs with it.
      - 0 router violations; LVS 5 of 7 in attempt 1, fixed in attempt 2
    * - `r010 <r010_eco_round2.rst>`_
      - bb11424 ECO on r009
-     - second ECO round, final database; sign-off running at landing
+     - second ECO round, final database, whole sign-off (SIGNOFF FAIL: ir, slack, clocks, electrical)
      - 83 cells new, resized or moved
      - not recorded
-     - +10.3 before its route (flow); +164.5 at sign-off (TT); -87.0 on its own extraction (flow, SS)
+     - +10.3 before its route (flow); -86.2 at sign-off (SS, 8 endpoints)
      - 0 before its route
-     - +10.2 (flow); +16.0 at sign-off (TT), shift +5.0 (TT)
+     - +10.2 (flow); +10.4 at sign-off (FF); shift -10.0 (FF, 17 inputs)
      - 0
      - 0 router violations; LVS 7 of 7

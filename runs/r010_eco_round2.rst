@@ -56,17 +56,37 @@ Project checks on the final database
   SPEF annotates every driver.
 - Port margins (scripts/port_margins.tcl): doc/integration.rst.
 
-Sign-off (running at landing)
------------------------------
+Sign-off
+--------
 
-The whole sign-off from a checkout of 207f705 (-j 12) had passed size,
-placement, structure, design, grid, equivalence (6 of 6), bench (19 of 19),
-coverage (9 of 9), LVS (7 of 7) and rtl (7 of 7) when this record was
-written, and its timing group had written TT: setup +164.5 ps, hold
-+16.0 ps, shift hold +5.0 ps, and 8 pins over the slew and capacitance
-limits (up to 510.8 ps and 34.3 fF): the delay cells that this round's shift
-step put in front of ring outputs at the port's own net, after its design
-repair, which drive the whole port wire.
+The whole sign-off (``signoff run signoff/brx.toml -j 12 --record``) from a
+checkout of 207f705, 1 h 25 min::
+
+   SIGNOFF FAIL brx (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- Pass: size, placement, structure, design, grid, equivalence (6 of 6),
+  bench (19 of 19), coverage (9 of 9), LVS (7 of 7), rtl (7 of 7),
+  crossings (24 of 24), gatesim (24 of 24), power (7 of 7), macros
+  (23 of 23), DRC (3 of 3, 156 of 780 windows), mutants (3 of 3),
+  parasitics, corners, exceptions, constrained (26 of 26), sdc (33 of 33),
+  routing (6 of 6), goals. The lock check is N/A in a separate checkout.
+- slack, 69 of 77: setup -86.2 ps at SS in func_10g and func_1g (8 of
+  52,583 endpoints, -217.8 ps in all), shift hold -10.0 ps at FF (17 inputs
+  into their first registers); functional hold +19.1 / +16.0 / +10.4 ps at
+  SS / TT / FF, shift hold +11.7 ps at SS and +5.0 ps at TT, shift output
+  hold +62.9 ps at FF. Five pending rows of r008 now pass.
+- clocks, 31 of 40: core_clk port skew 50.3 ps at FF in both functional
+  modes (3 of 326 port registers, u_alloc.alc_rpt_link[4]); port skew at
+  SS and TT and clock slew at TT now pass (seven pending rows of r008).
+- electrical, 1 of 19: 15 pins over the slew limit at SS and TT (810.8 ps
+  at SS) and 3 at FF, and over the capacitance limit at every corner
+  (34.27 fF against 23.04), all delay cells in front of ring outputs.
+- ir, 1 of 2: VDD 2.47% (15.5 mV) at clkbuf_6_60__f_clknet_root_core_clk,
+  under three BUFx24 SLVT core_clk tree buffers stacked beside a macro's
+  edge; VSS 1.49%.
+- Figures written to runs/signoff.csv: power 197.4 mW (143.2 mW in the
+  SRAMs, 29.9 mW in the clock network), wire 1,513,325 um, cell area
+  25,282 um2, 159,021 timed endpoints, setup -86.2 ps, hold -10.0 ps.
 
 A third round (make eco3, commit ae6c2b7, reverted in a575685) read on this
 database's own extraction setup -87.0 ps (u_mpcp1.u_qstate.u_mem/wd_in[104];
@@ -74,8 +94,7 @@ u_alloc.alc_rpt_link[1] at -37.5 ps, which this round had put at +10 ps),
 15 slew and 15 capacitance pins, hold +10.2 ps. The ECO times the nets that
 it creates without wire parasitics and those it changes with their old
 wires, so each round's route takes back part of its repair; the third round
-was stopped before its route. r010 is therefore expected to miss setup at SS
-in its sign-off.
+was stopped before its route.
 
 Cause of the setup miss on r010's worst path (sign-off, SS): after
 u_mpcp1.merge_pend_q the path to u_mpcp1.u_qstate.u_mem/wd_in[104] runs

@@ -12,12 +12,12 @@ CORR_OFFSETS = 8). It is **not signed off**. The final database is run r010: the
 1b47e42 routed in run r008, then two ECO rounds on the routed block (r009, r010; commits 75c3816
 and bb11424) that move 33 register clock pins between leaves for port skew and clock slew, repair
 slew, setup and hold in all three modes and route only the changed nets around every unchanged
-wire. The whole sign-off of r010 (from a checkout of 207f705) was still running at landing: size,
-placement, structure, design, grid, equivalence, bench, coverage, LVS and rtl pass, and its timing
-group shows setup -86.2 ps at SS on 8 endpoints, shift hold -10.0 ps at FF on the mpcp_time
-inputs, and 8 pins (delay cells of the second round in front of ring outputs) over the slew and
-capacitance limits, while functional hold passes at every corner; gatesim and crossings pass too. The rows of signoff/pending are still those of r008 until that run ends; every
-miss found so far is listed below and in the run records.
+wire. The whole sign-off of r010 (from a checkout of 207f705) gives SIGNOFF FAIL: 23 checks pass
+(LVS, DRC, equivalence, rtl, gatesim, crossings, power, grid, routing, macros, the constraint
+group, bench, coverage, mutants among them), and ir, slack, clocks and electrical fail: setup
+-86.2 ps at SS on 8 endpoints, shift hold -10.0 ps at FF on 17 inputs, core_clk port skew 50.3 ps
+at FF against 50, 15 pins over the slew and capacitance limits, and IR drop 2.47% on VDD. Every
+miss is in signoff/pending with its figure and cause, and the project's clock report fails too.
 
 ![routed layout](doc/images/brx_route.png)
 
@@ -27,25 +27,26 @@ allocator interface, and the lane logic in the south band.
 
 ## Targets and measured results
 
-Sign-off figures come from the whole `signoff run` on the r010 database from a checkout of commit
-207f705 (runs/r010_eco_round2.rst), which had not ended at landing; runs/signoff.csv still holds
-the r007 sign-off. The project's own checks ran on the same database and netlist. Earlier figures
-name their run.
+Sign-off figures come from the whole `signoff run --record` on the r010 database from a checkout of
+commit 207f705 (runs/r010_eco_round2.rst, runs/signoff.csv). The project's own checks ran on the
+same database and netlist. Earlier figures name their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup (sign-off), func_10g and func_1g | >= 0 | -86.2 ps at SS on 8 endpoints (u_mpcp1.merge_pend_q to u_mpcp1.u_qstate.u_mem/wd_in[104], through two HB1 delay cells used as repeaters; the rest u_mpcp0.out_count_q[2] into the allocator's output registers, -35.3 ps and less); +164.5 ps at TT, +214.0 ps at FF | r010 sign-off, 207f705 |
 | Hold (sign-off) | >= 0 | functional +19.1 / +16.0 / +10.4 ps at SS / TT / FF (r008: -2.3 ps at FF); shift +5.0 ps at TT, -10.0 ps at FF on the mpcp_time inputs into their registers (r008: -46.8 ps at SS on the FIFO synchronizers) | r010 sign-off |
-| Slew and capacitance | Liberty, 320 ps | 8 pins over both at SS and TT (up to 510.8 ps and 34.3 fF at TT), 2 slew pins at FF: delay cells of the second round's shift step in front of ring outputs, which drive the whole port wire (r008: 8 slew pins at SS) | r010 sign-off |
+| Slew and capacitance | Liberty, 320 ps | 15 pins over both at SS and TT (up to 810.8 ps at SS and 34.27 fF), 3 slew pins at FF: delay cells of the second round's shift step in front of ring outputs, which drive the whole port wire (r008: 8 slew pins at SS) | r010 sign-off |
+| Clock slew at TT, port skew | 60 ps; 50 ps | clock slew passes (r008: 62.8 ps); core_clk port skew passes at SS and TT and reads 50.3 ps at FF on 3 of 326 port registers (r008: 68.8 to 71.5 ps) | r010 sign-off |
 | LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r010 sign-off |
 | Gate-level runs, crossings | pass | gatesim 24 of 24 runs, crossings 24 of 24 | r010 sign-off |
 | Shift output hold | >= 0 | +62.9 ps at FF (r008: -5.9 ps on two ring outputs) | r010 sign-off |
 | IR drop | <= 2% | VDD 2.47% (15.5 mV) at a stack of SLVT core_clk tree buffers (clkbuf_6_60__f, clkbuf_5_29_0, clkbuf_3_7_0) beside a macro's edge at (289.1, 146.6) um; VSS 1.49% (r007 with the LVT tree: 1.36% and 1.48%) | r010 sign-off |
-| Power | reported | pass, 7 of 7 items | r010 sign-off |
+| Power on the workload at SS | reported | 197.4 mW, 143.2 mW of it in the SRAM macros (estimate: typical-only SRAM views), 29.9 mW in the clock network; 7 of 7 items pass | r010 sign-off |
+| DRC, routing, macros, constraints | pass | DRC 3 of 3 (156 of 780 windows), routing 6 of 6, macros 23 of 23, sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, goals 3 of 3 | r010 sign-off |
 | Size, placement, structure, design, grid | pass | pass | r010 sign-off |
 | Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; lines and branches 99.37% (9 of 9 items) | r010 sign-off |
 | Whole sign-off of r008 (before the ECO) | pass | setup -19.6 ps at SS, FF hold -2.3 ps, shift hold -46.8 ps, 8 slew pins, clock slew 62.8 ps at TT, core_clk port skew 68.8 ps; DRC, LVS, power, grid, placement pass | r008 sign-off, 334d0b0 |
-| Mutants | 85% caught | 27 of 30 (90%), control 19 of 20 (95%) | signoff --only lock,design,bench,mutants on 178348d with the bench of c4de096 |
+| Mutants | 85% caught | pass, 3 of 3 items; survivors 12, 22, 23 and 97 as before (doc/verification.rst) | r010 sign-off |
 | Setup and hold after the ECO repair, before its routing (flow's timer) | >= 0 | round 1: +10.9 ps setup (was -21.6), +5.3 ps hold, shift hold +10.1 ps (was -58.8); round 2 on round 1's extraction: setup -62.3 -> +10.3 ps, hold -21.5 -> +10.2 ps, shift hold -43.7 -> +10.0 ps, 17 slew pins -> 0 | r009, r010 |
 | ECO route | no violation, unchanged wires kept | round 1: 740 of 177,279 nets touched (0.42%), 176,539 bit for bit as before, 16 min and 27.5 GB on 8 threads; round 2: 139 touched (0.08%); both end with no router violation | r009, r010 |
 | Detailed-route violations (full route) | 0 | 0, 1,514,114 um of wire, 1 h 14 min on 12 threads (peak 48.9 GB) | r008 |
@@ -87,13 +88,15 @@ with every survivor answered by a test or an argument; the hand-off views of the
 read back (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The whole sign-off of r010 had not ended at landing (clocks, electrical, DRC, routing, macros,
-  the constraint group, mutants); its slack check passes 69 of 77 items.
+- The r010 sign-off fails ir, slack, clocks and electrical (rows in signoff/pending): setup
+  -86.2 ps at SS, shift hold -10.0 ps at FF on the mpcp_time and alc_gnt inputs, core_clk port skew
+  50.3 ps at FF, slew and capacitance on 15 pins, IR 2.47% on VDD. The sign-off marks its lock
+  check N/A in that separate checkout, which has no copy of the locked limits to compare.
 - Static IR drop on VDD is 2.47% against 2%: the worst point lies under three BUFx24 SLVT tree
   buffers of core_clk stacked beside a macro's edge, where the rails end; r007, with its LVT tree,
   read 1.36%. Spreading the upper tree levels away from macro edges or a strap over that corner
   is the fix, not made.
-- Slew and capacitance on 8 pins of r010: the second round's shift step puts delay cells in front
+- Slew and capacitance on 15 pins of r010: the second round's shift step puts delay cells in front
   of output ports at the port's own net, after its design repair, so they drive the whole port
   wire. The fix (the cell in front of the port's buffer) was written and withdrawn with the third
   round (a575685), so that `make eco2` rebuilds the final database; it is not applied.
@@ -131,8 +134,6 @@ Open:
   notes give both margins.
 - A decoder latency of 120 lane cycles at the shortest burst spacing is outside the bound that
   the block supports; accepting it would need more than one waiting BURST entry per lane.
-- The sign-off's lock check compares the limits with ../shared/lock, which a separate checkout does
-  not have; the run of record marks it N/A.
 
 ## Use
 
