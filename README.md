@@ -114,8 +114,8 @@ Open:
   in routing; the tree stage was not redone (three attempts: r006 held roots, r007, r008 planned
   SLVT tree). The latest core_clk sink is u_ingress0.st_link[2].
 - `make signoff` from a clean checkout has not been run: the flow to GDS and both ECO rounds take
-  about six hours on this machine, beyond one session. The final database rebuilds from the
-  committed files by `make eco2`, which runs every stage before it.
+  about six hours on this machine, beyond one session. `make eco2` runs every stage before it,
+  so the final database is meant to rebuild from the committed files; no such rebuild has run.
 - One path reaches 70% of the period in logic alone (u_fifo0.rd_data into u_ingress0.crc_fixed
   through the CRC tree); a separate CRC tree for crc_fixed would shorten it, and that RTL change
   has not been made. repair_design at placement took 2,551 s on this synthesis (146 s on r007); the
