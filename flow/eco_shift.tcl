@@ -42,6 +42,8 @@ if {$step eq "both"} {
     read_db $::env(RESULTS_DIR)/6_0_eco_shift_fast.odb
   }
   source $::env(LAYER_PARASITICS_FILE)
+  source $::env(BRX_FLOW)/modes.tcl
+  brx_eco_wire_scale
   estimate_parasitics -placement
   # With BRX_ECO_REESTIMATE, the nets that the functional repair changed
   # keep the estimate (flow/eco.tcl).

@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -278,6 +278,61 @@ $(FLOW_STAMPS)/eco4: $(FLOW_STAMPS)/eco3 flow/spef_filter.py
 	cp $(ECO4_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
+# A fifth round on r012's extraction, where the fourth round's changed nets
+# are now extracted. Sign-off of r012 failed setup at SS on two causes: a
+# repair buffer at the far end of a 92 um net, which this round's repair
+# sees with its wire, and a shift hold cell that the earlier rounds put at
+# an SRAM's origin, 50 um from the pin that it drives. With
+# BRX_ECO_MACRO_PIN = 1, such cells move beside their pin and new ones are
+# put there. The estimate of changed nets is scaled by 1.25 on resistance
+# and capacitance (BRX_ECO_WIRE_SCALE, fitted on the fourth round's nets;
+# flow/modes.tcl). The repair runs one step a session (flow/eco_steps.tcl),
+# each on a fresh estimate of every net changed so far.
+ECO5_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco5
+ECO5_SETTINGS = FLOW_VARIANT=eco5 BRX_ECO_SOURCE=$(CURDIR)/$(ECO4_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 \
+  BRX_ECO_WIRE_SCALE=1.25
+
+eco5: $(FLOW_STAMPS)/eco5
+
+$(FLOW_STAMPS)/eco5: $(FLOW_STAMPS)/eco4 flow/eco_steps.tcl flow/eco_shift.tcl flow/modes.tcl
+	rm -rf $(ECO5_RESULTS)
+	mkdir -p $(ECO5_RESULTS)
+	cp $(ECO4_RESULTS)/1_2_yosys.v $(ECO5_RESULTS)/
+	cp $(ECO4_RESULTS)/6_final.odb $(ECO5_RESULTS)/6_0_eco_clock.odb
+	for step in move setup setup2 hold final; do \
+	  $(ORFS_HOLD) $(ECO5_SETTINGS) BRX_ECO_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/eco_steps.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$step run || exit 1; \
+	done
+	test -f $(ECO5_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO5_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO5_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO5_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO5_RESULTS)/6_0_eco.odb
+	rm -f $(ECO5_RESULTS)/6_0_eco_kept.spef
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO5_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO5_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO5_RESULTS)/6_1_fill.odb && break; \
+	done
+	test -f $(ECO5_RESULTS)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(ECO4_RESULTS)/6_final.odb \
+	  $(ECO5_RESULTS)/6_0_eco.odb $(ECO5_RESULTS)/6_1_fill.odb $(ECO5_RESULTS)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/eco5_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=eco5 do-6_final.sdc do-6_report
+	$(ORFS_HOLD) FLOW_VARIANT=eco5 do-gds
+	mkdir -p build/brx
+	cp $(ECO5_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(ECO5_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(ECO5_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(ECO5_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -308,13 +363,13 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # skew and insertion of every domain, both line modes, SS and FF, on the
 # routed database with extracted parasitics; the bad input is a limit that
 # the tree cannot meet
-clock-report: $(FLOW_STAMPS)/eco4
-	set -o pipefail; BRX_CLOCK_ODB=$(ECO4_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO4_RESULTS)/6_final.spef \
+clock-report: $(FLOW_STAMPS)/eco5
+	set -o pipefail; BRX_CLOCK_ODB=$(ECO5_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO5_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
-clock-report-bad: $(FLOW_STAMPS)/eco4
+clock-report-bad: $(FLOW_STAMPS)/eco5
 	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
-	  BRX_CLOCK_ODB=$(ECO4_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO4_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(ECO5_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO5_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 

@@ -131,8 +131,19 @@ proc brx_endpoint_hold {pins budgets margin prefix {scale 1.0}} {
         set y [[$bterm getBBox] yCenter]
       }
     } else {
-      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-      lassign $location x y
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getInst] isBlock] && [info exists ::env(BRX_ECO_MACRO_PIN)] && $::env(BRX_ECO_MACRO_PIN)} {
+        # An SRAM pin: the cell goes beside the pin, so that it drives only
+        # the pin and its driver drives the wire. At the macro's origin, as
+        # the rounds before the fifth placed it, an HB4 stood 50 um from
+        # wd_in[49] of u_store3.u_bank0 and took 252 ps at SS with that
+        # wire (r012: setup -20.5 ps on that pin).
+        set box [$iterm getBBox]
+        set x [$box xMin]
+        set y [$box yCenter]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+      }
     }
     set setup [get_property $pin slack_max]
     set step 150.0
@@ -175,4 +186,29 @@ proc brx_net_pins {block} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
+}
+
+# The ECO's placement estimate of the nets that it creates or changes, scaled
+# by BRX_ECO_WIRE_SCALE on both resistance and capacitance of signal wire.
+# On the 100 nets that the fourth round changed, routed by the ECO around
+# the existing wiring and then extracted (r012), the wire delay of nets over
+# 50 um was 1.4 to 1.7 times the estimate (92 um net13442: 25.1 ps
+# estimated, 39.9 ps extracted), and the drivers took 5 to 6 ps more for the
+# larger load; a scale of 1.25 on both gives about 1.56 times the wire delay.
+# Unchanged nets keep their extraction, so the scale reaches only what the
+# ECO changes.
+proc brx_eco_wire_scale {} {
+  if {![info exists ::env(BRX_ECO_WIRE_SCALE)]} {
+    return
+  }
+  set scale $::env(BRX_ECO_WIRE_SCALE)
+  set channel [open $::env(LAYER_PARASITICS_FILE)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> r c]} {
+    error "no signal set_wire_rc in $::env(LAYER_PARASITICS_FILE)"
+  }
+  set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+  utl::info FLW 956 [format "ECO: signal wire estimate scaled by %s (%.4g kohm/um, %.4g fF/um)." \
+    $scale [expr {$r * $scale}] [expr {$c * $scale}]]
 }
