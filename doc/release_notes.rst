@@ -26,6 +26,11 @@ run, since it is for a signed-off block, and ``make signoff`` from a clean
 checkout has not been run either (the flow to GDS and the four ECO rounds
 take about seven hours).
 
+A fifth ECO round on r012 (run r013, ``make eco5``, commit cf8e1fb) was
+signed off in whole as well and is not the release: setup read -32.6 ps at
+SS on 8 endpoints (TNS -95.8 ps), 4.4 ps worse at the worst endpoint than
+r012, with every other check passing (runs/r013_eco_round5.rst).
+
 Views delivered
 ===============
 

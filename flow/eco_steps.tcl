@@ -15,7 +15,10 @@
 # OpenROAD with signal 11 at the first pin swap (grt::GlobalRouter::
 # addDirtyNet from dbITerm::disconnect; two attempts), and with pin swaps
 # left out, at the first UnbufferMove (getPinGridPositions from
-# makeBufferedNetGroute), so the moves have a session of their own.
+# makeBufferedNetGroute), so the moves have a session of their own. The
+# cause of these stops was not found: the sizing round on r013
+# (flow/eco_size.tcl) stops the same way at its first resize, without any
+# move.
 #
 #   move    removes the fillers, records every cell and every net's pins,
 #           and moves delay cells that drive an SRAM pin from afar beside

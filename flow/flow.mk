@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -287,7 +287,9 @@ $(FLOW_STAMPS)/eco4: $(FLOW_STAMPS)/eco3 flow/spef_filter.py
 # put there. The estimate of changed nets is scaled by 1.25 on resistance
 # and capacitance (BRX_ECO_WIRE_SCALE, fitted on the fourth round's nets;
 # flow/modes.tcl). The repair runs one step a session (flow/eco_steps.tcl),
-# each on a fresh estimate of every net changed so far.
+# each on a fresh estimate of every net changed so far. Its sign-off read
+# setup 4.4 ps worse than r012's, so r012 stays the final database and this
+# round leaves build/brx as it is (runs/r013_eco_round5.rst).
 ECO5_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco5
 ECO5_SETTINGS = FLOW_VARIANT=eco5 BRX_ECO_SOURCE=$(CURDIR)/$(ECO4_RESULTS) \
   BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
@@ -326,11 +328,50 @@ $(FLOW_STAMPS)/eco5: $(FLOW_STAMPS)/eco4 flow/eco_steps.tcl flow/eco_shift.tcl f
 	  | tee $(FLOW_BUILD)/eco5_compare.txt
 	$(ORFS_HOLD) FLOW_VARIANT=eco5 do-6_final.sdc do-6_report
 	$(ORFS_HOLD) FLOW_VARIANT=eco5 do-gds
-	mkdir -p build/brx
-	cp $(ECO5_RESULTS)/1_2_yosys.v build/brx/synth.v
-	cp $(ECO5_RESULTS)/6_final.odb build/brx/final.odb
-	cp $(ECO5_RESULTS)/6_final.gds build/brx/final.gds
-	cp $(ECO5_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
+# A sixth round on r013's extraction: setup repair by sizing and Vt swap
+# alone (flow/eco_size.tcl), so that every net keeps its extracted
+# parasitics, then the shift hold step and the route as before. With
+# OpenROAD 26Q2 this round does not run: its first resize stops OpenROAD
+# with signal 11 in grt::GlobalRouter::addDirtyNet (from
+# GRouteDbCbk::instItermsDirty in dbInst::swapMaster), with and without the
+# source round's guides (runs/r013_eco_round5.rst). It is in no other
+# target's chain.
+ECO6_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco6
+ECO6_SETTINGS = FLOW_VARIANT=eco6 BRX_ECO_SOURCE=$(CURDIR)/$(ECO5_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_MACRO_PIN=1 BRX_ECO_WIRE_SCALE=1.25
+
+eco6: $(FLOW_STAMPS)/eco6
+
+$(FLOW_STAMPS)/eco6: $(FLOW_STAMPS)/eco5 flow/eco_clear.tcl flow/eco_size.tcl
+	rm -rf $(ECO6_RESULTS)
+	mkdir -p $(ECO6_RESULTS)
+	cp $(ECO5_RESULTS)/1_2_yosys.v $(ECO6_RESULTS)/
+	BRX_ECO_CLEAR_IN=$(ECO5_RESULTS)/6_final.odb BRX_ECO_CLEAR_OUT=$(ECO6_RESULTS)/6_0_eco_clear.odb \
+	  openroad -no_init -exit flow/eco_clear.tcl > $(ECO6_RESULTS)/eco_clear.log 2>&1
+	$(ORFS_HOLD) $(ECO6_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_size.tcl RUN_LOG_NAME_STEM=6_0_eco_size run
+	test -f $(ECO6_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO6_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO6_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO6_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO6_RESULTS)/6_0_eco.odb
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO6_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO6_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO6_RESULTS)/6_1_fill.odb && break; \
+	done
+	test -f $(ECO6_RESULTS)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(ECO5_RESULTS)/6_final.odb \
+	  $(ECO6_RESULTS)/6_0_eco.odb $(ECO6_RESULTS)/6_1_fill.odb $(ECO6_RESULTS)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/eco6_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=eco6 do-6_final.sdc do-6_report
+	$(ORFS_HOLD) FLOW_VARIANT=eco6 do-gds
 	touch $@
 
 # floorplan and scan targets on the placed database
@@ -363,13 +404,13 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # skew and insertion of every domain, both line modes, SS and FF, on the
 # routed database with extracted parasitics; the bad input is a limit that
 # the tree cannot meet
-clock-report: $(FLOW_STAMPS)/eco5
-	set -o pipefail; BRX_CLOCK_ODB=$(ECO5_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO5_RESULTS)/6_final.spef \
+clock-report: $(FLOW_STAMPS)/eco4
+	set -o pipefail; BRX_CLOCK_ODB=$(ECO4_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO4_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
-clock-report-bad: $(FLOW_STAMPS)/eco5
+clock-report-bad: $(FLOW_STAMPS)/eco4
 	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
-	  BRX_CLOCK_ODB=$(ECO5_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO5_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(ECO4_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO4_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 

@@ -8,8 +8,10 @@ the flow constraints; before the clock tree the clocks are ideal. Cell counts
 exclude the 24 SRAM macros.
 
 signoff.csv is written by the sign-off command (signoff run --record) and
-holds the main figures of the last whole sign-off, that of run r012; the
-sign-off's record check compares later runs with it.
+holds the main figures of the whole sign-off of run r012, the final
+database; the sign-off's record check compares later runs with it. Run r013
+had a whole sign-off of its own from a checkout of cf8e1fb; its figures are
+in its record, since r012 stays the final database.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,13 @@ sign-off's record check compares later runs with it.
      - -5.3 (flow, estimate); +1.2 at sign-off (shift, FF), every mode and corner passes
      - 0
      - 0 router violations; LVS 7 of 7, DRC 3 of 3, IR 1.92% on VDD
+   * - `r013 <r013_eco_round5.rst>`_
+     - cf8e1fb ECO on r012
+     - fifth ECO round, one repair step a session, changed nets estimated with the wire scaled by 1.25, whole sign-off (SIGNOFF OPEN: setup only; not taken as the final database)
+     - 129 cells new, resized or moved
+     - not recorded
+     - -17.2 before its route (flow, estimate); -34.7 on the flow's extraction; -32.6 at sign-off (SS, 8 endpoints)
+     - -95.8 at sign-off
+     - +10.1 (flow, estimate); +1.0 at sign-off (shift, FF), every mode and corner passes
+     - 0
+     - 0 router violations; 304 nets touched (0.17%)

@@ -16,7 +16,10 @@ modes and route only the changed nets around every unchanged wire. The whole sig
 (from a checkout of cc23186) gives SIGNOFF FAIL on one class: setup misses by 28.2 ps at SS on 21
 endpoints in func_10g and func_1g. Every other class passes, hold in all three modes, slew and
 capacitance, clock slew and port skew, and IR drop among them (the run's line reads `SIGNOFF FAIL brx (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`: ir, clocks and electrical failed only on the r010 rows of signoff/pending under which nothing failed any more, which are now removed; a partial run with the new rows from a checkout of 7eda084 passes electrical and clocks and leaves slack open on the setup rows, runs/r012_eco_round4.rst). The miss is in
-signoff/pending with its figure and cause, and the project's clock report fails too.
+signoff/pending with its figure and cause, and the project's clock report fails too. A fifth
+ECO round (run r013, `make eco5`, commit cf8e1fb) took the setup miss down to 8 endpoints and
+TNS -95.8 ps but read -32.6 ps at the worst one in its whole sign-off, 4.4 ps worse than r012, so
+r012 stays the final database (that run's verdict: `SIGNOFF OPEN brx (not signed off): 26 passed; open: slack`; runs/r013_eco_round5.rst).
 
 ![routed layout](doc/images/brx_route.png)
 
@@ -46,8 +49,8 @@ same database and netlist. Earlier figures name their run.
 | Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r012 sign-off |
 | Whole sign-off of r010 (two ECO rounds) | pass | setup -86.2 ps at SS, shift hold -10.0 ps at FF, 15 slew and capacitance pins, port skew 50.3 ps at FF, IR 2.47% on VDD | r010 sign-off, 207f705 |
 | Whole sign-off of r008 (before the ECO) | pass | setup -19.6 ps at SS, FF hold -2.3 ps, shift hold -46.8 ps, 8 slew pins, clock slew 62.8 ps at TT, core_clk port skew 68.8 ps; DRC, LVS, power, grid, placement pass | r008 sign-off, 334d0b0 |
-| Setup and hold after the ECO repair, before its route (flow's timer) against sign-off | >= 0 | round 1: +10.9 ps (own extraction -62.3); round 2: +10.3 (sign-off -86.2); round 3: +11.0 (sign-off -62.2); round 4, with every changed net estimated: +11.0 (sign-off -28.2) | r009 to r012 |
-| ECO route | no violation, unchanged wires kept | 740, 139, 170 and 127 nets touched in rounds 1 to 4 (0.42%, 0.08%, 0.10%, 0.07% of about 177,300), the rest bit for bit as before; every round ends with no router violation | r009 to r012 |
+| Setup and hold after the ECO repair, before its route (flow's timer) against sign-off | >= 0 | round 1: +10.9 ps (own extraction -62.3); round 2: +10.3 (sign-off -86.2); round 3: +11.0 (sign-off -62.2); round 4, with every changed net estimated: +11.0 (sign-off -28.2); round 5, one repair step a session and the estimate scaled by 1.25: -17.2 (sign-off -32.6 ps on 8 endpoints, TNS -95.8 ps, not taken) | r009 to r013 |
+| ECO route | no violation, unchanged wires kept | 740, 139, 170, 127 and 304 nets touched in rounds 1 to 5 (0.42%, 0.08%, 0.10%, 0.07%, 0.17% of about 177,300), the rest bit for bit as before; every round ends with no router violation | r009 to r013 |
 | Detailed-route violations (full route) | 0 | 0, 1,514,114 um of wire, 1 h 14 min on 12 threads (peak 48.9 GB) | r008 |
 | Skew / insertion at SS, routed (clock report) | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 101.3 / 430.7 ps (fails both), lane_clk_a 65.0 / 399.4 ps (pass), lane_clk_b 90.0 / 417.5 ps (skew fails), ring_clk 23.7 / 233.1 ps | scripts/clock_report.tcl on r012, extracted |
 | Skew / insertion at FF, routed | same | core_clk 106.0 / 335.7 ps and lane_clk_b 93.6 ps skew fail; lane_clk_a 61.7 ps and ring_clk 23.7 ps pass | same |
@@ -97,7 +100,18 @@ Open:
   every net whose pins it changed and read the path at +11.0 ps; the routed wire is slower than
   that estimate. A repeater halfway along that net, or the net on M5 and M6, is the next fix; it
   has not been made. Four rounds took the miss from -19.6 ps (r008) to -86.2 (r010), -62.2 (r011)
-  and -28.2 ps (r012).
+  and -28.2 ps (r012). The fifth round (r013) measured the ECO's estimate against extraction on
+  the fourth round's nets (wire delay 1.4 to 1.7 times the estimate on nets over 50 um), scaled
+  the estimate by 1.25 on resistance and capacitance, ran each repair step in a session of its
+  own and moved three delay cells beside the SRAM pins that they drive (two shift hold cells
+  had stood 50 um away, at the macro's origin). Its sign-off cut
+  the misses to 8 endpoints and TNS -95.8 ps but read -32.6 ps at u_alloc.alc_rpt_queue[59],
+  which its estimate had read at -17.2 ps: that path keeps two long nets of the earlier rounds
+  (53.2 and 57.9 ps of wire on the flow's extraction) and gained two of this round's buffers in series. Inside a repair
+  session OpenROAD 26Q2 misjudges timing after buffer moves are undone (-17.2 ps read as
+  -96.5 ps), and on several databases it stops with signal 11 in
+  grt::GlobalRouter::addDirtyNet at the first pin swap or resize; a sizing-only sixth round
+  (`make eco6`, flow/eco_size.tcl) stops that way at its first resize. Their cause was not found.
 - Clock trees after routing (the project's clock report): core_clk 430.7 ps of insertion and
   101.3 ps of skew at SS (limits 350 and 80), lane_clk_b 90.0 ps of skew. The SLVT tree met every
   limit at placement parasitics on the r007 placement (347.9 ps), read 379.7 ps on r008's, and rose
@@ -138,7 +152,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,250 s at 178348d) |
+| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,196 s at cf8e1fb) |
 | `make bench` | `signoff run signoff/brx.toml --only lock,design,bench` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/flow |
@@ -149,6 +163,8 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco2` | the second ECO round on the first one's extraction |
 | `make eco3` | the third round on the second one's extraction, with tree buffers moved onto supply straps |
 | `make eco4` | the fourth round on the third one's extraction, every changed net estimated; its database is the final one |
+| `make eco5` | the fifth round on the fourth one's extraction, one repair step a session (run r013; not the final database) |
+| `make eco6` | a sizing-only round on the fifth one's extraction; it stops in OpenROAD 26Q2 at its first resize |
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
 | `make scan-shift NETLIST=...` | shift through all 16 chains of a netlist |
 | `make four-state`, `make mux-switch`, `make report-bound` | the netlist simulations (NETLIST=..., default the routed netlist) |
