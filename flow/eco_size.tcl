@@ -11,9 +11,11 @@
 # Hold is reported at both corners after the repair and left to the shift
 # step (flow/eco_shift.tcl), which reads the same extraction.
 #
-# Not run to the end: on r013 the first resize stops OpenROAD 26Q2 with
-# signal 11 in grt::GlobalRouter::addDirtyNet (three attempts; see
-# flow/eco_clear.tcl). The cause was not found.
+# Not run to the end: the first resize stops OpenROAD 26Q2 with signal 11
+# in grt::GlobalRouter::addDirtyNet, on r013 (three attempts; see
+# flow/eco_clear.tcl) and on r012, there also with the placement estimate
+# made first (BRX_ECO_SIZE_ESTIMATE = 1), as flow/eco.tcl makes it before
+# its own resizes, which ran on r012. The cause was not found.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,6 +30,11 @@ read_sdc $source_dir/6_final.sdc
 # them); no net is estimated.
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+# BRX_ECO_SIZE_ESTIMATE = 1 makes the placement estimate first, as
+# flow/eco.tcl does, before the extraction replaces it on every net.
+if {[info exists ::env(BRX_ECO_SIZE_ESTIMATE)] && $::env(BRX_ECO_SIZE_ESTIMATE)} {
+  estimate_parasitics -placement
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }

@@ -142,7 +142,10 @@ was tried on r013, since sizing keeps every net's extraction valid: OpenROAD
 stopped with signal 11 at its first resize (grt::GlobalRouter::addDirtyNet
 from GRouteDbCbk::instItermsDirty in dbInst::swapMaster), also with the
 source round's global route guides cleared first in the repair session and
-in a session of its own (flow/eco_clear.tcl). The cause was not found; the
-same stop ended the first and third attempts of this round, while the
-trial of flow/eco.tcl on r012 without cell moves ran through its pin swaps
-and resizes.
+in a session of its own (flow/eco_clear.tcl). The same two sessions run by
+hand on r012's database (BRX_ECO_CLEAR_IN and BRX_ECO_SOURCE on the fourth
+round's results, three threads) stopped the same way, with and without the placement estimate made
+first (BRX_ECO_SIZE_ESTIMATE = 1). The cause was not found; the same stop
+ended the first and third attempts of this round, while the trial of
+flow/eco.tcl on r012 without cell moves ran through its pin swaps and
+resizes.
