@@ -21,7 +21,10 @@ electrical failed only on rows of signoff/pending from run r010 under which
 nothing failed any more; those rows are removed, and every item of the three
 checks passes (a partial run with the new rows, from a checkout of 7eda084,
 passes electrical and clocks and leaves slack open on the setup rows). The
-project's clock report fails as well. ``signoff run --release`` has not been
+project's clock report fails as well. A whole re-run of the same database
+with the current rows of signoff/pending, from a checkout of 9d0ac96, gives
+``SIGNOFF OPEN brx (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, with the same setup figure (-28.2 ps, 21 endpoints, TNS
+-263.3 ps) and every other check passing. ``signoff run --release`` has not been
 run, since it is for a signed-off block, and ``make signoff`` from a clean
 checkout has not been run either (the flow to GDS and the four ECO rounds
 take about seven hours).

@@ -138,7 +138,7 @@ in its record, since r012 stays the final database.
      - 0 router violations; electrical, clocks and IR (VDD 1.92%) pass
    * - `r012 <r012_eco_round4.rst>`_
      - cc23186 ECO on r011
-     - fourth ECO round with every changed net estimated, final database, whole sign-off (SIGNOFF FAIL: setup; ir, clocks and electrical only on stale pending rows)
+     - fourth ECO round with every changed net estimated, final database, whole sign-off (SIGNOFF FAIL: setup; ir, clocks and electrical only on stale pending rows); whole re-run at 9d0ac96 with the current rows: SIGNOFF OPEN (setup only)
      - 50 cells new, resized or moved
      - 25,289 of cells (sign-off)
      - +11.0 before its route (flow); -28.2 at sign-off (SS, 21 endpoints)

@@ -114,3 +114,17 @@ partial run is no sign-off)::
 electrical passes 19 of 19 items and clocks 33 of 33; slack is open on the
 two setup rows (-28.2 ps). ir was not repeated: its one failing item was the
 removed row.
+
+Whole re-run with the current pending rows
+------------------------------------------
+
+The same database (``make eco4``'s results) signed off in whole again from a
+checkout of 9d0ac96, whose signoff/pending holds only the two setup rows and
+the clock-report row (``signoff run signoff/brx.toml -j 12 --record``,
+1 h 21 min)::
+
+   SIGNOFF OPEN brx (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+slack is open on the two setup rows with the figures above (-28.2 ps, 21 of
+52,583 endpoints, TNS -263.3 ps); every other check passes, electrical
+(19 of 19), clocks (33 of 33) and ir (2 of 2) among them.

@@ -15,7 +15,7 @@ move 32 clock tree buffers onto supply straps for IR drop, repair slew, setup an
 modes and route only the changed nets around every unchanged wire. The whole sign-off of r012
 (from a checkout of cc23186) gives SIGNOFF FAIL on one class: setup misses by 28.2 ps at SS on 21
 endpoints in func_10g and func_1g. Every other class passes, hold in all three modes, slew and
-capacitance, clock slew and port skew, and IR drop among them (the run's line reads `SIGNOFF FAIL brx (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`: ir, clocks and electrical failed only on the r010 rows of signoff/pending under which nothing failed any more, which are now removed; a partial run with the new rows from a checkout of 7eda084 passes electrical and clocks and leaves slack open on the setup rows, runs/r012_eco_round4.rst). The miss is in
+capacitance, clock slew and port skew, and IR drop among them (the run's line reads `SIGNOFF FAIL brx (not signed off): 23 passed; failed: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`: ir, clocks and electrical failed only on the r010 rows of signoff/pending under which nothing failed any more, which are now removed; a partial run with the new rows from a checkout of 7eda084 passes electrical and clocks and leaves slack open on the setup rows, runs/r012_eco_round4.rst; a whole re-run of the r012 database with those rows, from a checkout of 9d0ac96, reads `SIGNOFF OPEN brx (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` with the same figures). The miss is in
 signoff/pending with its figure and cause, and the project's clock report fails too. A fifth
 ECO round (run r013, `make eco5`, commit cf8e1fb) took the setup miss down to 8 endpoints and
 TNS -95.8 ps but read -32.6 ps at the worst one in its whole sign-off, 4.4 ps worse than r012, so
