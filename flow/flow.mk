@@ -39,22 +39,54 @@ grt: $(FLOW_STAMPS)/grt
 route: $(FLOW_STAMPS)/route
 finish: $(FLOW_STAMPS)/finish
 
-# Each stage starts again from its own input when its scripts or settings
-# change, and the stages after it follow.
-$(FLOW_STAMPS)/synth: $(RTL) $(FLOW_SDC) flow/config.mk flow/flow.mk flow/synth_registers.tcl
+# From the tree on, the HB delay cells are free for hold repair.
+CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/lane_hold.tcl \
+  flow/clock_cells.tcl flow/clock_roots.tcl flow/shift_hold.tcl)
+
+# Each stage starts again from its own input when the content of its scripts
+# or settings changes, and the stages after it follow. A stage's inputs are
+# judged by content, not by date: each stage has a list, stamps/STAGE.sum,
+# of the SHA-256 of each input file and the make settings that it passes on
+# (with the checkout's path taken out), and the list is written again only
+# when it changes. A checkout laid anew over a kept build folder therefore
+# reruns no stage whose inputs are the same. A change to a stage's commands
+# in this file is not in its list: remove that stage's stamp by hand.
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) /dev/null; \
+	  printf '%s\n' $(foreach w,$(subst $(CURDIR),.,$(SUM_SETTINGS)),'$(w)'); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(FLOW_STAMPS)/synth.sum: $(RTL) $(FLOW_SDC) flow/config.mk flow/synth_registers.tcl
+$(FLOW_STAMPS)/synth.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
+$(FLOW_STAMPS)/floorplan.sum: $(FLOORPLAN_SCRIPTS)
+$(FLOW_STAMPS)/floorplan.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
+$(FLOW_STAMPS)/place.sum: flow/post_place.tcl flow/layer_rc.tcl flow/place_report.tcl flow/layout_image.tcl
+$(FLOW_STAMPS)/place.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
+$(FLOW_STAMPS)/cts.sum: $(CTS_SCRIPTS)
+$(FLOW_STAMPS)/cts.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
+$(FLOW_STAMPS)/grt.sum: $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
+$(FLOW_STAMPS)/grt.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
+$(FLOW_STAMPS)/route.sum: $(wildcard flow/pre_drt.tcl flow/post_drt.tcl)
+$(FLOW_STAMPS)/route.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
+$(FLOW_STAMPS)/finish.sum: $(wildcard flow/final_report.tcl)
+$(FLOW_STAMPS)/finish.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
+$(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.sum
 	mkdir -p $(FLOW_STAMPS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	tclsh flow/synth_report.tcl $(FLOW_RESULTS)/1_2_yosys.v | tee $(FLOW_BUILD)/synth_report.txt
 	touch $@
 
-$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOORPLAN_SCRIPTS)
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan.sum
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
 
-$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan flow/post_place.tcl flow/layer_rc.tcl flow/place_report.tcl \
-  flow/layout_image.tcl
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.sum
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl run
@@ -62,29 +94,25 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan flow/post_place.tcl flow/layer_rc
 	  openroad -no_init -gui -exit -db $(FLOW_RESULTS)/3_place.odb flow/layout_image.tcl
 	touch $@
 
-# From the tree on, the HB delay cells are free for hold repair.
-CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/lane_hold.tcl \
-  flow/clock_cells.tcl flow/clock_roots.tcl flow/shift_hold.tcl)
-
-$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(CTS_SCRIPTS)
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts.sum
 	$(ORFS_HOLD) clean_cts
 	$(ORFS_HOLD) do-cts
 	$(ORFS_HOLD) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl run
 	touch $@
 
-$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.sum
 	$(ORFS_HOLD) clean_route
 	$(ORFS_HOLD) do-grt
 	touch $@
 
-$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(wildcard flow/pre_drt.tcl flow/post_drt.tcl)
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(FLOW_STAMPS)/route.sum
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
 	$(ORFS_HOLD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The final database, GDS and netlist, under the names that signoff/brx.toml
 # gives them.
-$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/route $(wildcard flow/final_report.tcl)
+$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/finish.sum
 	$(ORFS_HOLD) clean_finish
 	$(ORFS_HOLD) do-finish
 	$(ORFS_HOLD) do-gds
@@ -110,8 +138,11 @@ ECO_SETTINGS = FLOW_VARIANT=eco BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
 
 eco: $(FLOW_STAMPS)/eco
 
-$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish flow/eco_clock.tcl flow/eco.tcl flow/eco_shift.tcl \
+$(FLOW_STAMPS)/eco.sum: flow/eco_clock.tcl flow/eco.tcl flow/eco_shift.tcl \
   flow/eco_route.tcl flow/eco_droute.tcl flow/eco_hold.py flow/eco_compare.py flow/modes.tcl
+$(FLOW_STAMPS)/eco.sum: SUM_SETTINGS = $(ECO_SETTINGS)
+
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco.sum
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
@@ -154,7 +185,9 @@ ECO2_SETTINGS = FLOW_VARIANT=eco2 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS) \
 
 eco2: $(FLOW_STAMPS)/eco2
 
-$(FLOW_STAMPS)/eco2: $(FLOW_STAMPS)/eco
+$(FLOW_STAMPS)/eco2.sum: SUM_SETTINGS = $(ECO2_SETTINGS)
+
+$(FLOW_STAMPS)/eco2: $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/eco2.sum
 	rm -rf $(ECO2_RESULTS)
 	mkdir -p $(ECO2_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/
@@ -196,7 +229,10 @@ ECO3_SETTINGS = FLOW_VARIANT=eco3 BRX_ECO_SOURCE=$(CURDIR)/$(ECO2_RESULTS) \
 
 eco3: $(FLOW_STAMPS)/eco3
 
-$(FLOW_STAMPS)/eco3: $(FLOW_STAMPS)/eco2 flow/eco_ir.tcl
+$(FLOW_STAMPS)/eco3.sum: flow/eco_ir.tcl
+$(FLOW_STAMPS)/eco3.sum: SUM_SETTINGS = $(ECO3_SETTINGS)
+
+$(FLOW_STAMPS)/eco3: $(FLOW_STAMPS)/eco2 $(FLOW_STAMPS)/eco3.sum
 	rm -rf $(ECO3_RESULTS)
 	mkdir -p $(ECO3_RESULTS)
 	cp $(ECO2_RESULTS)/1_2_yosys.v $(ECO3_RESULTS)/
@@ -244,7 +280,10 @@ ECO4_SETTINGS = FLOW_VARIANT=eco4 BRX_ECO_SOURCE=$(CURDIR)/$(ECO3_RESULTS) \
 
 eco4: $(FLOW_STAMPS)/eco4
 
-$(FLOW_STAMPS)/eco4: $(FLOW_STAMPS)/eco3 flow/spef_filter.py
+$(FLOW_STAMPS)/eco4.sum: flow/spef_filter.py
+$(FLOW_STAMPS)/eco4.sum: SUM_SETTINGS = $(ECO4_SETTINGS)
+
+$(FLOW_STAMPS)/eco4: $(FLOW_STAMPS)/eco3 $(FLOW_STAMPS)/eco4.sum
 	rm -rf $(ECO4_RESULTS)
 	mkdir -p $(ECO4_RESULTS)
 	cp $(ECO3_RESULTS)/1_2_yosys.v $(ECO4_RESULTS)/
@@ -299,7 +338,10 @@ ECO5_SETTINGS = FLOW_VARIANT=eco5 BRX_ECO_SOURCE=$(CURDIR)/$(ECO4_RESULTS) \
 
 eco5: $(FLOW_STAMPS)/eco5
 
-$(FLOW_STAMPS)/eco5: $(FLOW_STAMPS)/eco4 flow/eco_steps.tcl flow/eco_shift.tcl flow/modes.tcl
+$(FLOW_STAMPS)/eco5.sum: flow/eco_steps.tcl flow/eco_shift.tcl flow/modes.tcl
+$(FLOW_STAMPS)/eco5.sum: SUM_SETTINGS = $(ECO5_SETTINGS)
+
+$(FLOW_STAMPS)/eco5: $(FLOW_STAMPS)/eco4 $(FLOW_STAMPS)/eco5.sum
 	rm -rf $(ECO5_RESULTS)
 	mkdir -p $(ECO5_RESULTS)
 	cp $(ECO4_RESULTS)/1_2_yosys.v $(ECO5_RESULTS)/
@@ -346,7 +388,10 @@ ECO6_SETTINGS = FLOW_VARIANT=eco6 BRX_ECO_SOURCE=$(CURDIR)/$(ECO5_RESULTS) \
 
 eco6: $(FLOW_STAMPS)/eco6
 
-$(FLOW_STAMPS)/eco6: $(FLOW_STAMPS)/eco5 flow/eco_clear.tcl flow/eco_size.tcl
+$(FLOW_STAMPS)/eco6.sum: flow/eco_clear.tcl flow/eco_size.tcl
+$(FLOW_STAMPS)/eco6.sum: SUM_SETTINGS = $(ECO6_SETTINGS)
+
+$(FLOW_STAMPS)/eco6: $(FLOW_STAMPS)/eco5 $(FLOW_STAMPS)/eco6.sum
 	rm -rf $(ECO6_RESULTS)
 	mkdir -p $(ECO6_RESULTS)
 	cp $(ECO5_RESULTS)/1_2_yosys.v $(ECO6_RESULTS)/
@@ -386,7 +431,10 @@ ECO7_SETTINGS = FLOW_VARIANT=eco7 BRX_ECO_SOURCE=$(CURDIR)/$(ECO4_RESULTS) \
 
 eco7: $(FLOW_STAMPS)/eco7
 
-$(FLOW_STAMPS)/eco7: $(FLOW_STAMPS)/eco4 flow/eco_paths.tcl flow/eco_move.tcl
+$(FLOW_STAMPS)/eco7.sum: flow/eco_paths.tcl flow/eco_move.tcl
+$(FLOW_STAMPS)/eco7.sum: SUM_SETTINGS = $(ECO7_SETTINGS)
+
+$(FLOW_STAMPS)/eco7: $(FLOW_STAMPS)/eco4 $(FLOW_STAMPS)/eco7.sum
 	rm -rf $(ECO7_RESULTS)
 	mkdir -p $(ECO7_RESULTS)
 	cp $(ECO4_RESULTS)/1_2_yosys.v $(ECO7_RESULTS)/
@@ -471,7 +519,10 @@ ECO8_SETTINGS = FLOW_VARIANT=eco8 BRX_ECO_SOURCE=$(CURDIR)/$(ECO7_RESULTS) \
 
 eco8: $(FLOW_STAMPS)/eco8
 
-$(FLOW_STAMPS)/eco8: $(FLOW_STAMPS)/eco7 flow/eco_vt.tcl
+$(FLOW_STAMPS)/eco8.sum: flow/eco_vt.tcl
+$(FLOW_STAMPS)/eco8.sum: SUM_SETTINGS = $(ECO8_SETTINGS)
+
+$(FLOW_STAMPS)/eco8: $(FLOW_STAMPS)/eco7 $(FLOW_STAMPS)/eco8.sum
 	rm -rf $(ECO8_RESULTS)
 	mkdir -p $(ECO8_RESULTS)
 	cp $(ECO7_RESULTS)/1_2_yosys.v $(ECO8_RESULTS)/
