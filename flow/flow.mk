@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -544,6 +544,82 @@ $(FLOW_STAMPS)/eco8: $(FLOW_STAMPS)/eco7 $(FLOW_STAMPS)/eco8.sum
 	cp $(ECO8_RESULTS)/6_final.odb build/brx/final.odb
 	cp $(ECO8_RESULTS)/6_final.gds build/brx/final.gds
 	cp $(ECO8_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
+# A trial pair of rounds on r014 (eco8), in no other target's chain. The
+# ninth moves the branch buffers of the latest clock sinks to the middle of
+# their loads (flow/eco_clock_tail.tcl) and routes their nets; the tenth
+# repairs hold, slew and shift hold on the ninth's extraction, as the fourth
+# did, with no setup margin, so that setup repair leaves the paths that the
+# seventh and eighth rounds closed as they are.
+ECO9_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco9
+ECO9_SETTINGS = FLOW_VARIANT=eco9 BRX_ECO_SOURCE=$(CURDIR)/$(ECO8_RESULTS) \
+  BRX_TAIL_CLOCKS="core_clk lane_clk_b" BRX_TAIL_WINDOW=20 BRX_TAIL_GAIN=25
+
+eco9: $(FLOW_STAMPS)/eco9
+
+$(FLOW_STAMPS)/eco9.sum: flow/eco_clock_tail.tcl
+$(FLOW_STAMPS)/eco9.sum: SUM_SETTINGS = $(ECO9_SETTINGS)
+
+$(FLOW_STAMPS)/eco9: $(FLOW_STAMPS)/eco8 $(FLOW_STAMPS)/eco9.sum
+	rm -rf $(ECO9_RESULTS)
+	mkdir -p $(ECO9_RESULTS)
+	cp $(ECO8_RESULTS)/1_2_yosys.v $(ECO9_RESULTS)/
+	cp $(ECO8_RESULTS)/6_final.sdc $(ECO9_RESULTS)/6_1_fill.sdc
+	cp $(ECO8_RESULTS)/6_final.sdc $(ECO9_RESULTS)/5_route.sdc
+	$(ORFS_HOLD) $(ECO9_SETTINGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_clock_tail.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_tail run
+	test -f $(ECO9_RESULTS)/6_0_eco.odb
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO9_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO9_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO9_RESULTS)/6_1_fill.odb && break; \
+	done
+	test -f $(ECO9_RESULTS)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(ECO8_RESULTS)/6_final.odb \
+	  $(ECO9_RESULTS)/6_0_eco.odb $(ECO9_RESULTS)/6_1_fill.odb $(ECO9_RESULTS)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/eco9_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=eco9 do-6_final.sdc do-6_report
+	touch $@
+
+ECO10_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco10
+ECO10_SETTINGS = FLOW_VARIANT=eco10 BRX_ECO_SOURCE=$(CURDIR)/$(ECO9_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=0 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1
+
+eco10: $(FLOW_STAMPS)/eco10
+
+$(FLOW_STAMPS)/eco10.sum: SUM_SETTINGS = $(ECO10_SETTINGS)
+
+$(FLOW_STAMPS)/eco10: $(FLOW_STAMPS)/eco9 $(FLOW_STAMPS)/eco10.sum
+	rm -rf $(ECO10_RESULTS)
+	mkdir -p $(ECO10_RESULTS)
+	cp $(ECO9_RESULTS)/1_2_yosys.v $(ECO10_RESULTS)/
+	cp $(ECO9_RESULTS)/6_final.odb $(ECO10_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO10_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO10_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO10_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO10_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO10_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO10_RESULTS)/6_0_eco.odb
+	rm -f $(ECO10_RESULTS)/6_0_eco_kept.spef
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(ECO10_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(ECO10_SETTINGS) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
+	  test -f $(ECO10_RESULTS)/6_1_fill.odb && break; \
+	done
+	test -f $(ECO10_RESULTS)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(ECO9_RESULTS)/6_final.odb \
+	  $(ECO10_RESULTS)/6_0_eco.odb $(ECO10_RESULTS)/6_1_fill.odb $(ECO10_RESULTS)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/eco10_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=eco10 do-6_final.sdc do-6_report
+	$(ORFS_HOLD) FLOW_VARIANT=eco10 do-gds
 	touch $@
 
 # floorplan and scan targets on the placed database
