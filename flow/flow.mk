@@ -551,7 +551,11 @@ $(FLOW_STAMPS)/eco8: $(FLOW_STAMPS)/eco7 $(FLOW_STAMPS)/eco8.sum
 # their loads (flow/eco_clock_tail.tcl) and routes their nets; the tenth
 # repairs hold, slew and shift hold on the ninth's extraction, as the fourth
 # did, with no setup margin, so that setup repair leaves the paths that the
-# seventh and eighth rounds closed as they are.
+# seventh and eighth rounds closed as they are. Shift hold cells in front of
+# an SRAM pin go beside the pin (BRX_ECO_MACRO_PIN = 1, flow/modes.tcl):
+# without it, the first run of this round put an HB4 at the origin of
+# u_mpcp0.u_qstate's SRAM, 15.6 fF of wire from wd_in[73], and the flow's
+# extraction then read -80.2 ps of setup at SS on that pin.
 ECO9_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco9
 ECO9_SETTINGS = FLOW_VARIANT=eco9 BRX_ECO_SOURCE=$(CURDIR)/$(ECO8_RESULTS) \
   BRX_TAIL_CLOCKS="core_clk lane_clk_b" BRX_TAIL_WINDOW=20 BRX_TAIL_GAIN=25
@@ -587,7 +591,7 @@ $(FLOW_STAMPS)/eco9: $(FLOW_STAMPS)/eco8 $(FLOW_STAMPS)/eco9.sum
 ECO10_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco10
 ECO10_SETTINGS = FLOW_VARIANT=eco10 BRX_ECO_SOURCE=$(CURDIR)/$(ECO9_RESULTS) \
   BRX_ECO_SETUP_MARGIN=0 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
-  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1
 
 eco10: $(FLOW_STAMPS)/eco10
 
