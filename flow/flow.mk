@@ -546,7 +546,7 @@ $(FLOW_STAMPS)/eco8: $(FLOW_STAMPS)/eco7 $(FLOW_STAMPS)/eco8.sum
 	cp $(ECO8_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
-# A trial pair of rounds on r014 (eco8), in no other target's chain. The
+# Two rounds on r014 (eco8), whose result is the final database (r015). The
 # ninth moves the branch buffers of the latest clock sinks to the middle of
 # their loads (flow/eco_clock_tail.tcl) and routes their nets; the tenth
 # repairs hold, slew and shift hold on the ninth's extraction, as the fourth
@@ -624,6 +624,11 @@ $(FLOW_STAMPS)/eco10: $(FLOW_STAMPS)/eco9 $(FLOW_STAMPS)/eco10.sum
 	  | tee $(FLOW_BUILD)/eco10_compare.txt
 	$(ORFS_HOLD) FLOW_VARIANT=eco10 do-6_final.sdc do-6_report
 	$(ORFS_HOLD) FLOW_VARIANT=eco10 do-gds
+	mkdir -p build/brx
+	cp $(ECO10_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(ECO10_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(ECO10_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(ECO10_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
 # floorplan and scan targets on the placed database
@@ -656,13 +661,13 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # skew and insertion of every domain, both line modes, SS and FF, on the
 # routed database with extracted parasitics; the bad input is a limit that
 # the tree cannot meet
-clock-report: $(FLOW_STAMPS)/eco8
-	set -o pipefail; BRX_CLOCK_ODB=$(ECO8_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO8_RESULTS)/6_final.spef \
+clock-report: $(FLOW_STAMPS)/eco10
+	set -o pipefail; BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
-clock-report-bad: $(FLOW_STAMPS)/eco8
+clock-report-bad: $(FLOW_STAMPS)/eco10
 	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
-	  BRX_CLOCK_ODB=$(ECO8_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO8_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 
