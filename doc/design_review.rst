@@ -147,7 +147,8 @@ state on the commit named there.
      - core_clk pin and root test mux at the north centre.
      - scripts/clock_report.tcl on the routed, extracted r007 database:
        core_clk insertion 520.1 ps at SS against 350 ps, a miss listed in
-       signoff/pending; 341.9 ps at FF.
+       signoff/pending; 341.9 ps at FF. On the final database (r015):
+       402.7 ps at SS, still listed; skew 73.3 ps.
    * - R13
      - The input hold rule subtracted skew, but hold is set by the latest
        clock arrival. Because the 0.15 ns window does not shrink with the

@@ -62,7 +62,7 @@ Pins
 
 Signal pins lie on M5 at the south and north edges and on M4 at the west and
 east edges. The supply pins are the M7 straps described under Supplies. The
-counts are those of the abstract of run r014, which ``make views-check``
+counts are those of the abstract of run r015, which ``make views-check``
 compares with this section.
 
 .. list-table::
@@ -306,7 +306,7 @@ Supplies
 The block has one supply domain, VDD and VSS at 0.63 V to 0.77 V across the
 corners. Its supply pins are M7 straps 0.544 um wide from y = 2.151 um to
 190.359 um, two in every gap between the reserved bands. In the abstract of run
-r014 (as in r012) the VSS strap lies west of the gap's centre (x = 10.456 + 12.0 k um) and
+r015 (as in r012 and r014) the VSS strap lies west of the gap's centre (x = 10.456 + 12.0 k um) and
 the VDD strap east of it (x = 12.456 + 12.0 k um). The strip east of the last
 band holds only a VSS strap, so there are 32 VSS and 31 VDD straps. The chip's
 grid must connect to every strap from above.
@@ -321,8 +321,8 @@ Hand-off views
 
 The views are written by ``make views`` from one routed database, each timing
 view in an OpenROAD session of its own, and read back by ``make
-views-check``. The sizes are those of the views of run r014 (written at commit
-847b318; the same as those of r012 to the kilobyte).
+views-check``. The sizes are those of the views of run r015 (written at commit
+199014a).
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ views-check``. The sizes are those of the views of run r014 (written at commit
 
    * - View
      - File
-     - Size (r014)
+     - Size (r015)
      - Content
    * - GDS
      - brx.gds
@@ -356,7 +356,7 @@ views-check``. The sizes are those of the views of run r014 (written at commit
      - parasitics extracted with the kit's rules, one file per corner
    * - SDC
      - brx_func_10g.sdc, brx_func_1g.sdc, brx_shift.sdc
-     - 340 to 357 kB each
+     - 331 to 347 kB each
      - the constraints of each mode, flattened to this layout's pins
    * - Mean arrivals
      - brx_slow_latency.txt, brx_typical_latency.txt, brx_fast_latency.txt
@@ -383,7 +383,7 @@ only a propagated clock at the chip takes into account.
 
 The port budgets count from these mean register arrivals.
 
-.. list-table:: Mean register arrival (ps), run r014 (equal to r012)
+.. list-table:: Mean register arrival (ps), run r015
    :header-rows: 1
 
    * - Clock
@@ -391,17 +391,17 @@ The port budgets count from these mean register arrivals.
      - TT
      - FF
    * - core_clk
-     - 330.7
-     - 271.7
-     - 241.4
+     - 329.8
+     - 270.8
+     - 240.4
    * - pcs10_clk (lane registers)
-     - 311.8
-     - 249.0
+     - 312.0
+     - 249.1
      - 216.9
    * - ring_clk
-     - 202.9
-     - 165.1
-     - 146.0
+     - 203.3
+     - 165.4
+     - 146.3
 
 Read-back
 ---------
@@ -416,17 +416,18 @@ the kit's cells at all three corners, and each SPEF must annotate every driver
 in it. The GDS is opened in KLayout, where the top cell must be brx alone,
 with the die's size as its bounding box, its fill cells and the 24 SRAMs.
 
-Every part passes on the views of run r014 (written at commit 847b318). The clock-tree dummy loads
+Every part passes on the views of run r015 (written at commit 199014a). The clock-tree dummy loads
 have outputs without a net, which carry no parasitics and are not counted as
 unannotated.
 
 Figures of the final database
 =============================
 
-The figures in this section come from the final routed database, run r014
-(the r008 route of the RTL of commit 1b47e42 after six ECO rounds: four in
-r009 to r012, then the moves and SLVT swaps of ``make eco7`` and ``make
-eco8``), and its sign-off from a checkout of commit c4039a4, which gives
+The figures in this section come from the final routed database, run r015
+(the r008 route of the RTL of commit 1b47e42 after eight ECO rounds: four in
+r009 to r012, the moves and SLVT swaps of ``make eco7`` and ``make eco8``,
+then the clock branch moves and hold repair of ``make eco9`` and ``make
+eco10``), and its sign-off from a checkout of commit 199014a, which gives
 SIGNOFF PASS, or from the project's scripts on the same database where
 named. At SS and FF the SRAMs are timed with their
 typical views and twice the derate of the kit cells, and their power and
@@ -440,7 +441,7 @@ Slack is in ps. An endpoint is a timed pin with its worst slack: register,
 SRAM and output checks, with recovery and removal. Paths into and out of the
 SRAMs at SS and FF are estimates.
 
-.. list-table:: Sign-off timing, run r014
+.. list-table:: Sign-off timing, run r015
    :header-rows: 1
 
    * - Mode
@@ -456,7 +457,7 @@ SRAMs at SS and FF are estimates.
      - +9.0
      - 0
      - 0 of 53,011
-     - +19.0
+     - +24.7
      - 0
      - 0 of 52,875
    * - func_10g
@@ -464,15 +465,15 @@ SRAMs at SS and FF are estimates.
      - +129.7
      - 0
      - 0 of 53,011
-     - +15.9
+     - +19.1
      - 0
      - 0 of 52,875
    * - func_10g
      - FF
-     - +194.3
+     - +195.2
      - 0
      - 0 of 53,011
-     - +10.0
+     - +10.3
      - 0
      - 0 of 52,875
    * - func_1g
@@ -480,7 +481,7 @@ SRAMs at SS and FF are estimates.
      - +9.0
      - 0
      - 0 of 53,011
-     - +19.0
+     - +24.7
      - 0
      - 0 of 52,875
    * - func_1g
@@ -488,15 +489,15 @@ SRAMs at SS and FF are estimates.
      - +129.7
      - 0
      - 0 of 53,011
-     - +15.9
+     - +19.1
      - 0
      - 0 of 52,875
    * - func_1g
      - FF
-     - +194.3
+     - +195.2
      - 0
      - 0 of 53,011
-     - +10.0
+     - +10.3
      - 0
      - 0 of 52,875
    * - shift
@@ -504,7 +505,7 @@ SRAMs at SS and FF are estimates.
      - +2,766.8
      - 0
      - 0 of 52,999
-     - +19.0
+     - +24.7
      - 0
      - 0 of 52,995
    * - shift
@@ -512,7 +513,7 @@ SRAMs at SS and FF are estimates.
      - +2,845.1
      - 0
      - 0 of 52,999
-     - +15.9
+     - +19.1
      - 0
      - 0 of 52,995
    * - shift
@@ -520,36 +521,39 @@ SRAMs at SS and FF are estimates.
      - +2,890.0
      - 0
      - 0 of 52,999
-     - +1.3
+     - +3.6
      - 0
      - 0 of 52,995
 
 The table is written by scripts/timing_summary.py from the sign-off's timing
-dumps (OUT/timing/MODE/CORNER/sta.tsv) of r014, from a checkout of c4039a4.
+dumps (OUT/timing/MODE/CORNER/sta.tsv) of r015, from a checkout of 199014a.
 func_10g and func_1g differ only in the lane clocks, and no path on them is
 among the worst, so their figures are equal. Every endpoint meets setup and
 hold in every mode and corner. The smallest setup margin, +9.0 ps at SS,
 runs from u_mpcp0.out_count_q[2] into the allocator's output register
-u_alloc.alc_rpt_queue[43]; the smallest hold margin is +1.3 ps in shift at
-FF. On r012 the same allocator paths missed setup by up to 28.2 ps on 21
-endpoints; the two rounds of r014 moved eight repeaters back onto their
-nets and swapped 29 cells to SLVT (runs/r014_eco_rounds7_8.rst).
+u_alloc.alc_rpt_queue[43]; the smallest hold margin is +3.6 ps in shift at
+FF, from the input alc_gnt_data[0] into u_alloc.pin_data_q[0]. On r012 the
+same allocator paths missed setup by up to 28.2 ps on 21 endpoints; the two
+rounds of r014 moved eight repeaters back onto their nets and swapped 29
+cells to SLVT (runs/r014_eco_rounds7_8.rst), and the two rounds of r015
+moved two clock branch buffers and repaired the hold that this moved
+(runs/r015_clock_tail.rst).
 
 Port margins
 ------------
 
 The worst slack of each budgeted port group in func_10g, for the block from
-scripts/port_margins.tcl (the routed database of run r014 with the flow's
+scripts/port_margins.tcl (the routed database of run r015 with the flow's
 extraction and the block's own constraints) and for its timing model with the
 budgets applied as described under Read-back (``make views-check`` on the
-views of run r014). Setup is at SS and hold at FF, both in ps. The model's
+views of run r015). Setup is at SS and hold at FF, both in ps. The model's
 input constraints are single values, written with an ideal input transition,
-and its clock-tree arcs carry no on-chip variation, so it reads up to 65 ps
+and its clock-tree arcs carry no on-chip variation, so it reads up to 64 ps
 more setup margin on the inputs and up to 32 ps more hold margin than the
 block does; on the codeword and packet-buffer outputs its setup margin is up
-to 42 ps below the block's. The chip must use the smaller of the two.
+to 41 ps below the block's. The chip must use the smaller of the two.
 
-.. list-table:: Port margins in func_10g, run r014
+.. list-table:: Port margins in func_10g, run r015
    :header-rows: 1
 
    * - Ports
@@ -558,45 +562,45 @@ to 42 ps below the block's. The chip must use the smaller of the two.
      - Model setup (SS)
      - Model hold (FF)
    * - lane0_data to lane3_data
-     - +1,182.5
-     - +62.9
-     - +1,235.7
+     - +1,188.1
+     - +59.6
+     - +1,241.6
      - +84.3
    * - cwa_in_*, cwb_in_*
      - +1,198.2
-     - +27.1
-     - +1,255.2
-     - +43.6
+     - +23.2
+     - +1,255.0
+     - +40.1
    * - cwa_out_*, cwb_out_*
-     - +1,085.6
+     - +1,084.9
      - +80.3
-     - +1,043.3
+     - +1,043.5
      - +99.6
    * - pb_credit
-     - +157.3
-     - +47.0
-     - +214.4
-     - +78.0
+     - +157.8
+     - +45.2
+     - +215.2
+     - +77.1
    * - pb_* outputs
-     - +270.0
-     - +40.6
-     - +232.6
-     - +56.9
+     - +269.3
+     - +42.4
+     - +231.7
+     - +57.8
    * - alc_* inputs
-     - +15.8
-     - +39.9
-     - +78.1
-     - +71.2
+     - +16.3
+     - +38.1
+     - +78.8
+     - +70.2
    * - alc_* outputs
-     - +110.3
-     - +51.5
-     - +105.8
-     - +67.5
+     - +109.6
+     - +53.4
+     - +104.8
+     - +68.6
    * - mpcp_time
-     - +134.1
-     - +55.6
-     - +197.9
-     - +86.7
+     - +134.7
+     - +53.8
+     - +198.7
+     - +85.7
    * - ring_in_*
      - +2,584.6
      - +63.8
@@ -604,27 +608,28 @@ to 42 ps below the block's. The chip must use the smaller of the two.
      - +83.2
    * - ring_out_*
      - +2,252.9
-     - +200.7
+     - +204.1
      - +2,263.8
-     - +227.9
+     - +231.5
 
-The alc_* inputs keep 15.8 ps of setup margin at SS in the block (r010:
-72.6 ps), and mpcp_time 134.1 ps (r010: 182.5 ps): the ECO rounds of r011
+The alc_* inputs keep 16.3 ps of setup margin at SS in the block (r010:
+72.6 ps), and mpcp_time 134.7 ps (r010: 182.5 ps): the ECO rounds of r011
 and r012 put delay cells behind these inputs for their shift hold at FF,
-which sign-off read 10.0 ps short on r010.
+which sign-off read 10.0 ps short on r010. On r015 the codeword inputs of
+lane pair B keep the smallest block hold margin, 23.2 ps at FF (r014:
+27.1 ps), after the tenth round's moves of lane_clk_b's tree.
 
 Clock trees
 -----------
 
 Insertion delay from the clock pin to the register and SRAM clock pins in
-func_10g, with the extracted parasitics of run r014 (the final database), from
-scripts/clock_report.tcl on its database at commit 847b318; its output is the
-same, line for line, as that of run r012 at commit cc23186, since no tree
-cell moved after r012. Each range runs from the earliest to the latest sink;
-the lane clocks count from pcs10_clk through their glitch-free mux. The limits are 80 ps of skew,
-350 ps of insertion on core_clk and 420 ps through each mux.
+func_10g, with the extracted parasitics of run r015 (the final database), from
+scripts/clock_report.tcl on its database at commit 199014a. Each range runs
+from the earliest to the latest sink; the lane clocks count from pcs10_clk
+through their glitch-free mux. The limits are 80 ps of skew, 350 ps of
+insertion on core_clk and 420 ps through each mux.
 
-.. list-table:: Clock trees, run r014 (equal to r012)
+.. list-table:: Clock trees, run r015
    :header-rows: 1
 
    * - Clock
@@ -635,10 +640,10 @@ the lane clocks count from pcs10_clk through their glitch-free mux. The limits a
      - FF skew (ps)
    * - core_clk
      - 15,646 (24)
-     - 329.4 to 430.7
-     - 101.3
-     - 229.7 to 335.7
-     - 106.0
+     - 329.4 to 402.7
+     - 73.3
+     - 229.7 to 306.6
+     - 76.8
    * - lane_clk_a
      - 4,572 (2)
      - 334.5 to 399.4
@@ -647,15 +652,15 @@ the lane clocks count from pcs10_clk through their glitch-free mux. The limits a
      - 61.7
    * - lane_clk_b
      - 4,572 (2)
-     - 327.5 to 417.5
-     - 90.0
-     - 217.5 to 311.1
-     - 93.6
+     - 327.5 to 400.0
+     - 72.5
+     - 217.5 to 296.4
+     - 79.0
    * - ring_clk
      - 578
-     - 209.4 to 233.1
+     - 209.8 to 233.5
      - 23.7
-     - 146.0 to 169.7
+     - 146.2 to 170.0
      - 23.7
    * - pcs10_clk
      - 12
@@ -671,30 +676,31 @@ the lane clocks count from pcs10_clk through their glitch-free mux. The limits a
      - 0.6
 
 In func_1g the lane trees read 333.0 to 397.9 ps (lane_clk_a) and 327.6 to
-417.7 ps (lane_clk_b) at SS, with the same skew. core_clk misses its
-insertion limit at SS (430.7 ps, on u_mpcp0.queue_data_q[75]) and its skew
-limit at SS and FF, and lane_clk_b misses its skew limit at both corners
-(latest sink u_fifo3.tag_mem[46][1]); lane_clk_a, ring_clk and the source
-trees pass. The third ECO round moved 32 core_clk and SRAM tree buffers onto
-VDD straps for IR drop (runs/r011_eco_round3.rst): against r010, the core_clk
-range moved from 335.3 to 437.6 ps to 329.4 to 430.7 ps at SS, and the
-lane_clk_a range ends at an SRAM clock pin 6.8 ps later. scan_clk is not in
-this report: in shift the timer passes no edge through the clock gates
-whose test enable is held high, so the report measures the functional modes
-only. The chip's tree must balance against the mean arrivals under Timing
-models, from the same database.
+400.2 ps (lane_clk_b) at SS, with the same skew. core_clk misses its
+insertion limit at SS (402.7 ps, on u_mpcp0.queue_data_q[101]); every skew
+limit is met at SS and FF, lane_clk_b's at FF by 1.0 ps. On r014 core_clk
+read 329.4 to 430.7 ps (skew 101.3 ps) and lane_clk_b 327.5 to 417.5 ps
+(skew 90.0 ps) at SS: the ninth ECO round moved the two branch buffers that
+fed the latest sinks of each from up to 66 and 136 um away to the middle of
+their leaves (runs/r015_clock_tail.rst). The third ECO round had moved 32
+core_clk and SRAM tree buffers onto VDD straps for IR drop
+(runs/r011_eco_round3.rst). scan_clk is not in this report: in shift the
+timer passes no edge through the clock gates whose test enable is held high,
+so the report measures the functional modes only. The chip's tree must
+balance against the mean arrivals under Timing models, from the same
+database.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power and static IR drop at SS, run r014
+.. list-table:: Power and static IR drop at SS, run r015
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Power on the sustained workload
-     - 197.2 mW, of which 143.2 mW in the SRAMs, 29.7 mW in the clock
+     - 197.0 mW, of which 143.2 mW in the SRAMs, 29.5 mW in the clock
        network and 6.4 mW leakage (estimate)
      - reported
    * - IR drop on VDD
@@ -708,6 +714,8 @@ The worst VDD drop lies under one BUFx24 SLVT core_clk tree buffer
 (clkbuf_6_60__f) at a row's end beside a macro at (289.1, 146.6) um, where
 the M5 core straps stop at the macro halo; the third ECO round moved the two
 buffers stacked with it, and 30 others, onto straps (r010: 2.47% there).
+The ninth round aimed the two branch buffers that it moved at the nearest
+VDD strap before legalisation, and both rails read as on r014.
 The chip's grid above that corner adds to it.
 
 The SRAMs are characterized at the typical corner only, and both the power and

@@ -3,43 +3,47 @@ brx release 1.0: notes
 =========================
 
 Release 1.0 of ``brx`` is the final routed database of the closure work,
-run r014: the routed block of run r008 (RTL of commit 1b47e42, flow of
+run r015: the routed block of run r008 (RTL of commit 1b47e42, flow of
 commit 6086504) after four ECO rounds (``make eco`` to ``make eco4``;
-commits 75c3816, bb11424, f5c1b98 and cc23186; run r012) and two more on
-r012's database (``make eco7`` and ``make eco8``, commit 847b318): eight
-repeaters of the setup-critical paths moved back onto their nets, and 29
-cells of those paths swapped to SLVT with no wire changed. The figures below
-come from the project's own checks on that database and from its whole
-sign-off from a checkout of commit c4039a4; runs/r014_eco_rounds7_8.rst
-records both.
+commits 75c3816, bb11424, f5c1b98 and cc23186; run r012), two more on
+r012's database (``make eco7`` and ``make eco8``, commit 847b318, run r014:
+eight repeaters of the setup-critical paths moved back onto their nets, 29
+cells of those paths swapped to SLVT with no wire changed), and two on
+r014's (``make eco9`` and ``make eco10``, commits f0f4e47 and 199014a): the
+two clock tree branch buffers that fed the latest core_clk and lane_clk_b
+sinks from far away moved to the middle of their leaves, and the hold that
+this moved was repaired. The figures below come from the project's own
+checks on that database and from its whole sign-off from a checkout of
+commit 199014a; runs/r015_clock_tail.rst records both.
 
 Verdict
 =======
 
-The whole sign-off of r014 gives::
+The whole sign-off of r015 gives::
 
    SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup at SS, the one class that failed on r012 (-28.2 ps on 21 endpoints),
-passes with +9.0 ps; hold passes in every mode and corner (+1.3 ps in shift
-at FF the smallest), and every other check passes. The project's own clock
-report fails (listed below, and in signoff/pending as the project's row),
-and ``make signoff`` from a clean checkout has not been run (the flow to GDS
-and the ECO rounds take about seven hours).
+Setup passes with +9.0 ps at SS, hold in every mode and corner (+3.6 ps in
+shift at FF the smallest), and every other check passes. The project's own
+clock report fails on core_clk insertion alone (listed below, and in
+signoff/pending as the project's row); every domain's skew passes at SS and
+FF. ``make signoff`` from a clean checkout has not finished (listed below).
 
-The release bars, from the same checkout of c4039a4 with the same database
-(``signoff run signoff/brx.toml -j 12 --release --out build/signoff/release``,
-1 h 21 min)::
+The release run (``signoff run signoff/brx.toml --release``) was made on
+r014, the final database before the two clock rounds, from a checkout of
+c4039a4 (1 h 21 min)::
 
    SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Its record check compared the run's figures with runs/signoff.csv (17 of 17
-items pass).
+with its record check passing 17 of 17 items against that run's
+runs/signoff.csv. It has not been repeated on r015.
 
-Earlier sign-offs: r012 gave SIGNOFF OPEN with its setup rows pending
+Earlier sign-offs: r014 gave SIGNOFF PASS (27 passed; setup +9.0 ps at SS,
+shift hold +1.3 ps at FF), r012 SIGNOFF OPEN with its setup rows pending
 (-28.2 ps, 21 endpoints, TNS -263.3 ps; checkout of 9d0ac96), and a fifth
 ECO round on r012 (run r013, commit cf8e1fb) read -32.6 ps and was not taken
-(runs/r012_eco_round4.rst, runs/r013_eco_round5.rst).
+(runs/r012_eco_round4.rst, runs/r013_eco_round5.rst,
+runs/r014_eco_rounds7_8.rst).
 
 Views delivered
 ===============
@@ -69,7 +73,7 @@ GDS). Views are build outputs and are not committed.
    * - Constraints per mode, flattened to this layout's pins
      - brx_func_10g.sdc, brx_func_1g.sdc, brx_shift.sdc
 
-All of them were written from r014 and read back: ``make views-check``
+All of them were written from r015 and read back: ``make views-check``
 passes on the abstract, the Liberty models at SS, TT and FF, the netlist, the
 SPEF of each corner (every driver annotated) and the GDS. doc/integration.rst
 gives their sizes, the mean arrivals and the port margins.
@@ -83,7 +87,7 @@ Checks of the project on the final netlist
   shortest pulse 1.5515 ns (limit half a pcs10_clk period, 1.5515 ns), the
   lane back within 13 cycles (limit 16); pass.
 - Four-state reset and scan shift (16 chains, 10,456 cycles): pass.
-- Clock report: fails (below).
+- Clock report: fails on core_clk insertion alone (below).
 
 Listed misses
 =============
@@ -91,16 +95,21 @@ Listed misses
 Each miss below is in signoff/pending (the project's own row) or in the
 README, with its figure and cause.
 
-- Clock trees (the project's clock report): core_clk 430.7 ps of insertion
-  and 101.3 ps of skew at SS (limits 350 and 80), lane_clk_b 90.0 ps of
-  skew. The SLVT tree met every limit at placement parasitics on the r007
-  placement and rose in routing; the tree stage was not redone after r008.
-- ``make signoff`` from a clean checkout has not been run.
+- Clock trees (the project's clock report): core_clk insertion 402.7 ps at
+  SS (limit 350). The tree has nine buffer stages from the mux to a sink
+  where the budget counts seven to eight, and routing adds about 26 ps to
+  the tree stage's estimate at the median; a tree with fewer levels has not
+  been built. Skew passes in every domain (lane_clk_b at FF by 1.0 ps).
+- ``make signoff`` from a clean checkout has not finished: a clone of
+  commit 4920ca6 reproduced synthesis, the floorplan, placement, the tree
+  and global routing of r008, and had not reached the ECO rounds when these
+  notes were written.
+- The release run has not been repeated on r015 (it passed on r014).
 - The smallest margins: setup +9.0 ps at SS into the allocator's report
-  registers, hold +1.3 ps in shift at FF; the alc_* inputs keep 15.8 ps of
-  setup margin at SS in the block, since the delay cells behind them for
-  shift hold at FF use the rest.
-- The Liberty models read up to 65 ps more input setup margin and up to
+  registers, hold +3.6 ps in shift at FF (alc_gnt_data[0]); the alc_* inputs
+  keep 16.3 ps of setup margin at SS in the block, since the delay cells
+  behind them for shift hold at FF use the rest.
+- The Liberty models read up to 64 ps more input setup margin and up to
   32 ps more hold margin than the block; the M7 supply straps sit VSS west
   and VDD east of each reserve band, 0.272 um off the specified positions.
 - A decoder latency of 120 lane cycles at the shortest burst spacing is

@@ -8,9 +8,9 @@ the flow constraints; before the clock tree the clocks are ideal. Cell counts
 exclude the 24 SRAM macros.
 
 signoff.csv is written by the sign-off command (signoff run --record) and
-holds the main figures of the whole sign-off of run r014, the final
-database, from a checkout of c4039a4 (copied from that checkout unchanged);
-the sign-off's record check compares later runs with it. Runs r012 and r013
+holds the main figures of the whole sign-off of run r015, the final
+database, from a checkout of 199014a (copied from that checkout unchanged);
+the sign-off's record check compares later runs with it. Runs r012 to r014
 had whole sign-offs of their own; their figures are in their records.
 
 .. list-table::
@@ -158,7 +158,7 @@ had whole sign-offs of their own; their figures are in their records.
      - 0 router violations; 304 nets touched (0.17%)
    * - `r014 <r014_eco_rounds7_8.rst>`_
      - 847b318 ECO on r012
-     - seventh round (repeaters moved onto their nets) and eighth (SLVT swaps, no wire changed), final database, whole sign-off at c4039a4: SIGNOFF PASS
+     - seventh round (repeaters moved onto their nets) and eighth (SLVT swaps, no wire changed), final database until r015, whole sign-off at c4039a4: SIGNOFF PASS
      - 8 cells moved, 29 swapped
      - 25,289 of cells (sign-off)
      - -20.9 after the moves, +7.3 after the swaps (flow's extraction); +9.0 at sign-off (SS)
@@ -166,3 +166,13 @@ had whole sign-offs of their own; their figures are in their records.
      - +1.3 at sign-off (shift, FF), every mode and corner passes
      - 0
      - 0 router violations; 18 nets touched (0.01%); LVS 7 of 7, DRC 3 of 3, IR 1.92% on VDD
+   * - `r015 <r015_clock_tail.rst>`_
+     - f0f4e47, 199014a ECO on r014
+     - ninth round (two clock branch buffers moved to their leaves) and tenth (hold, slew and shift hold repair), final database, whole sign-off at 199014a: SIGNOFF PASS
+     - 2 buffers moved, 33 cells added
+     - 25,292 of cells (sign-off)
+     - +7.35 on the flow's extraction; +9.0 at sign-off (SS)
+     - 0 at sign-off
+     - +3.6 at sign-off (shift, FF), every mode and corner passes
+     - 0
+     - 0 router violations; 4 and 68 nets touched (0.00%, 0.04%); LVS 7 of 7, DRC 3 of 3, IR 1.92% on VDD; clock skew passes, core_clk insertion 402.7 ps

@@ -8,68 +8,70 @@ consumed and their queue state goes to the grant allocator; a checker per port t
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
 and about 157,000 synthesized cells (the planned size is corrected to about 155,000 at
-CORR_OFFSETS = 8). The whole sign-off of the final database gives **SIGNOFF PASS** (`SIGNOFF PASS
-brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, from a
-checkout of commit c4039a4, run r014). The project's own clock report still fails on core_clk
-insertion and skew and lane_clk_b skew (signoff/pending, below), and `make signoff` from a clean
-checkout has not been run. The release run (`signoff run --release`, same checkout and database) gives
-`SIGNOFF PASS brx: 28 passed` (doc/release_notes.rst).
+CORR_OFFSETS = 8). The whole sign-off of the final database gives **SIGNOFF PASS** (`SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
+from a checkout of commit 199014a, run r015). The project's own clock report still fails on one
+figure, core_clk insertion at SS (402.7 ps against 350; signoff/pending, below); every domain's
+skew passes at SS and FF. `make signoff` from a clean checkout has run through synthesis, placement,
+the clock tree and global routing with results equal to those of the final database's run, and
+has not finished (below); the release run was made on r014, not yet on r015.
 
-The final database is run r014: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
+The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
 pins for port skew and clock slew, move 32 clock tree buffers onto supply straps for IR drop, repair
 slew, setup and hold in all three modes and route only the changed nets around every unchanged wire,
-and two more rounds on r012's database (`make eco7` and `make eco8`, commit 847b318): eight
-repeaters of the setup-critical paths, which earlier rounds had left up to 60 um off their nets, move
-back onto them (18 nets rerouted, 0.01%), and 29 cells of those paths go to SLVT without a wire
-changed. Setup at SS went from -28.2 ps on 21 endpoints (r012) to +9.0 ps; every other class passes
-as on r012. A fifth round (r013, commit cf8e1fb) had read -32.6 ps and was not taken
-(runs/r013_eco_round5.rst, runs/r014_eco_rounds7_8.rst).
+two rounds on r012's database (`make eco7` and `make eco8`, commit 847b318, run r014) that move eight
+repeaters of the setup-critical paths back onto their nets and swap 29 of their cells to SLVT, and
+two rounds on r014's (`make eco9` and `make eco10`, commits f0f4e47 and 199014a): the two clock
+tree branch buffers that fed the latest core_clk and lane_clk_b sinks from up to 66 and 136 um away
+move to the middle of their leaves (4 nets rerouted), and the hold that this moves is repaired
+(68 nets touched, 0.04%). core_clk skew went from 101.3 to 73.3 ps at SS and lane_clk_b's from 90.0
+to 72.5 ps (runs/r015_clock_tail.rst); setup stays at +9.0 ps at SS.
 
 ![routed layout](doc/images/brx_route.png)
 
-The picture is the final routed database (run r014), drawn by flow/route_image.tcl with the signal
+The picture is the final routed database (run r015), drawn by flow/route_image.tcl with the signal
 wiring on M2 to M4: SRAM columns along the north edge, the central channel for the egress and the
 allocator interface, and the lane logic in the south band.
 
 ## Targets and measured results
 
-Sign-off figures come from the whole `signoff run --record` on the r014 database from a checkout of
-commit c4039a4 (runs/r014_eco_rounds7_8.rst, runs/signoff.csv). The project's own checks ran on the
+Sign-off figures come from the whole `signoff run --record` on the r015 database from a checkout of
+commit 199014a (runs/r015_clock_tail.rst, runs/signoff.csv). The project's own checks ran on the
 same database and netlist. Earlier figures name their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup (sign-off), func_10g and func_1g | >= 0 | +9.0 ps at SS (u_mpcp0.out_count_q[2] to u_alloc.alc_rpt_queue[43]), 0 of 53,011 endpoints violating; +129.7 ps at TT, +194.3 ps at FF (r012: -28.2 ps at SS on 21 endpoints, TNS -263.3 ps) | r014 sign-off, c4039a4 |
-| Hold (sign-off) | >= 0 | pass in every mode and corner: functional +19.0 / +15.9 / +10.0 ps at SS / TT / FF, shift +19.0 / +15.9 / +1.3 ps (r010: shift -10.0 ps at FF on the mpcp_time inputs) | r014 sign-off |
-| Slew and capacitance | Liberty, 320 ps | pass at SS, TT and FF in every mode, electrical 19 of 19 (r010: 15 pins at ring-output delay cells) | r014 sign-off |
-| Clock slew at TT, port skew | 60 ps; 50 ps | pass, clocks 33 of 33; core_clk port skew passes at FF too (r010: 50.3 ps) | r014 sign-off |
-| LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r014 sign-off |
-| Gate-level runs, crossings | pass | gatesim 24 of 24 runs, crossings 24 of 24 | r014 sign-off |
-| IR drop | <= 2% | VDD 1.92% (12.1 mV) at clkbuf_6_60__f_clknet_root_core_clk, the one buffer of the stack at (289.1, 146.6) um that found no room by a strap; VSS 1.49% (r010: VDD 2.47% under three stacked tree buffers) | r014 sign-off |
-| Power on the workload at SS | reported | 197.2 mW, 143.2 mW of it in the SRAM macros (estimate: typical-only SRAM views), 29.7 mW in the clock network, 6.4 mW leakage; 7 of 7 items pass | r014 sign-off |
-| DRC, routing, macros, constraints | pass | DRC 3 of 3 (258 rules, 0 violations), routing 6 of 6 (1,512,702 um of wire, 0 router violations), macros 23 of 23, sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, goals 3 of 3 | r014 sign-off |
-| Size, placement, structure, design, grid | pass | pass | r014 sign-off |
-| Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; 9 of 9 coverage items | r014 sign-off |
-| Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r014 sign-off |
+| Setup (sign-off), func_10g and func_1g | >= 0 | +9.0 ps at SS (u_mpcp0.out_count_q[2] to u_alloc.alc_rpt_queue[43]), 0 of 53,011 endpoints violating; +129.7 ps at TT, +195.2 ps at FF (r014: +9.0 / +129.7 / +194.3; r012: -28.2 ps at SS on 21 endpoints) | r015 sign-off, 199014a |
+| Hold (sign-off) | >= 0 | pass in every mode and corner: functional +24.7 / +19.1 / +10.3 ps at SS / TT / FF, shift +24.7 / +19.1 / +3.6 ps (alc_gnt_data[0] into u_alloc.pin_data_q[0]; r014: +1.3 ps in shift at FF; r010: shift -10.0 ps at FF) | r015 sign-off |
+| Slew and capacitance | Liberty, 320 ps | pass at SS, TT and FF in every mode, electrical 19 of 19 (r010: 15 pins at ring-output delay cells) | r015 sign-off |
+| Clock slew at TT, port skew | 60 ps; 50 ps | pass, clocks 33 of 33: clock pin slew at most 40.3 ps at TT; core_clk port skew 37.5 / 38.0 / 39.6 ps at SS / TT / FF (r010: 50.3 ps at FF) | r015 sign-off |
+| LVS, equivalence, rtl | pass | LVS 7 of 7, equivalence 6 of 6, rtl 7 of 7 (every register paired) | r015 sign-off |
+| Gate-level runs, crossings | pass | gatesim 24 of 24 runs, crossings 24 of 24 | r015 sign-off |
+| IR drop | <= 2% | VDD 1.92% (12.1 mV) at clkbuf_6_60__f_clknet_root_core_clk, the one buffer of the stack at (289.1, 146.6) um that found no room by a strap; VSS 1.49% (9.4 mV); as on r014 (r010: VDD 2.47% under three stacked tree buffers) | r015 sign-off |
+| Power on the workload at SS | reported | 197.0 mW, 143.2 mW of it in the SRAM macros (estimate: typical-only SRAM views), 29.5 mW in the clock network, 6.4 mW leakage; 7 of 7 items pass | r015 sign-off |
+| DRC, routing, macros, constraints | pass | DRC 3 of 3 (258 rules, 0 violations), routing 6 of 6 (1.513 million um of wire, 0 router violations, 0 opens and shorts), macros 23 of 23, sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3, goals 3 of 3 | r015 sign-off |
+| Size, placement, structure, design, grid | pass | pass | r015 sign-off |
+| Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; 9 of 9 coverage items | r015 sign-off |
+| Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r015 sign-off |
+| Whole sign-off of r014 (six ECO rounds) | pass | SIGNOFF PASS (27 passed): setup +9.0 ps at SS, shift hold +1.3 ps at FF, IR 1.92% on VDD; release run 28 passed | r014 sign-off, c4039a4 |
 | Whole sign-off of r012 (four ECO rounds) | pass | SIGNOFF OPEN with the r012 pending rows: setup -28.2 ps at SS on 21 endpoints, everything else passing | r012 sign-off, 9d0ac96 |
 | Whole sign-off of r010 (two ECO rounds) | pass | setup -86.2 ps at SS, shift hold -10.0 ps at FF, 15 slew and capacitance pins, port skew 50.3 ps at FF, IR 2.47% on VDD | r010 sign-off, 207f705 |
 | Whole sign-off of r008 (before the ECO) | pass | setup -19.6 ps at SS, FF hold -2.3 ps, shift hold -46.8 ps, 8 slew pins, clock slew 62.8 ps at TT, core_clk port skew 68.8 ps; DRC, LVS, power, grid, placement pass | r008 sign-off, 334d0b0 |
-| Setup and hold after the ECO repair, before its route (flow's timer) against sign-off | >= 0 | round 1: +10.9 ps (own extraction -62.3); round 2: +10.3 (sign-off -86.2); round 3: +11.0 (sign-off -62.2); round 4, with every changed net estimated: +11.0 (sign-off -28.2); round 5, one repair step a session and the estimate scaled by 1.25: -17.2 (sign-off -32.6 ps on 8 endpoints, TNS -95.8 ps, not taken); rounds 7 and 8, no repair, timed on the flow's extraction after each route: -20.9 after the moves, +7.3 after the SLVT swaps (sign-off +9.0) | r009 to r014 |
-| ECO route | no violation, unchanged wires kept | 740, 139, 170, 127 and 304 nets touched in rounds 1 to 5 (0.42%, 0.08%, 0.10%, 0.07%, 0.17% of about 177,300), 18 in round 7 (0.01%), none in round 8; the rest bit for bit as before; every round ends with no router violation | r009 to r014 |
+| Setup and hold after the ECO repair, before its route (flow's timer) against sign-off | >= 0 | round 1: +10.9 ps (own extraction -62.3); round 2: +10.3 (sign-off -86.2); round 3: +11.0 (sign-off -62.2); round 4, with every changed net estimated: +11.0 (sign-off -28.2); round 5, one repair step a session and the estimate scaled by 1.25: -17.2 (sign-off -32.6 ps on 8 endpoints, TNS -95.8 ps, not taken); rounds 7 and 8, no repair, timed on the flow's extraction after each route: -20.9 after the moves, +7.3 after the SLVT swaps (sign-off +9.0); round 10, setup margin 0: +7.3 and hold -11.3 ps before its route, +7.35 / +10.16 ps on its extraction (sign-off +9.0 / +10.3) | r009 to r015 |
+| ECO route | no violation, unchanged wires kept | 740, 139, 170, 127 and 304 nets touched in rounds 1 to 5 (0.42%, 0.08%, 0.10%, 0.07%, 0.17% of about 177,300), 18 in round 7 (0.01%), none in round 8, 4 in round 9 (0.00%) and 68 in round 10 (0.04%); the rest bit for bit as before; every round ends with no router violation | r009 to r015 |
 | Detailed-route violations (full route) | 0 | 0, 1,514,114 um of wire, 1 h 14 min on 12 threads (peak 48.9 GB) | r008 |
-| Skew / insertion at SS, routed (clock report) | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 101.3 / 430.7 ps (fails both), lane_clk_a 65.0 / 399.4 ps (pass), lane_clk_b 90.0 / 417.5 ps (skew fails), ring_clk 23.7 / 233.1 ps; r014 reads as r012, line for line | scripts/clock_report.tcl on r014, extracted |
-| Skew / insertion at FF, routed | same | core_clk 106.0 / 335.7 ps and lane_clk_b 93.6 ps skew fail; lane_clk_a 61.7 ps and ring_clk 23.7 ps pass | same |
-| SLVT share | <= 25% | 14.6% (25,712 of 176,533 cells) after the round-8 swaps; 13.9% of 162,421 placed cells in r008 | r014 (flow/eco_vt.tcl); r008 |
+| Skew / insertion at SS, routed (clock report) | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 73.3 / 402.7 ps (insertion fails), lane_clk_a 65.0 / 399.4 ps, lane_clk_b 72.5 / 400.0 ps, ring_clk 23.7 / 233.5 ps (r014: core_clk 101.3 / 430.7, lane_clk_b 90.0 / 417.5) | scripts/clock_report.tcl on r015, extracted, 199014a |
+| Skew / insertion at FF, routed | same | pass: core_clk 76.8 / 306.6 ps, lane_clk_b 79.0 / 296.4 ps, lane_clk_a 61.7 ps, ring_clk 23.7 ps (r014: core_clk 106.0, lane_clk_b 93.6 ps of skew) | same |
+| SLVT share | <= 25% | 14.6% (25,712 of 176,566 cells); 13.9% of 162,421 placed cells in r008 | r015; r008 |
 | Die | 2:1, goal <= 74,121 um2 | 385.02 x 192.51 um (74,120.2 um2) | r003, 306c638 |
 | M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r005, 3c3668e |
-| Scan chains | 16, each within one clock tree | 16 chains; the shift simulation passes on all 16 over 10,456 scan_clk cycles | make scan-shift on the r014 netlist |
+| Scan chains | 16, each within one clock tree | 16 chains; the shift simulation passes on all 16 over 10,456 scan_clk cycles | make scan-shift on the r015 netlist |
 | Cells | about 155,000 planned (corrected from 50,000) | 157,298 synthesized and 162,421 placed in r008 | r008 |
-| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 22 in the bench, and 22 on the r014 netlist | signoff bench; make report-bound on r014 |
-| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 56.29 Gb/s in the bench and on the r014 netlist | same |
-| Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns on both pairs; lane back in at most 13 cycles | make mux-switch on the r014 netlist |
-| Four-state reset, routed netlist | no unknown control output | pass | make four-state on the r014 netlist |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r014 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r014 |
+| REPORT latency (`FIGURE report_cycles`) | <= 26 core cycles | 22 in the bench, and 22 on the r015 netlist | signoff bench; make report-bound on r015 |
+| North throughput (`FIGURE egress_gbps`) | >= 41.25 Gb/s | 56.29 Gb/s in the bench and on the r015 netlist | same |
+| Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns on both pairs; lane back in at most 13 cycles | make mux-switch on the r015 netlist |
+| Four-state reset, routed netlist | no unknown control output | pass | make four-state on the r015 netlist |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
 
 Every figure comes from the run record named in runs/.
 
@@ -92,7 +94,9 @@ cells; repair at global route; global routing with no overflow; detailed routing
 skew and clock slew, tree buffers moved onto supply straps for IR drop, slew, setup and hold repair
 in all three modes, shift hold at each corner in a session of its own, and a route that keeps
 every unchanged wire bit for bit; setup at every corner after two more rounds (r014: repeaters
-moved back onto their nets, then SLVT swaps checked against the LEF to need no new wire); the whole
+moved back onto their nets, then SLVT swaps checked against the LEF to need no new wire); clock
+skew in every domain at SS and FF after two more (r015: the branch buffers of the latest core_clk
+and lane_clk_b sinks moved to their leaves, then hold repair); the whole
 sign-off of the final database, SIGNOFF PASS with hold in every mode and corner, slew and
 capacitance, clock slew, port skew, IR drop, LVS, DRC, equivalence, rtl, gatesim and crossings; the
 four-state reset simulation, the mux switching test, the scan shift and the REPORT bound on the
@@ -101,24 +105,34 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- Clock trees after routing (the project's clock report): core_clk 430.7 ps of insertion and
-  101.3 ps of skew at SS (limits 350 and 80), lane_clk_b 90.0 ps of skew. The SLVT tree met every
-  limit at placement parasitics on the r007 placement (347.9 ps), read 379.7 ps on r008's, and rose
-  in routing; the tree stage was not redone (three attempts: r006 held roots, r007, r008 planned
-  SLVT tree). The latest core_clk sink is u_mpcp0.queue_data_q[75].
-- IR drop on VDD passes at 1.92% (12.1 mV) against 2%: the worst point is still the one core_clk tree
+- Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
+  against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
+  (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
+  tree has nine buffer stages from the mux to a sink where the specification's budget counts seven
+  to eight, and routing adds about 26 ps to the tree stage's estimate at the median: 11,631 of
+  15,646 sinks were over 350 ps on r014. Four attempts: r006 held roots, r007, r008 planned SLVT
+  tree, r015 branch buffers moved to their leaves (which closed skew); a tree with fewer levels,
+  built again from the tree stage, has not been made.
+- IR drop on VDD passes at 1.92% (12.1 mV) against 2%: the worst point is the one core_clk tree
   buffer (clkbuf_6_60__f) at a row's end beside a macro that found no room by a strap; the M5
   core straps stop at the macro halos, and a strap along each macro edge would remove the cause.
-- The alc_* inputs keep 15.8 ps of setup margin at SS in the block (r010: 72.6 ps): the delay
+- The alc_* inputs keep 16.3 ps of setup margin at SS in the block (r010: 72.6 ps): the delay
   cells that the ECO put behind them for their shift hold at FF use the rest. The smallest
-  register margins are +9.0 ps of setup at SS (allocator report registers) and +1.3 ps of hold in
-  shift at FF.
-- `make signoff` from a clean checkout has not been run: the flow to GDS and the ECO rounds take
-  about seven hours on this machine, beyond one session. `make eco8` runs every stage before it
-  (the rounds `make eco` to `make eco4`, then `make eco7`), so the final database is meant to
-  rebuild from the committed files; no such rebuild has run. Synthesis alone was rerun once by
-  that chain (r014) and gave a netlist identical to the one routed, and `make eco8` rerun from the
-  fourth round's results gave the final database again byte for byte (runs/r014_eco_rounds7_8.rst).
+  register margins are +9.0 ps of setup at SS (allocator report registers) and +3.6 ps of hold in
+  shift at FF (alc_gnt_data[0] into u_alloc.pin_data_q[0]).
+- `make signoff` from a clean checkout has not finished. A clone of commit 4920ca6 into an empty
+  build folder ran it from 10:35 on 2026-12-26: synthesis gave the routed netlist again (equal
+  once the checkout's path is taken out), the floorplan, placement and tree databases came out
+  equal byte for byte to r008's, and global routing equal in every cell, place and connection.
+  Its detailed routing was killed by the kernel for memory (46.6 GB, while the r015 sign-off ran
+  beside it; r008's route peaked at 48.9 GB alone), and the clone, brought to commit 39cb393, went
+  on from detailed routing at 14:54 with no earlier stage rerun. The flow's stages are judged by
+  the content of their inputs (stamps/STAGE.sum), so a checkout laid anew over its build folder
+  goes on from the last finished stage. The whole chain takes about nine hours on this machine,
+  beyond one session, and detailed routing must run alone. `make eco8` rerun from the fourth
+  round's results gave r014 again byte for byte (runs/r014_eco_rounds7_8.rst).
+- The release run (`signoff run --release`) passed on r014 (28 passed) and has not been repeated
+  on r015.
 - OpenROAD 26Q2 limits found by the closure rounds, none of them in the final database's path:
   inside a repair session its timing view drifts after buffer moves are undone (-17.2 ps read as
   -96.5 ps), and on several databases it stops with signal 11 in
@@ -126,6 +140,11 @@ Open:
   M4-M7 or M6-M7 only stops the detailed router with DRT-0255 at their pins (`make eco-layers`).
   Rounds 7 and 8 avoid both: they move cells and swap Vt in sessions without repair or global
   routing state.
+- The ECO's shift hold step charges a delay cell against the functional setup budget with the
+  cell's own delay, not the wire that it drives: in the first run of round 10 an HB4 at an SRAM's
+  origin read -80.2 ps of setup at SS after the route, where the step had judged the path met.
+  Placing such cells beside the SRAM pin (BRX_ECO_MACRO_PIN, set for round 10) removes that case,
+  not the estimate's blind spot.
 - One path reaches 70% of the period in logic alone (u_fifo0.rd_data into u_ingress0.crc_fixed
   through the CRC tree); a separate CRC tree for crc_fixed would shorten it, and that RTL change
   has not been made. repair_design at placement took 2,551 s on this synthesis (146 s on r007); the
@@ -167,7 +186,9 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco5` | the fifth round on the fourth one's extraction, one repair step a session (run r013; not the final database) |
 | `make eco6` | a sizing-only round on the fifth one's extraction; it stops in OpenROAD 26Q2 at its first resize |
 | `make eco7` | the seventh round on the fourth one's extraction: the combinational cells of the paths within 15 ps of failing setup move to where their nets are shortest, and their nets are routed again |
-| `make eco8` | the eighth round on the seventh one's extraction: SLVT swaps on those paths, held back where hold at FF would suffer, checked against the LEF to need no new wire; its database is the final one (run r014) |
+| `make eco8` | the eighth round on the seventh one's extraction: SLVT swaps on those paths, held back where hold at FF would suffer, checked against the LEF to need no new wire (run r014) |
+| `make eco9` | the ninth round on the eighth one's extraction: the clock tree branch buffers of the latest core_clk and lane_clk_b sinks move to the middle of their leaves, and their nets are routed again |
+| `make eco10` | the tenth round on the ninth one's extraction: slew, hold and shift hold repair (setup margin 0); its database is the final one (run r015) |
 | `make eco8-bad` | the eighth round's LEF check, seen to stop on a swap between two drive strengths |
 | `make eco-layers` | the layer trial on the fourth round: long nets of the same paths on M4-M7 only; it stops in the detailed router (DRT-0255) |
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
