@@ -198,4 +198,8 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make views`, `make views-check` | GDS, LEF, timing models and SPEF per corner, netlist and SDC of the final database, and their read-back |
 | `make signoff` | the whole sign-off run on the final database, then the project's own checks |
 
-build/ is a scratch folder; every result rebuilds from the committed files.
+build/ is a scratch folder; every result rebuilds from the committed files. Each flow stage runs
+again when the content of its inputs or settings changes (build/flow/stamps/STAGE.sum), not
+their dates, so a checkout laid anew over a kept build folder goes on from its last finished
+stage; a change to a stage's commands in flow/flow.mk needs that stage's stamp removed by hand.
+Detailed routing takes about 47 to 49 GB and needs the machine to itself.
