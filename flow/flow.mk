@@ -658,9 +658,11 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 	  > $(FLOW_BUILD)/floorplan_cts_bad.log
 	grep -q "FAIL chains: chain .* spans the clock trees" $(FLOW_BUILD)/floorplan_cts_bad.log
 
-# skew and insertion of every domain, both line modes, SS and FF, on the
-# routed database with extracted parasitics; the bad input is a limit that
-# the tree cannot meet
+# skew and insertion of every domain, both line modes and shift, SS and FF,
+# on the routed database with extracted parasitics; the bad inputs are a
+# limit that the tree cannot meet, and a list of the cells that scan_en may
+# reach without the clock gates (the report lifts the case on scan_en in
+# shift only where it reaches no other cell)
 clock-report: $(FLOW_STAMPS)/eco10
 	set -o pipefail; BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
@@ -670,6 +672,10 @@ clock-report-bad: $(FLOW_STAMPS)/eco10
 	  BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
+	! BRX_CLOCK_SCAN_EN_CELLS="SDFH* BUF*" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=shift \
+	  BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
+	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad_scan.log
+	grep -q "FAIL scan_en" $(FLOW_BUILD)/clock_report_bad_scan.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -18,7 +18,7 @@ set odb [setting BRX_CLOCK_ODB]
 # extracted SPEF, or "placement" for an estimate that is no sign-off figure
 set parasitics [setting BRX_CLOCK_SPEF]
 set corners [setting BRX_CLOCK_CORNERS "SS FF"]
-set modes [setting BRX_CLOCK_MODES "func_10g func_1g"]
+set modes [setting BRX_CLOCK_MODES "func_10g func_1g shift"]
 
 # limits in ps, which BRX_CLOCK_LIMITS can only tighten
 set limits [dict create skew 80 core_clk 350 lane_clk 420]
@@ -92,10 +92,8 @@ if {$corner ni {SS FF}} {
   puts "clock_report: corner $corner is neither SS nor FF"
   exit 2
 }
-# In shift the timer passes no edge through a clock gate whose test enable
-# is held high, so only the functional modes are measured.
-if {$mode ni {func_10g func_1g}} {
-  puts "clock_report: mode $mode is not a functional mode"
+if {$mode ni {func_10g func_1g shift}} {
+  puts "clock_report: mode $mode is neither func_10g, func_1g nor shift"
   exit 2
 }
 set sdc $root/constraints/brx_$mode.sdc
@@ -142,6 +140,87 @@ if {$parasitics eq "placement"} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# In shift every register is clocked by scan_clk, and the constraints hold
+# scan_en at 1, which opens every lane clock gate through its test enable.
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1 by case analysis, so the registers behind the lane gates would
+# have no scan_clk arrival. The report therefore lifts the case on scan_en.
+# That changes no clock path only if scan_en reaches nothing but the scan
+# enables of the registers and the test enables of the clock gates, through
+# buffers: any other cell that it reaches fails the report.
+# BRX_CLOCK_SCAN_EN_CELLS lists the allowed cells (patterns of Liberty cell
+# names); it exists so that the check can be seen to fail on a bad list.
+if {$mode eq "shift"} {
+  set allowed [setting BRX_CLOCK_SCAN_EN_CELLS "SDFH* ICGx* BUF* INV* HB*"]
+  # every cell that scan_en reaches, through buffers, inverters and delay
+  # cells
+  set reached [dict create]
+  set bterm [[ord::get_db_block] findBTerm scan_en]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "row [format "%-9s %-6s %-11s %s" $mode $corner scan_en "no such port or net  FAIL scan_en"]"
+    puts "clock_report: done"
+    exit 1
+  }
+  set nets [get_nets [[$bterm getNet] getName]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set ref [get_property $cell ref_name]
+        dict incr reached $ref
+        if {[string match BUF* $ref] || [string match INV* $ref] || [string match HB* $ref]} {
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -quiet -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set others {}
+  dict for {ref count} $reached {
+    set ok 0
+    foreach pattern $allowed {
+      if {[string match $pattern $ref]} {
+        set ok 1
+      }
+    }
+    if {!$ok} {
+      lappend others "$ref ($count)"
+    }
+  }
+  set counts {}
+  foreach kind {SDFH* ICGx* BUF* INV* HB*} {
+    set total 0
+    dict for {ref count} $reached {
+      if {[string match $kind $ref]} {
+        incr total $count
+      }
+    }
+    lappend counts "$kind $total"
+  }
+  if {![dict size $reached]} {
+    puts "row [format "%-9s %-6s %-11s %s" $mode $corner scan_en "reaches no cell  FAIL scan_en"]"
+    puts "clock_report: done"
+    exit 1
+  }
+  if {[llength $others]} {
+    puts "row [format "%-9s %-6s %-11s %s" $mode $corner scan_en \
+      "reaches cells outside the allowed list: [lrange $others 0 4]  FAIL scan_en"]"
+    puts "clock_report: done"
+    exit 1
+  }
+  puts "note [format "%-11s reaches %s; case lifted" scan_en [join $counts ", "]]"
+  unset_case_analysis [get_ports scan_en]
+}
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 }
@@ -213,14 +292,16 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
       lappend unmeasured "[get_full_name $pin] ($name)"
       continue
     }
-    dict lappend domains $name [list [dict get $arrivals $name] $memory [get_full_name $pin]]
+    dict lappend domains $name [list [dict get $arrivals $name] $memory [get_full_name $pin] \
+      [sta::sta_to_db_pin $pin]]
   }
 }
 
 # one row for each domain
 puts $header
 set failed 0
-foreach required {core_clk lane_clk_a lane_clk_b} {
+set required_domains [expr {$mode eq "shift" ? {scan_clk} : {core_clk lane_clk_a lane_clk_b}}]
+foreach required $required_domains {
   if {![dict exists $domains $required]} {
     puts "row [format "%-9s %-6s %-11s %s" $mode $corner $required "clock not defined  FAIL"]"
     set failed 1
@@ -278,6 +359,102 @@ dict for {name sinks} $domains {
   }
   puts "note [format "%-11s registers %s ps, earliest sink %s, latest %s" $name $register_range \
     [lindex $sinks 0 2] [lindex $sinks end 2]]"
+}
+
+# In shift, scan_clk reaches the sinks through the root of each functional
+# tree (the test clock muxes of core_clk and ring_clk and the output stages
+# of the glitch-free muxes), so its spread is mostly the spread between those
+# trees. A note for each root cell gives its sinks' range: the root cells are
+# the first cells after scan_clk's buffers, and each sink is traced back
+# through buffers, inverters, delay cells and clock gates to one of them.
+proc clock_input {inst} {
+  set ref [[$inst getMaster] getName]
+  foreach {pattern pin} {BUF* A INV* A HB* A ICGx* CLK} {
+    if {[string match $pattern $ref]} {
+      return [$inst findITerm $pin]
+    }
+  }
+  return NULL
+}
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+if {$mode eq "shift" && [dict exists $domains scan_clk]} {
+  set block [ord::get_db_block]
+  set roots [dict create]
+  set bterm [$block findBTerm scan_clk]
+  set frontier [expr {$bterm eq "NULL" ? {} : [list [$bterm getNet]]}]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set ref [[$inst getMaster] getName]
+        if {[string match BUF* $ref] || [string match INV* $ref] || [string match HB* $ref]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          dict set roots [$inst getName] $ref
+        }
+      }
+    }
+    set frontier $next
+  }
+  set root_of [dict create]
+  set groups [dict create]
+  foreach sink [dict get $domains scan_clk] {
+    lassign $sink arrival memory name iterm
+    set root "not traced"
+    set visited {}
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[dict exists $root_of [$net getName]]} {
+        set root [dict get $root_of [$net getName]]
+        break
+      }
+      lappend visited [$net getName]
+      set driver [driver_inst $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[dict exists $roots [$driver getName]]} {
+        set root [$driver getName]
+        break
+      }
+      set iterm [clock_input $driver]
+      if {$iterm eq "NULL"} {
+        set root "not traced, at [[$driver getMaster] getName]"
+      }
+    }
+    foreach net $visited {
+      dict set root_of $net $root
+    }
+    dict lappend groups $root $arrival
+  }
+  dict for {root arrivals} $groups {
+    set arrivals [lsort -real $arrivals]
+    set ref [expr {[dict exists $roots $root] ? " ([dict get $roots $root])" : ""}]
+    puts "note [format "scan_clk    via %s%s: %d sinks, %.1f-%.1f ps" $root $ref [llength $arrivals] \
+      [lindex $arrivals 0] [lindex $arrivals end]]"
+  }
+  dict for {root arrivals} $groups {
+    if {[string match "not traced*" $root]} {
+      puts "row [format "%-9s %-6s %-11s %6d %s" $mode $corner scan_clk [llength $arrivals] \
+        "sinks $root  FAIL"]"
+      set failed 1
+    }
+  }
 }
 
 # sinks that could not be measured
