@@ -623,11 +623,14 @@ Clock trees
 -----------
 
 Insertion delay from the clock pin to the register and SRAM clock pins in
-func_10g, with the extracted parasitics of run r015 (the final database), from
-scripts/clock_report.tcl on its database at commit 199014a. Each range runs
-from the earliest to the latest sink; the lane clocks count from pcs10_clk
-through their glitch-free mux. The limits are 80 ps of skew, 350 ps of
-insertion on core_clk and 420 ps through each mux.
+func_10g, and for scan_clk in shift, with the extracted parasitics of run r015
+(the final database), from scripts/clock_report.tcl on its database at commit
+199014a (the functional rows) and 517b656 (the scan_clk rows; its functional
+rows are the same to 0.1 ps). Each range runs from the earliest to the latest
+sink; the lane clocks count from pcs10_clk through their glitch-free mux. The
+limits are 80 ps of skew in every domain, 350 ps of insertion on core_clk and
+420 ps through each mux; the specification sets no insertion limit on
+scan_clk.
 
 .. list-table:: Clock trees, run r015
    :header-rows: 1
@@ -674,6 +677,12 @@ insertion on core_clk and 420 ps through each mux.
      - 0.6
      - 260.0 to 260.6
      - 0.6
+   * - scan_clk (shift)
+     - 25,368 (28)
+     - 348.4 to 575.3
+     - 226.9
+     - 240.4 to 432.2
+     - 191.8
 
 In func_1g the lane trees read 333.0 to 397.9 ps (lane_clk_a) and 327.6 to
 400.2 ps (lane_clk_b) at SS, with the same skew. core_clk misses its
@@ -684,11 +693,50 @@ read 329.4 to 430.7 ps (skew 101.3 ps) and lane_clk_b 327.5 to 417.5 ps
 fed the latest sinks of each from up to 66 and 136 um away to the middle of
 their leaves (runs/r015_clock_tail.rst). The third ECO round had moved 32
 core_clk and SRAM tree buffers onto VDD straps for IR drop
-(runs/r011_eco_round3.rst). scan_clk is not in this report: in shift the
-timer passes no edge through the clock gates whose test enable is held high,
-so the report measures the functional modes only. The chip's tree must
-balance against the mean arrivals under Timing models, from the same
-database.
+(runs/r011_eco_round3.rst). The chip's tree must balance against the mean
+arrivals under Timing models, from the same database.
+
+In shift, scan_clk enters at the east edge and reaches every register through
+the root cell of its functional tree: the test clock muxes of core_clk and
+ring_clk and the output stage of each glitch-free mux. Below each root the
+tree is the functional one and keeps its skew, so scan_clk's skew is the
+spread between the four roots' arrivals, and it misses the 80 ps limit at both
+corners (listed in signoff/pending). The report traces every scan_clk sink
+back to its root cell:
+
+.. list-table:: scan_clk in shift by root cell, run r015 (ps)
+   :header-rows: 1
+
+   * - Root cell
+     - Sinks
+     - SS
+     - FF
+   * - u_ring_clk_mux.u_mux (ring_clk)
+     - 578
+     - 348.4 to 372.1
+     - 240.4 to 264.1
+   * - u_mux_b.u_out (lane pair B)
+     - 4,572
+     - 421.3 to 493.8
+     - 293.0 to 372.0
+   * - u_mux_a.u_out (lane pair A)
+     - 4,572
+     - 452.7 to 517.7
+     - 319.9 to 381.6
+   * - u_core_clk_mux.u_mux (core_clk)
+     - 15,646
+     - 502.0 to 575.3
+     - 355.4 to 432.2
+
+Sign-off times shift hold on every path between these trees and passes it
+(+3.6 ps at FF is the smallest margin), and each scan chain stays within one
+tree. Delay on scan_clk's own branches ahead of the ring_clk and lane root
+cells would bring the four trees into one 80 ps window without touching a
+functional clock path; it has not been made. To measure scan_clk the report
+lifts the case analysis on scan_en in its shift session, because the timer
+passes no rising edge through a clock gate whose test enable is held at 1,
+and it does so only where scan_en reaches nothing but the registers' scan
+enables, the eight lane clock gates' test enables and buffers.
 
 Power and IR drop
 -----------------

@@ -25,9 +25,9 @@ The whole sign-off of r015 gives::
 
 Setup passes with +9.0 ps at SS, hold in every mode and corner (+3.6 ps in
 shift at FF the smallest), and every other check passes. The project's own
-clock report fails on core_clk insertion alone (listed below, and in
-signoff/pending as the project's row); every domain's skew passes at SS and
-FF. ``make signoff`` from a clean checkout has not finished (listed below).
+clock report fails on core_clk insertion and on scan_clk skew in shift
+(listed below, and in signoff/pending as the project's row); every
+functional domain's skew passes at SS and FF. ``make signoff`` from a clean checkout has not finished (listed below).
 
 The release run (``signoff run signoff/brx.toml --release``) was made on
 r014, the final database before the two clock rounds, from a checkout of
@@ -87,7 +87,8 @@ Checks of the project on the final netlist
   shortest pulse 1.5515 ns (limit half a pcs10_clk period, 1.5515 ns), the
   lane back within 13 cycles (limit 16); pass.
 - Four-state reset and scan shift (16 chains, 10,456 cycles): pass.
-- Clock report: fails on core_clk insertion alone (below).
+- Clock report: fails on core_clk insertion and on scan_clk skew in shift
+  (below).
 
 Listed misses
 =============
@@ -99,7 +100,15 @@ README, with its figure and cause.
   SS (limit 350). The tree has nine buffer stages from the mux to a sink
   where the budget counts seven to eight, and routing adds about 26 ps to
   the tree stage's estimate at the median; a tree with fewer levels has not
-  been built. Skew passes in every domain (lane_clk_b at FF by 1.0 ps).
+  been built. Skew passes in every functional domain (lane_clk_b at FF by
+  1.0 ps).
+- scan_clk skew in shift (the project's clock report, measured since
+  commit 517b656): 226.9 ps at SS and 191.8 ps at FF (limit 80). Each tree
+  keeps its functional skew below its root cell, where scan_clk joins it,
+  and the spread lies between the roots: the ring_clk tree's sinks from
+  348.4 ps at SS, the core_clk tree's up to 575.3 ps. Sign-off's shift hold
+  passes on every path between the trees. Delay on scan_clk's own branches
+  to the ring_clk and lane roots would close it; it has not been made.
 - ``make signoff`` from a clean checkout has not finished: a clone of
   commit 4920ca6 reproduced synthesis, the floorplan, placement, the tree
   and global routing of r008, and had not reached the ECO rounds when these

@@ -1,0 +1,69 @@
+=====================================================================
+r016: scan_clk in the clock report, the release run and a clean build
+=====================================================================
+
+Run r016 makes no new database. It holds what was run on the final database
+of run r015 (``make eco10``, commit 199014a) after that run's record: the
+project's clock report extended to scan_clk in shift, the release run of the
+sign-off command, and ``make signoff`` from a clean checkout.
+
+scan_clk in the clock report
+----------------------------
+
+Reason: the hand-off asks for skew and insertion of scan_clk at SS and FF
+beside the functional clocks, and the specification's skew limit, 80 ps, is
+per clock domain; in shift every register is in the scan_clk domain. The
+report measured the functional modes only, because in shift the timer
+passes no rising edge through a clock gate whose test enable is held at 1 by
+case analysis (scan_en = 1 in the shift constraints), which left the 2,420
+registers behind each pair's lane gates without a scan_clk arrival.
+
+Change (commit 517b656, scripts/clock_report.tcl): the report's sessions
+now include shift. In it the report lifts the case on scan_en after reading
+the shift constraints, and does so only after tracing scan_en through its
+buffers and finding nothing but register scan enables, clock gate test
+enables and buffers; any other cell fails the report (FAIL scan_en). Each
+scan_clk sink is traced back through buffers, inverters, delay cells and
+clock gates to the first cell after scan_clk's own buffers (its root cell),
+and a note gives each root's range; a sink that cannot be traced fails the
+report. ``make clock-report-bad`` now also runs the shift session with a
+list of allowed cells that leaves out the clock gates, and requires
+FAIL scan_en. Seen to fail: that bad list gave
+``reaches cells outside the allowed list: {ICGx1_ASAP7_75t_SL (8)}  FAIL
+scan_en``, and the first version of the trace, which looked instances up
+by their escaped names, left 24,737 sinks untraced and failed the report.
+
+On r015 (database and SPEF of ``make eco10``), scan_en reaches 25,322 scan
+flops, the 8 lane clock gates and 591 buffers. The report at 517b656::
+
+   mode      corner domain       sinks macros   min_ps   max_ps  skew_ps  limit insertion  limit  macros_ps       result
+   shift     SS     scan_clk     25368     28    348.4    575.3    226.9     80     575.3      -  481.0-571.5     FAIL skew
+   shift     FF     scan_clk     25368     28    240.4    432.2    191.8     80     432.2      -  351.8-427.8     FAIL skew
+
+     scan_clk    via u_core_clk_mux.u_mux (AO22x2_ASAP7_75t_SL): 15646 sinks, 502.0-575.3 ps   (SS)
+     scan_clk    via u_mux_a.u_out (AO211x2_ASAP7_75t_SL): 4572 sinks, 452.7-517.7 ps        (SS)
+     scan_clk    via u_mux_b.u_out (AO211x2_ASAP7_75t_SL): 4572 sinks, 421.3-493.8 ps        (SS)
+     scan_clk    via u_ring_clk_mux.u_mux (AO22x2_ASAP7_75t_SL): 578 sinks, 348.4-372.1 ps   (SS)
+     at FF: 355.4-432.2, 319.9-381.6, 293.0-372.0 and 240.4-264.1 ps in the same order
+
+The functional rows are the same as at 199014a to 0.1 ps (core_clk 402.7 ps
+at SS, failing insertion; every functional skew passing).
+
+Cause: below each root cell the tree is the functional one and keeps its
+skew (73.3, 65.0, 72.5 and 23.7 ps at SS), so scan_clk's skew is the spread
+between the roots. scan_clk enters at the east edge; the core_clk test mux
+stands at the north centre and its tree has nine stages, while the ring_clk
+tree is small and near the east edge. Sign-off times shift hold on every
+path between the trees and passes it (+3.6 ps at FF at worst, run r015),
+and each scan chain stays within one tree (the floorplan check).
+
+What would close it, not made: delay on scan_clk's own branches ahead of
+the root cells, which no functional clock passes. Holding the core_clk tree
+where it is, the windows that put every tree inside 80 ps are, at SS, 147 to
+210 ps of added delay to the ring_clk root, 43 to 64 ps to lane pair A's and
+74 to 88 ps to lane pair B's; at FF lane pair B's window is 59 to 63 ps, so
+the delay cells' ratio between the corners has to be chosen for it. Paths
+from the core_clk tree into the delayed trees would lose that delay's worth
+of shift hold margin, which the shift hold step would have to repair, and
+paths the other way would gain it.
+It needs an ECO round and a new sign-off, which this run does not make.

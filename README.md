@@ -9,9 +9,10 @@ against its grant schedule. The block is written in SystemVerilog and implemente
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
 and about 157,000 synthesized cells (the planned size is corrected to about 155,000 at
 CORR_OFFSETS = 8). The whole sign-off of the final database gives **SIGNOFF PASS** (`SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
-from a checkout of commit 199014a, run r015). The project's own clock report still fails on one
-figure, core_clk insertion at SS (402.7 ps against 350; signoff/pending, below); every domain's
-skew passes at SS and FF. `make signoff` from a clean checkout has run through synthesis, placement,
+from a checkout of commit 199014a, run r015). The project's own clock report still fails on two
+figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350), and scan_clk
+skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
+commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout has run through synthesis, placement,
 the clock tree and global routing with results equal to those of the final database's run, and
 has not finished (below); the release run was made on r014, not yet on r015.
 
@@ -62,6 +63,7 @@ same database and netlist. Earlier figures name their run.
 | Detailed-route violations (full route) | 0 | 0, 1,514,114 um of wire, 1 h 14 min on 12 threads (peak 48.9 GB) | r008 |
 | Skew / insertion at SS, routed (clock report) | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 73.3 / 402.7 ps (insertion fails), lane_clk_a 65.0 / 399.4 ps, lane_clk_b 72.5 / 400.0 ps, ring_clk 23.7 / 233.5 ps (r014: core_clk 101.3 / 430.7, lane_clk_b 90.0 / 417.5) | scripts/clock_report.tcl on r015, extracted, 199014a |
 | Skew / insertion at FF, routed | same | pass: core_clk 76.8 / 306.6 ps, lane_clk_b 79.0 / 296.4 ps, lane_clk_a 61.7 ps, ring_clk 23.7 ps (r014: core_clk 106.0, lane_clk_b 93.6 ps of skew) | same |
+| scan_clk skew / insertion in shift, routed | 80 ps; no insertion limit | fails: 226.9 / 575.3 ps at SS, 191.8 / 432.2 ps at FF over 25,368 sinks; each tree keeps its functional skew below its root cell, and the spread lies between the roots (ring_clk tree 348.4 to 372.1 ps at SS, core_clk tree 502.0 to 575.3 ps) | scripts/clock_report.tcl of 517b656 on r015 |
 | SLVT share | <= 25% | 14.6% (25,712 of 176,566 cells); 13.9% of 162,421 placed cells in r008 | r015; r008 |
 | Die | 2:1, goal <= 74,121 um2 | 385.02 x 192.51 um (74,120.2 um2) | r003, 306c638 |
 | M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r005, 3c3668e |
@@ -105,6 +107,14 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
+- scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
+  at FF against 80. scan_clk reaches the registers through the root cell of each functional tree
+  (the core_clk and ring_clk test clock muxes and the output stage of each glitch-free mux), and
+  below each root the tree keeps its functional skew; the spread is between the roots, from the
+  ring_clk tree (348.4 to 372.1 ps at SS) to the core_clk tree (502.0 to 575.3 ps). Sign-off's shift
+  hold passes on every path between the trees (+3.6 ps at FF at worst). Delay on scan_clk's own
+  branches ahead of the ring_clk and lane roots would bring the trees into one window without
+  touching a functional path; no attempt has been made.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
@@ -194,7 +204,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
 | `make scan-shift NETLIST=...` | shift through all 16 chains of a netlist |
 | `make four-state`, `make mux-switch`, `make report-bound` | the netlist simulations (NETLIST=..., default the routed netlist) |
-| `make clock-report` | skew and insertion per domain and line mode, SS and FF, on the final database |
+| `make clock-report` | skew and insertion per domain, in both line modes and in shift, SS and FF, on the final database |
 | `make views`, `make views-check` | GDS, LEF, timing models and SPEF per corner, netlist and SDC of the final database, and their read-back |
 | `make signoff` | the whole sign-off run on the final database, then the project's own checks |
 
