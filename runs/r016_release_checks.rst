@@ -67,3 +67,33 @@ from the core_clk tree into the delayed trees would lose that delay's worth
 of shift hold margin, which the shift hold step would have to repair, and
 paths the other way would gain it.
 It needs an ECO round and a new sign-off, which this run does not make.
+
+Study: the added delays and hold in shift
+-----------------------------------------
+
+scripts/study/scan_clk_balance.tcl (a study, not a check) reads r015 with
+its extraction and the shift constraints at one corner, holds each clock
+gate's test enable at 0 by a case of its own (scan_en stays at 1 everywhere
+else, as in sign-off's shift mode, and the gates pass the edge), and gives
+the scan_clk arc of each root cell its own delay plus an added one with
+set_assigned_delay; the database is not changed. Its baseline matches the
+report (the same ranges by root cell) and sign-off's shift hold at SS
+(+24.6 ps against +24.7); at FF it reads +5.6 ps where sign-off read +3.6.
+With the middle of each window added (ring_clk root, lane pair A's, lane
+pair B's; ps)::
+
+   corner  added            scan_clk range   skew   worst shift hold   endpoints below 0
+   SS      178 / 53 / 81    502.0-575.3      73.3   -30.8              3
+   FF      141 / 43 / 61.3  354.3-433.3      79.0   -35.0              96
+
+The endpoints that lose hold are the first register of chains that start at
+a scan_in port in the ring_clk or lane trees (u_lane3.u_block_align.word2[30]
+-35.0 ps and u_lane3.u_rx66.s1_term_payload[21] at FF, -30.8 ps at SS; their
+scan inputs come from the scan_in port buffers), whose capture clock now
+comes later against the same input delay, and the first stages of the
+ring_clk synchronizers fed from the core_clk tree (u_ring.u_ack_sync.meta,
+u_ring.u_status_sync.meta, -24.6 ps and less at FF). The ECO therefore needs
+two rounds: the delay cells on scan_clk's three branches, chosen for both
+corners (lane pair B's FF window is 4.2 ps wide, so a chain's delay must be
+measured on its extraction and trimmed), and a hold repair in shift of about
+100 endpoints, as the tenth round did for 10. Neither has been run.

@@ -1,9 +1,10 @@
 # Shared set-up of the clock studies: one corner's cell libraries, the
 # database, extracted parasitics or the tree stage's placement estimate
-# (clock wire as M5), and the func_10g constraints.
+# (clock wire as M5), and one mode's constraints.
 #   BRX_STUDY_ODB     routed or tree database
 #   BRX_STUDY_SPEF    extracted SPEF, or "placement" for the estimate
 #   BRX_STUDY_CORNER  SS or FF
+#   BRX_STUDY_MODE    func_10g (default), func_1g or shift
 set study_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set kit [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set corner $::env(BRX_STUDY_CORNER)
@@ -27,7 +28,8 @@ if {$::env(BRX_STUDY_SPEF) eq "placement"} {
   read_spef $::env(BRX_STUDY_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc $study_root/constraints/brx_func_10g.sdc
+set study_mode [expr {[info exists ::env(BRX_STUDY_MODE)] ? $::env(BRX_STUDY_MODE) : "func_10g"}]
+read_sdc $study_root/constraints/brx_$study_mode.sdc
 if {$::env(BRX_STUDY_SPEF) eq "placement"} {
   estimate_parasitics -placement
 }
