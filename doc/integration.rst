@@ -539,6 +539,16 @@ cells to SLVT (runs/r014_eco_rounds7_8.rst), and the two rounds of r015
 moved two clock branch buffers and repaired the hold that this moved
 (runs/r015_clock_tail.rst).
 
+The shift hold margin at FF, +3.6 ps, is smaller than the 4 to 6 ps by which
+flat timing of a chip has read hold inside an ASAP7 block worse than the
+block timed alone (the sign-off command's notes, "closing: tool traps
+between a stock flow and sign-off", section "asap7, at 20,000 cells and
+more"). That path starts at the port alc_gnt_data[0], so its margin at the
+chip depends on the chip's own input timing in shift; the chip should time
+shift hold flat across this block, with the block's netlist and SPEF, and
+not only against the timing models. The functional hold margins, +10.3 ps at
+FF at worst, leave that allowance.
+
 Port margins
 ------------
 

@@ -108,7 +108,14 @@ README, with its figure and cause.
   and the spread lies between the roots: the ring_clk tree's sinks from
   348.4 ps at SS, the core_clk tree's up to 575.3 ps. Sign-off's shift hold
   passes on every path between the trees. Delay on scan_clk's own branches
-  to the ring_clk and lane roots would close it; it has not been made.
+  to the ring_clk and lane roots would close it: a study on r015 read
+  73.3 ps at SS and 79.0 ps at FF with it, and shift hold to repair at up
+  to -35.0 ps on 96 endpoints at FF (runs/r016_release_checks.rst). The
+  ECO has not been run.
+- The shift hold margin at FF, +3.6 ps, is smaller than the 4 to 6 ps by
+  which flat chip timing has read hold inside an ASAP7 block worse than
+  the block alone; doc/integration.rst asks the chip to time shift hold
+  flat across the block.
 - ``make signoff`` from a clean checkout has not finished: a clone of
   commit 4920ca6 reproduced synthesis, the floorplan, placement, the tree
   and global routing of r008, and had not reached the ECO rounds when these

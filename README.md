@@ -114,7 +114,11 @@ Open:
   ring_clk tree (348.4 to 372.1 ps at SS) to the core_clk tree (502.0 to 575.3 ps). Sign-off's shift
   hold passes on every path between the trees (+3.6 ps at FF at worst). Delay on scan_clk's own
   branches ahead of the ring_clk and lane roots would bring the trees into one window without
-  touching a functional path; no attempt has been made.
+  touching a functional path. A study on r015 (scripts/study/scan_clk_balance.tcl, runs/r016) gave
+  each of those root cells the middle of its window with set_assigned_delay: skew 73.3 ps at SS
+  and 79.0 ps at FF, with shift hold at -30.8 ps (3 endpoints) and -35.0 ps (96) to repair, at
+  chain heads and ring_clk synchronizers. The ECO (delay cells, then shift hold repair) has not
+  been run.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
@@ -168,6 +172,9 @@ Open:
 - The M7 supply straps of the grid sit with VSS west and VDD east of each reserve band and 0.272 um
   off the specified positions (32 VSS and 31 VDD straps), against the specification's VDD 1 um
   west and VSS 1 um east; doc/integration.rst describes them as built.
+- The shift hold margin at FF, +3.6 ps (alc_gnt_data[0] into u_alloc.pin_data_q[0]), is smaller
+  than the 4 to 6 ps by which flat chip timing has read hold inside an ASAP7 block worse than the
+  block alone; the integration notes ask the chip to time shift hold flat across the block.
 - The Liberty models are optimistic against the block itself by up to 65 ps on input setup and
   32 ps on hold (ideal input transition, no on-chip variation on the clock arcs); the integration
   notes give both margins.
