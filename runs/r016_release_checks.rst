@@ -97,3 +97,45 @@ two rounds: the delay cells on scan_clk's three branches, chosen for both
 corners (lane pair B's FF window is 4.2 ps wide, so a chain's delay must be
 measured on its extraction and trimmed), and a hold repair in shift of about
 100 endpoints, as the tenth round did for 10. Neither has been run.
+
+Attempt: delay chains in front of the root cells
+------------------------------------------------
+
+flow/eco_scan_clock.tcl builds, on the r015 database with its extraction and
+the shift constraints at SS and FF in one session (shift defines no
+generated clock, so the corners do not mix), a chain of cells in front of
+the scan_clk pin of the ring_clk root and of each lane root: cell by cell,
+each new cell tried in every cell of a list, keeping the one that brings the
+chain's delays closest to the middle of both corners' windows, until no
+cell would bring them closer. Only this design step was run, three times, by
+hand through the flow's run target (``make -C $FLOW_HOME ... FLOW_VARIANT=eco11
+RUN_SCRIPT=flow/eco_scan_clock.tcl run`` with BRX_ECO_SOURCE at the r015
+results, into a scratch build folder); no make rule calls it. The windows
+(ps of added delay)::
+
+   root cell              SS              FF
+   u_ring_clk_mux.u_mux   146.9 - 210.0   111.8 - 171.3
+   u_mux_a.u_out           42.6 -  64.3    32.2 -  53.7
+   u_mux_b.u_out           74.0 -  88.2    59.1 -  63.4
+
+What each cell adds in front of lane pair B's root (SS / FF, ps, the
+chain's own nets unannotated): HB4xp67 RVT 86.4 / 43.2, HB4xp67 SLVT
+53.8 / 32.0, HB2xp67 SLVT 33.0 / 19.1, HB1xp67 SLVT 23.2 / 13.1, BUFx2 RVT
+30.9 / 15.6, BUFx2 LVT 24.0 / 13.0, BUFx2 SLVT 19.7 / 11.4, BUFx4 SLVT
+25.5 / 15.6, BUFx12f SLVT 16.5 / 10.1. Every cell slows down 1.58 to 2.0
+times from FF to SS, while lane pair B's window needs a ratio of 1.17 to
+1.49 (the trees' offsets, which are mostly large SLVT tree buffers and wire,
+grow about 1.33 times). No chain of these cells meets both corners there:
+the best runs read 107.5 / 55.9 ps and 105.6 / 53.0 ps (over the SS window,
+under the FF one). Taking the delay that meets SS (74.0 to 88.2 ps), the
+lane pair B tree sits 5 to 14 ps too early at FF and scan_clk's skew at FF
+stays at 85 to 94 ps. The ring_clk and lane pair A windows allow such a
+ratio, though the greedy choice stopped short of the ring_clk window at FF
+(197.1 / 99.4 ps).
+
+Conclusion: delay cells cannot balance scan_clk at both corners while lane
+pair B's own skew at FF (79.0 ps) leaves a 4.3 ps window. Balancing needs an
+added delay that grows like the trees' (mostly wire behind large buffers,
+for example a scan_clk trunk laid like a tree stage), or a lane pair B tree
+with less skew. Neither has been made, and no database was changed: the
+database of r015 stays the final one.
