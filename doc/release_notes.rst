@@ -110,8 +110,10 @@ README, with its figure and cause.
   passes on every path between the trees. Delay on scan_clk's own branches
   to the ring_clk and lane roots would close it: a study on r015 read
   73.3 ps at SS and 79.0 ps at FF with it, and shift hold to repair at up
-  to -35.0 ps on 96 endpoints at FF (runs/r016_release_checks.rst). The
-  ECO has not been run.
+  to -35.0 ps on 96 endpoints at FF (runs/r016_release_checks.rst). No
+  chain of delay cells or buffers meets lane pair B's window at both
+  corners (a ratio of 1.17 to 1.49 from FF to SS, against 1.58 to 2.0 for
+  every cell tried), so no ECO was made.
 - The shift hold margin at FF, +3.6 ps, is smaller than the 4 to 6 ps by
   which flat chip timing has read hold inside an ASAP7 block worse than
   the block alone; doc/integration.rst asks the chip to time shift hold

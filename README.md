@@ -116,9 +116,12 @@ Open:
   branches ahead of the ring_clk and lane roots would bring the trees into one window without
   touching a functional path. A study on r015 (scripts/study/scan_clk_balance.tcl, runs/r016) gave
   each of those root cells the middle of its window with set_assigned_delay: skew 73.3 ps at SS
-  and 79.0 ps at FF, with shift hold at -30.8 ps (3 endpoints) and -35.0 ps (96) to repair, at
-  chain heads and ring_clk synchronizers. The ECO (delay cells, then shift hold repair) has not
-  been run.
+  and 79.0 ps at FF, with shift hold at -30.8 ps (3 endpoints) and -35.0 ps (96) to repair. The
+  attempt to build it (flow/eco_scan_clock.tcl, design step only) found no chain of delay cells or
+  buffers for lane pair B: its window needs 74.0 to 88.2 ps at SS and 59.1 to 63.4 ps at FF, a
+  ratio of 1.17 to 1.49, and every cell tried slows down 1.58 to 2.0 times from FF to SS. Balancing
+  needs delay that grows like the trees' (wire behind large buffers) or a lane pair B tree with
+  less skew; neither has been made.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
