@@ -29,14 +29,15 @@ clock report fails on core_clk insertion and on scan_clk skew in shift
 (listed below, and in signoff/pending as the project's row); every
 functional domain's skew passes at SS and FF. ``make signoff`` from a clean checkout has not finished (listed below).
 
-The release run (``signoff run signoff/brx.toml --release``) was made on
-r014, the final database before the two clock rounds, from a checkout of
-c4039a4 (1 h 21 min)::
+The release run (``signoff run signoff/brx.toml --release``) on r015, from a
+checkout of commit 0100fa6 with the final database (1 h 43 min, run r016)::
 
    SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-with its record check passing 17 of 17 items against that run's
-runs/signoff.csv. It has not been repeated on r015.
+with its record check passing 17 of 17 items against runs/signoff.csv and
+the figures of the r015 sign-off. The release run on r014, the final
+database before the two clock rounds, had passed in the same way (checkout
+of c4039a4).
 
 Earlier sign-offs: r014 gave SIGNOFF PASS (27 passed; setup +9.0 ps at SS,
 shift hold +1.3 ps at FF), r012 SIGNOFF OPEN with its setup rows pending
@@ -122,7 +123,6 @@ README, with its figure and cause.
   commit 4920ca6 reproduced synthesis, the floorplan, placement, the tree
   and global routing of r008, and had not reached the ECO rounds when these
   notes were written.
-- The release run has not been repeated on r015 (it passed on r014).
 - The smallest margins: setup +9.0 ps at SS into the allocator's report
   registers, hold +3.6 ps in shift at FF (alc_gnt_data[0]); the alc_* inputs
   keep 16.3 ps of setup margin at SS in the block, since the delay cells

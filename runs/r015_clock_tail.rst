@@ -169,8 +169,9 @@ Decision
 
 r015 is the final database: ``make signoff``, the views and the clock
 report follow ``make eco10``, whose rule copies its results into build/brx
-(commit 39cb393). The release run (``--release``) was made on r014 and has
-not been repeated on r015.
+(commit 39cb393). The release run (``--release``) was made on r014 and was
+not repeated on r015 in this run; it was made on r015 afterwards
+(runs/r016_release_checks.rst).
 
 Clean checkout
 --------------

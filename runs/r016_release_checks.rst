@@ -139,3 +139,24 @@ added delay that grows like the trees' (mostly wire behind large buffers,
 for example a scan_clk trunk laid like a tree stage), or a lane pair B tree
 with less skew. Neither has been made, and no database was changed: the
 database of r015 stays the final one.
+
+Release run
+-----------
+
+From a checkout of commit 0100fa6 (the r015 record and its runs/signoff.csv)
+with the r015 database, synthesis netlist, GDS and final netlist of ``make
+eco10`` in build/brx,
+``signoff run signoff/brx.toml -j 7 --release --out build/signoff/release``
+(18:31 to 20:14 on 2026-12-26, 1 h 43 min, beside the clean-checkout run's
+ECO rounds)::
+
+   SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check passes 17 of 17 items against runs/signoff.csv, and its
+figures are those of the r015 sign-off: setup +9.0 ps at SS, +129.7 at TT,
++195.2 at FF; hold +24.7 / +19.1 / +10.3 ps functional and +3.6 ps in shift
+at FF; IR drop 1.92% (12.1 mV); power 197.0 mW; 0 router and 0 DRC
+violations; 1,512,750 um of wire. The lock check is not applicable in a
+checkout outside the project's own folder, as in the r014 release run. The
+commits after 0100fa6 change the project's own clock report, studies and
+documents, none of which the sign-off reads.

@@ -14,7 +14,8 @@ figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout has run through synthesis, placement,
 the clock tree and global routing with results equal to those of the final database's run, and
-has not finished (below); the release run was made on r014, not yet on r015.
+has not finished (below). The release run on r015 (`signoff run --release`, from a checkout of
+0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -54,6 +55,7 @@ same database and netlist. Earlier figures name their run.
 | Size, placement, structure, design, grid | pass | pass | r015 sign-off |
 | Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; 9 of 9 coverage items | r015 sign-off |
 | Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r015 sign-off |
+| Release run of r015 (`signoff run --release`) | pass | SIGNOFF PASS (28 passed), record check 17 of 17 against runs/signoff.csv, the same figures as the r015 sign-off | r016, checkout of 0100fa6 |
 | Whole sign-off of r014 (six ECO rounds) | pass | SIGNOFF PASS (27 passed): setup +9.0 ps at SS, shift hold +1.3 ps at FF, IR 1.92% on VDD; release run 28 passed | r014 sign-off, c4039a4 |
 | Whole sign-off of r012 (four ECO rounds) | pass | SIGNOFF OPEN with the r012 pending rows: setup -28.2 ps at SS on 21 endpoints, everything else passing | r012 sign-off, 9d0ac96 |
 | Whole sign-off of r010 (two ECO rounds) | pass | setup -86.2 ps at SS, shift hold -10.0 ps at FF, 15 slew and capacitance pins, port skew 50.3 ps at FF, IR 2.47% on VDD | r010 sign-off, 207f705 |
@@ -148,8 +150,6 @@ Open:
   goes on from the last finished stage. The whole chain takes about nine hours on this machine,
   beyond one session, and detailed routing must run alone. `make eco8` rerun from the fourth
   round's results gave r014 again byte for byte (runs/r014_eco_rounds7_8.rst).
-- The release run (`signoff run --release`) passed on r014 (28 passed) and has not been repeated
-  on r015.
 - OpenROAD 26Q2 limits found by the closure rounds, none of them in the final database's path:
   inside a repair session its timing view drifts after buffer moves are undone (-17.2 ps read as
   -96.5 ps), and on several databases it stops with signal 11 in
