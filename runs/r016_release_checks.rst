@@ -140,6 +140,16 @@ for example a scan_clk trunk laid like a tree stage), or a lane pair B tree
 with less skew. Neither has been made, and no database was changed: the
 database of r015 stays the final one.
 
+For the next attempt, by arithmetic on the windows' middles and not run: the
+kit's extraction has one process corner, so a wire's own delay is the same
+at SS and FF, while the cells above add about 1.65 times as much at SS. To
+add 81 ps at SS and 61.3 ps at FF in front of lane pair B's root, a branch
+needs about 31 ps (FF) of cell delay and 30 ps of wire delay; the ring_clk
+root's middles (178.5 and 141.5 ps) need about 57 ps of cell delay and 85 ps
+of wire. Such wire delay means a branch of one to two hundred micrometres
+behind a large buffer, laid on purpose, and its delay would have to be read
+on the extraction and trimmed.
+
 Release run
 -----------
 
