@@ -19,10 +19,16 @@ def instance_blocks(text):
         yield name, match.start(), end + 2
 
 
-def find(blocks, prefix):
+def find(blocks, prefix, text, pin):
+    """The one instance named by prefix that has the pin. Synthesis names a
+    register after its signal with a $ suffix, and the flow names the tie
+    cells that it adds beside a register after the register, so a prefix can
+    match more than one instance; only those with the pin count."""
     hits = [b for b in blocks if b[0] == prefix or b[0].startswith(prefix + "$")]
     if not hits:
         hits = [b for b in blocks if b[0].startswith(prefix)]
+    if len(hits) > 1:
+        hits = [b for b in hits if re.search(r"\.%s\s*\(" % re.escape(pin), text[b[1]:b[2]])]
     if len(hits) != 1:
         names = ", ".join(b[0] for b in hits[:5]) or "none"
         sys.exit(f"netlist_edit: {prefix} matches {len(hits)} instances ({names})")
@@ -60,7 +66,7 @@ def main():
     added = []
     connect = list(args.connect)
     for index, (instance, pin) in enumerate(args.delay):
-        block = find(blocks, instance)
+        block = find(blocks, instance, text, pin)
         name = f"netsim_delay_{index}"
         clock = pin_net(text, block, "CLK")
         added.append(f"  wire {name}_qn;\n"
@@ -73,9 +79,9 @@ def main():
 
     edits = []
     for instance, pin, expression in connect:
-        block = find(blocks, instance)
+        block = find(blocks, instance, text, pin)
         resolved = re.sub(r"\{([^}:]+):([^}]+)\}",
-                          lambda m: pin_net(text, find(blocks, m.group(1)), m.group(2)),
+                          lambda m: pin_net(text, find(blocks, m.group(1), text, m.group(2)), m.group(2)),
                           expression)
         body = text[block[1]:block[2]]
         pattern = re.compile(r"(\.%s\s*\()\s*(.*?)\s*(\)\s*[,)])" % re.escape(pin), re.S)
