@@ -38,8 +38,12 @@ mux-switch-bad:
 	grep -q "ERROR: pair 0 lane clock .* pulse of" $(NETSIM_BUILD)/mux_switch_bad/run.log
 	! grep -q "ERROR: pair 1 " $(NETSIM_BUILD)/mux_switch_bad/run.log
 
-# one more stage on every write pointer synchronizer of the four FIFOs
-REPORT_BAD_DELAYS = $(foreach fifo,0 1 2 3,$(foreach bit,0 1 2 3 4 5 6, \
+# six more stages on every write pointer synchronizer of the four FIFOs,
+# each of which delays a REPORT by one core cycle: 22 cycles on the r015
+# netlist become 28. One stage (the first form of this input, made when the
+# bound read 26) gave 23 after the latency fix, under the limit, so the bad
+# input no longer failed.
+REPORT_BAD_DELAYS = --stages 6 $(foreach fifo,0 1 2 3,$(foreach bit,0 1 2 3 4 5 6, \
   --delay u_fifo$(fifo).u_sync_wr_gray.meta[$(bit)] D))
 
 report-bound-bad:

@@ -55,7 +55,11 @@ def main():
     parser.add_argument("--delay", nargs=2, action="append", default=[],
                         metavar=("INSTANCE", "PIN"),
                         help="put one more flip-flop, on the instance's CLK net, in front of the pin")
+    parser.add_argument("--stages", type=int, default=1,
+                        help="flip-flops that each --delay puts in front of its pin (default 1)")
     args = parser.parse_args()
+    if args.stages < 1:
+        parser.error("--stages must be at least 1")
     if not args.connect and not args.delay:
         parser.error("nothing to change")
 
@@ -67,15 +71,18 @@ def main():
     connect = list(args.connect)
     for index, (instance, pin) in enumerate(args.delay):
         block = find(blocks, instance, text, pin)
-        name = f"netsim_delay_{index}"
         clock = pin_net(text, block, "CLK")
-        added.append(f"  wire {name}_qn;\n"
-                     f"  DFFHQNx1_ASAP7_75t_R {name} (\n"
-                     f"    .CLK({clock}),\n"
-                     f"    .D({pin_net(text, block, pin)}),\n"
-                     f"    .QN({name}_qn)\n"
-                     f"  );\n")
-        connect.append((instance, pin, f"~{name}_qn"))
+        source = pin_net(text, block, pin)
+        for stage in range(args.stages):
+            name = f"netsim_delay_{index}" + (f"_{stage}" if args.stages > 1 else "")
+            added.append(f"  wire {name}_qn;\n"
+                         f"  DFFHQNx1_ASAP7_75t_R {name} (\n"
+                         f"    .CLK({clock}),\n"
+                         f"    .D({source}),\n"
+                         f"    .QN({name}_qn)\n"
+                         f"  );\n")
+            source = f"~{name}_qn"
+        connect.append((instance, pin, source))
 
     edits = []
     for instance, pin, expression in connect:
