@@ -19,15 +19,16 @@ def instance_blocks(text):
         yield name, match.start(), end + 2
 
 
-def find(blocks, prefix, text, pin):
-    """The one instance named by prefix that has the pin. Synthesis names a
-    register after its signal with a $ suffix, and the flow names the tie
-    cells that it adds beside a register after the register, so a prefix can
-    match more than one instance; only those with the pin count."""
+def find(blocks, prefix, text=None, pin=None):
+    """The one instance named by prefix, and where text and pin are given,
+    the one that has the pin. Synthesis names a register after its signal
+    with a $ suffix, and the flow names the tie cells that it adds beside a
+    register after the register, so a prefix can match more than one
+    instance; with a pin, only those that have it count."""
     hits = [b for b in blocks if b[0] == prefix or b[0].startswith(prefix + "$")]
     if not hits:
         hits = [b for b in blocks if b[0].startswith(prefix)]
-    if len(hits) > 1:
+    if len(hits) > 1 and text is not None and pin is not None:
         hits = [b for b in hits if re.search(r"\.%s\s*\(" % re.escape(pin), text[b[1]:b[2]])]
     if len(hits) != 1:
         names = ", ".join(b[0] for b in hits[:5]) or "none"
