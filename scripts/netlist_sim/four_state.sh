@@ -15,6 +15,9 @@ fail() {
 
 source scripts/netlist_sim/icarus.sh
 
+# A log left by an earlier run must not stand for this one: the bad-input
+# targets read run.log after this script has failed.
+rm -f "$out/run.log"
 start=$(date +%s)
 icarus_build tests/four_state/brx_four_state_tb.sv "$netlist" "$out" -s brx_four_state_tb
 built=$(date +%s)

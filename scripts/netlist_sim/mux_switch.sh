@@ -16,6 +16,9 @@ fail() {
 
 source scripts/netlist_sim/icarus.sh
 
+# A log left by an earlier run must not stand for this one: the bad-input
+# targets read run.log after this script has failed.
+rm -f "$out/run.log" "$out/probes.svh"
 start=$(date +%s)
 mkdir -p "$out"
 [ -f "$netlist" ] || fail "no netlist $netlist"
