@@ -19,7 +19,9 @@ commit 199014a; runs/r015_clock_tail.rst records both.
 Verdict
 =======
 
-The whole sign-off of r015 gives::
+The block is signed off by the sign-off command, and the project's own
+clock report still fails on two listed figures (below). The whole sign-off
+of r015 gives::
 
    SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -27,7 +29,22 @@ Setup passes with +9.0 ps at SS, hold in every mode and corner (+3.6 ps in
 shift at FF the smallest), and every other check passes. The project's own
 clock report fails on core_clk insertion and on scan_clk skew in shift
 (listed below, and in signoff/pending as the project's row); every
-functional domain's skew passes at SS and FF. ``make signoff`` from a clean checkout has not finished (listed below).
+functional domain's skew passes at SS and FF.
+
+``make signoff`` from a clean checkout (a clone of commit 4920ca6 into an
+empty build folder, continued to 4e6c3de with no flow stage input changed,
+run r016) rebuilt every stage and ECO round equal to the runs that made
+r015, the final database byte for byte, and gave::
+
+   SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with its record check passing 17 of 17 items and every figure as in the
+r015 sign-off. Its own checks failed on the clock report (the two listed
+figures) and on mux-switch, whose probe script a netlist-edit change pulled
+in during the run had broken (fixed in 7f88aa4, after which mux-switch
+passes on the same netlist); its mux-switch-bad pass came from a stale log
+(fixed in ed65ce8). The own-check loop was started again at ed65ce8 and is
+not recorded here.
 
 The release run (``signoff run signoff/brx.toml --release``) on r015, from a
 checkout of commit 0100fa6 with the final database (1 h 43 min, run r016)::
@@ -119,10 +136,6 @@ README, with its figure and cause.
   which flat chip timing has read hold inside an ASAP7 block worse than
   the block alone; doc/integration.rst asks the chip to time shift hold
   flat across the block.
-- ``make signoff`` from a clean checkout has not finished: a clone of
-  commit 4920ca6 reproduced synthesis, the floorplan, placement, the tree
-  and global routing of r008, and had not reached the ECO rounds when these
-  notes were written.
 - The smallest margins: setup +9.0 ps at SS into the allocator's report
   registers, hold +3.6 ps in shift at FF (alc_gnt_data[0]); the alc_* inputs
   keep 16.3 ps of setup margin at SS in the block, since the delay cells

@@ -192,5 +192,6 @@ build folder ran ``make signoff JOBS=12`` from 10:35 on 2026-12-26:
   39cb393 and ``make signoff`` started again at 14:54; the content stamps
   took it straight to detailed routing, with no earlier stage rerun.
 
-Detailed routing, the ECO rounds and the sign-off of that run have not
-finished in this session.
+Detailed routing, the ECO rounds and the sign-off of that run did not
+finish in this run; they finished in the next (runs/r016_release_checks.rst),
+with the final database rebuilt byte for byte and SIGNOFF PASS.

@@ -170,3 +170,101 @@ violations; 1,512,750 um of wire. The lock check is not applicable in a
 checkout outside the project's own folder, as in the r014 release run. The
 commits after 0100fa6 change the project's own clock report, studies and
 documents, none of which the sign-off reads.
+
+Clean checkout
+--------------
+
+``make signoff JOBS=12`` from a clone of commit 4920ca6 (the content stamps
+of flow/flow.mk) into an empty build folder. The run started at 10:35 on
+2026-12-26 and went on over two sessions: the clone was brought forward to
+each later commit with ``git pull`` (39cb393, then 0100fa6 and the commits of
+this run up to 4e6c3de), none of which changed an input of a flow stage, and
+``make signoff`` was started again each time from the last finished stage,
+which the content stamps found with no earlier stage rerun. Detailed routing
+was killed once by the kernel for memory (beside the r015 sign-off) and
+restarted alone; the session stop ended the run once inside the second ECO
+round, which was run again from its start.
+
+Every stage came out as in the runs that made r015:
+
+- synthesis: the netlist of r008, equal once the checkout's path, which
+  Yosys writes into its attributes, is taken out;
+- floorplan, placement and tree (2_floorplan.odb, 3_place.odb, 4_cts.odb):
+  equal byte for byte to r008's;
+- global routing: the same route guides byte for byte and a database equal
+  in every cell, place, orientation and connection (20 bytes differ in the
+  file);
+- detailed routing and the finishing stage: 6_final.def byte for byte equal
+  to r008's, 6_final.v equal once paths are taken out;
+- the ECO rounds ``make eco`` to ``make eco4`` and ``make eco7`` to ``make
+  eco10``: each round's 6_final.def and list of rerouted nets (the eighth
+  reroutes none) equal byte for byte to the round that made r015 (compared
+  by SHA-256), its netlist equal once paths are taken out; the tenth round's 6_final.odb is equal byte for
+  byte to r015's, its SPEF after the date line, and its GDS once the date
+  fields of its 273 library and structure records are blanked.
+
+The project's own checks of ``make signoff`` were also run on the clean
+build folder's final database and netlist while its sign-off ran (the same
+make targets, in two parallel groups, outputs in build/early), and two of
+the bad inputs, run on a routed netlist for the first time, did not do
+their job:
+
+- ``make four-state-bad`` stopped in its netlist edit before the
+  simulation: on the routed netlist the prefix u_rst_ring.meta also names
+  two tie cells that the flow placed beside the register. netlist_edit.py
+  now counts only the instances that have the pin to be edited (commit
+  92c0f02); the bad copy then fails the four-state check on ring_out_valid,
+  as it must.
+- ``make report-bound-bad``: its fault, one more stage on every FIFO write
+  pointer synchronizer, was made when the REPORT bound read 26 cycles; on
+  the r015 netlist, which reads 22, the bad copy read 23 and passed, so the
+  check did not catch it. The fault is now six more stages (commit 4e6c3de),
+  and the bad copy reads 28 cycles and fails (8 failed items).
+
+Both fixes were committed and pulled into the clone before ``make signoff``
+reached its own checks, and were tried once on the r015 netlist from the
+project's main checkout (four-state-bad and report-bound-bad pass there,
+that is, each check fails on its bad copy).
+
+The sign-off of that build folder (``signoff run signoff/brx.toml -j 12``
+inside ``make signoff``, at commit ca151ec of the clone, 21:55 to 23:17)::
+
+   SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check passes 17 of 17 items against runs/signoff.csv, and every
+figure of its report equals the release run's on r015 except the RTL
+simulation's run time: setup +9.0 / +129.7 / +195.2 ps at SS / TT / FF, hold
++24.7 / +19.1 / +10.3 ps functional and +3.6 ps in shift at FF, IR drop
+1.92%, power 197.0 mW (143.2 mW in the SRAMs, 29.5 mW clock, 6.4 mW
+leakage), 176,566 placed cells, 25,292 um2 of cell area, 1,512,750 um of
+wire, 0 router and 0 DRC violations.
+
+The project's own checks that ``make signoff`` runs after the sign-off:
+
+- clock-report: FAIL, on the two listed figures and nothing else, its rows
+  equal line for line to the report on r015 at 517b656 (core_clk insertion
+  402.7 ps at SS in both line modes; scan_clk skew 226.9 ps at SS and
+  191.8 ps at FF);
+- mux-switch: FAIL, not on the design: 92c0f02, pulled into the clone
+  during its sign-off, gave netlist_edit.find() two more arguments, and
+  scripts/netlist_sim/mux_probes.py, which imports it, stopped with a
+  TypeError ("probes not found"). Commit 7f88aa4 makes the arguments
+  optional; ``make mux-switch`` then run alone in the clone on the same
+  netlist (7f88aa4): pass, shortest pulse 1.5515 ns on both pairs, every
+  resume within 13 cycles;
+- pass: check-floorplan-cts and its bad input, clock-report-bad,
+  scan-shift and scan-shift-bad, four-state and four-state-bad (with the
+  fix above), report-bound (22 cycles) and report-bound-bad (with the fix
+  above);
+- mux-switch-bad: reported pass, but not on its own run: its simulation
+  never ran (the same TypeError), and its grep found the expected ERROR
+  line in the run.log that the earlier run of that target had left in the
+  clone's build folder. Commit ed65ce8 makes mux_switch.sh and
+  four_state.sh remove their run.log first (seen: a stale run.log and no
+  netlist leave no run.log, so the target's grep fails).
+
+``make signoff`` therefore ended with exit status 2, on clock-report (the
+listed figures) and mux-switch (the import), and its mux-switch-bad result
+does not count. The own-check loop of ``make signoff`` (the same twelve
+targets and commands) was started again in the clone at ed65ce8 at 00:39 on
+2026-12-27; its result is not in this record.
