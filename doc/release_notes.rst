@@ -43,8 +43,9 @@ r015 sign-off. Its own checks failed on the clock report (the two listed
 figures) and on mux-switch, whose probe script a netlist-edit change pulled
 in during the run had broken (fixed in 7f88aa4, after which mux-switch
 passes on the same netlist); its mux-switch-bad pass came from a stale log
-(fixed in ed65ce8). The own-check loop was started again at ed65ce8 and is
-not recorded here.
+(fixed in ed65ce8). The own-check loop, run again at ed65ce8, passes every
+check and bad input except the clock report, which fails on the same two
+figures.
 
 The release run (``signoff run signoff/brx.toml --release``) on r015, from a
 checkout of commit 0100fa6 with the final database (1 h 43 min, run r016)::

@@ -266,5 +266,18 @@ The project's own checks that ``make signoff`` runs after the sign-off:
 ``make signoff`` therefore ended with exit status 2, on clock-report (the
 listed figures) and mux-switch (the import), and its mux-switch-bad result
 does not count. The own-check loop of ``make signoff`` (the same twelve
-targets and commands) was started again in the clone at ed65ce8 at 00:39 on
-2026-12-27; its result is not in this record.
+targets and commands) was run again in the clone at ed65ce8, from 00:39 to
+01:34 on 2026-12-27 (the loop alone, not the sign-off before it):
+
+- clock-report: FAIL, on the same two listed figures;
+- pass: check-floorplan-cts and its bad input, clock-report-bad,
+  scan-shift and scan-shift-bad, four-state and four-state-bad,
+  mux-switch (shortest pulse 1.5515 ns on both pairs), mux-switch-bad (its
+  run.log written by this run: pair 0 lane clock low pulses of 1.0775 ns
+  and more), report-bound and report-bound-bad.
+
+So the clean checkout's sign-off and own checks agree with the README: SIGNOFF
+PASS, and the clock report failing on the two listed figures only. One
+``make signoff`` run from start to end at a single commit has not been made
+after the harness fixes; the sign-off part of it reads none of the files that
+they changed.

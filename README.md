@@ -14,9 +14,8 @@ figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
 rebuilt the final database byte for byte and gave `SIGNOFF PASS brx: 28 passed` (record check 17
-of 17); its own checks failed on that clock report and on mux-switch, whose probe script a
-netlist-edit change made during the run had broken (fixed in 7f88aa4, then pass alone), and the
-own-check loop is being run again (run r016). The release run on r015 (`signoff run --release`, from a checkout of
+of 17); its own checks, run again after two fixes to the netlist simulation harness, pass except
+that clock report, on the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
 0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
@@ -57,7 +56,7 @@ same database and netlist. Earlier figures name their run.
 | Size, placement, structure, design, grid | pass | pass | r015 sign-off |
 | Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; 9 of 9 coverage items | r015 sign-off |
 | Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r015 sign-off |
-| `make signoff` from a clean checkout | SIGNOFF PASS; README figures | SIGNOFF PASS (28 passed, record check 17 of 17, every figure as in the r015 sign-off); every flow stage and ECO round equal to the runs that made r015 (final database byte for byte, GDS once dates are blanked); own checks: clock report fails on the two listed figures exactly as above; mux-switch failed on a broken probe import (7f88aa4 fixes it; pass when run alone); mux-switch-bad read a stale log (ed65ce8 fixes that); the loop's rerun is not recorded yet | r016, clone of 4920ca6 continued to 4e6c3de |
+| `make signoff` from a clean checkout | SIGNOFF PASS; README figures | SIGNOFF PASS (28 passed, record check 17 of 17, every figure as in the r015 sign-off); every flow stage and ECO round equal to the runs that made r015 (final database byte for byte, GDS once dates are blanked); own checks: clock report fails on the two listed figures exactly as above; in the first loop mux-switch failed on a broken probe import (7f88aa4) and mux-switch-bad read a stale log (ed65ce8); the loop run again at ed65ce8 passes every other check and bad input | r016, clone of 4920ca6 continued to 4e6c3de |
 | Release run of r015 (`signoff run --release`) | pass | SIGNOFF PASS (28 passed), record check 17 of 17 against runs/signoff.csv, the same figures as the r015 sign-off | r016, checkout of 0100fa6 |
 | Whole sign-off of r014 (six ECO rounds) | pass | SIGNOFF PASS (27 passed): setup +9.0 ps at SS, shift hold +1.3 ps at FF, IR 1.92% on VDD; release run 28 passed | r014 sign-off, c4039a4 |
 | Whole sign-off of r012 (four ECO rounds) | pass | SIGNOFF OPEN with the r012 pending rows: setup -28.2 ps at SS on 21 endpoints, everything else passing | r012 sign-off, 9d0ac96 |
@@ -146,8 +145,9 @@ Open:
 - `make signoff` from a clean checkout (r016) ended with exit status 2: besides the listed clock
   report figures, mux-switch failed because a netlist-edit change pulled in during the run broke
   its probe script (fixed in 7f88aa4; the check passes alone on the same netlist), and
-  mux-switch-bad's pass came from a stale log (fixed in ed65ce8). The own-check loop was started
-  again at ed65ce8; its result is not recorded here.
+  mux-switch-bad's pass came from a stale log (fixed in ed65ce8). The own-check loop run again
+  at ed65ce8 passes except the clock report; one `make signoff` from start to end at a single
+  commit after those fixes has not been made.
 - OpenROAD 26Q2 limits found by the closure rounds, none of them in the final database's path:
   inside a repair session its timing view drifts after buffer moves are undone (-17.2 ps read as
   -96.5 ps), and on several databases it stops with signal 11 in
