@@ -34,18 +34,18 @@ functional domain's skew passes at SS and FF.
 ``make signoff`` from a clean checkout (a clone of commit 4920ca6 into an
 empty build folder, continued to 4e6c3de with no flow stage input changed,
 run r016) rebuilt every stage and ECO round equal to the runs that made
-r015, the final database byte for byte, and gave::
+r015, the final database byte for byte. After the last change, at commit
+1f30629, one ``make signoff`` ran there from start to end (02:02 to 04:36 on
+2026-12-27) and gave::
 
    SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 with its record check passing 17 of 17 items and every figure as in the
-r015 sign-off. Its own checks failed on the clock report (the two listed
-figures) and on mux-switch, whose probe script a netlist-edit change pulled
-in during the run had broken (fixed in 7f88aa4, after which mux-switch
-passes on the same netlist); its mux-switch-bad pass came from a stale log
-(fixed in ed65ce8). The own-check loop, run again at ed65ce8, passes every
-check and bad input except the clock report, which fails on the same two
-figures.
+r015 sign-off; its own checks pass except the clock report, which fails on
+the two listed figures (exit status 2). An earlier loop in that clone had
+found two faults of the netlist simulation harness, both fixed before this
+run (7f88aa4: mux-switch's probe import; ed65ce8: a bad-input target that
+could read a stale log).
 
 The release run (``signoff run signoff/brx.toml --release``) on r015, from a
 checkout of commit 0100fa6 with the final database (1 h 43 min, run r016)::

@@ -178,7 +178,7 @@ had whole sign-offs of their own; their figures are in their records.
      - 0 router violations; 4 and 68 nets touched (0.00%, 0.04%); LVS 7 of 7, DRC 3 of 3, IR 1.92% on VDD; clock skew passes, core_clk insertion 402.7 ps
    * - `r016 <r016_release_checks.rst>`_
      - 517b656 (clock report); database of r015
-     - the clock report with scan_clk in shift, the release run (SIGNOFF PASS, 28 passed) and a clean-checkout make signoff on r015 (the final database rebuilt byte for byte, SIGNOFF PASS with 28 passed); no new database
+     - the clock report with scan_clk in shift, the release run (SIGNOFF PASS, 28 passed) and a clean-checkout make signoff on r015 (the final database rebuilt byte for byte; one make signoff at 1f30629: SIGNOFF PASS with 28 passed, own checks pass but the clock report); no new database
      - as r015
      - as r015
      - as r015

@@ -277,7 +277,43 @@ targets and commands) was run again in the clone at ed65ce8, from 00:39 to
   and more), report-bound and report-bound-bad.
 
 So the clean checkout's sign-off and own checks agree with the README: SIGNOFF
-PASS, and the clock report failing on the two listed figures only. One
-``make signoff`` run from start to end at a single commit has not been made
-after the harness fixes; the sign-off part of it reads none of the files that
-they changed.
+PASS, and the clock report failing on the two listed figures only.
+
+One ``make signoff`` at the last commit
+---------------------------------------
+
+The same clone was brought to commit 1f30629 with ``git pull --ff-only`` (the
+commits since ed65ce8 change only runs/, the README and doc/) and ``make
+signoff JOBS=12`` was run once from start to end, from 02:02 to 04:36 on
+2026-12-27, with nothing committed in between. The content stamps found
+every stage and ECO round finished (no flow stage ran), so the run was the
+sign-off and the twelve own checks on the build folder's r015 database and
+netlist.
+
+The sign-off (``signoff run signoff/brx.toml -j 12``, 02:02 to 03:35)::
+
+   SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check passes 17 of 17 items, and each of the 15 figures of
+runs/signoff.csv reads the same in its report (setup_slack_ns 0.008976,
+hold_slack_ns 0.003551, power_mw 197.009, synth_cells 157298,
+timed_endpoints 159021, wire_length_um 1.51275e+06, bench_egress_gbps
+56.29, bench_report_cycles 22 and the rest), as do the figures that the
+README quotes: setup +9.0 / +129.7 / +195.2 ps at SS / TT / FF, hold +24.7
+/ +19.1 / +10.3 ps functional and +3.6 ps in shift at FF, IR drop 1.92%
+(12.1 mV), 0 router and 0 DRC violations, 176,566 placed cells.
+
+The own checks that follow it:
+
+- clock-report: FAIL, on the two listed figures only (core_clk insertion
+  402.7 ps at SS in both line modes; scan_clk skew 226.9 ps at SS and
+  191.8 ps at FF); every other row passes, as in the README;
+- pass: check-floorplan-cts and check-floorplan-cts-bad, clock-report-bad,
+  scan-shift and scan-shift-bad, four-state and four-state-bad,
+  mux-switch (shortest high and low pulse 1.5515 ns on both pairs, every
+  resume within 13 cycles of the new clock) and mux-switch-bad,
+  report-bound (22 cycles against 26) and report-bound-bad.
+
+``make signoff`` ended with exit status 2, on the clock report alone, which
+is what the README and signoff/pending state: the verdict and the main
+figures of this run match the README and runs/signoff.csv.

@@ -13,9 +13,10 @@ from a checkout of commit 199014a, run r015). The project's own clock report sti
 figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350), and scan_clk
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
-rebuilt the final database byte for byte and gave `SIGNOFF PASS brx: 28 passed` (record check 17
-of 17); its own checks, run again after two fixes to the netlist simulation harness, pass except
-that clock report, on the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
+rebuilt the final database byte for byte, and one `make signoff` run there from start to end at
+commit 1f30629, after the last change, gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
+every figure below as stated) and passed every own check except that clock report, which fails on
+the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
 0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
@@ -56,7 +57,7 @@ same database and netlist. Earlier figures name their run.
 | Size, placement, structure, design, grid | pass | pass | r015 sign-off |
 | Bench, coverage | 12 of 12 runs; 90% | 19 of 19 items; 9 of 9 coverage items | r015 sign-off |
 | Mutants | 85% caught | pass, 3 of 3 items (90% and 95% caught); survivors as listed in doc/verification.rst | r015 sign-off |
-| `make signoff` from a clean checkout | SIGNOFF PASS; README figures | SIGNOFF PASS (28 passed, record check 17 of 17, every figure as in the r015 sign-off); every flow stage and ECO round equal to the runs that made r015 (final database byte for byte, GDS once dates are blanked); own checks: clock report fails on the two listed figures exactly as above; in the first loop mux-switch failed on a broken probe import (7f88aa4) and mux-switch-bad read a stale log (ed65ce8); the loop run again at ed65ce8 passes every other check and bad input | r016, clone of 4920ca6 continued to 4e6c3de |
+| `make signoff` from a clean checkout | SIGNOFF PASS; README figures | every flow stage and ECO round equal to the runs that made r015 (final database byte for byte, GDS once dates are blanked); one `make signoff` from start to end at 1f30629: SIGNOFF PASS (28 passed, record check 17 of 17, every figure as in the r015 sign-off), own checks all pass except the clock report, on the two listed figures exactly as above (exit status 2) | r016, clone of 4920ca6 continued to 1f30629 |
 | Release run of r015 (`signoff run --release`) | pass | SIGNOFF PASS (28 passed), record check 17 of 17 against runs/signoff.csv, the same figures as the r015 sign-off | r016, checkout of 0100fa6 |
 | Whole sign-off of r014 (six ECO rounds) | pass | SIGNOFF PASS (27 passed): setup +9.0 ps at SS, shift hold +1.3 ps at FF, IR 1.92% on VDD; release run 28 passed | r014 sign-off, c4039a4 |
 | Whole sign-off of r012 (four ECO rounds) | pass | SIGNOFF OPEN with the r012 pending rows: setup -28.2 ps at SS on 21 endpoints, everything else passing | r012 sign-off, 9d0ac96 |
@@ -107,7 +108,8 @@ sign-off of the final database, SIGNOFF PASS with hold in every mode and corner,
 capacitance, clock slew, port skew, IR drop, LVS, DRC, equivalence, rtl, gatesim and crossings; the
 four-state reset simulation, the mux switching test, the scan shift and the REPORT bound on the
 final netlist; the sign-off from a clean checkout, which rebuilt the final database byte for
-byte and gave the same verdict (r016); every clock-domain crossing listed; coverage and mutants with every survivor
+byte and, in one `make signoff` at 1f30629, gave the same verdict and figures with every own check
+passing but the listed clock report (r016); every clock-domain crossing listed; coverage and mutants with every survivor
 answered by a test or an argument; the hand-off views of the final database, read back
 (doc/integration.rst, doc/release_notes.rst).
 
@@ -142,12 +144,6 @@ Open:
   cells that the ECO put behind them for their shift hold at FF use the rest. The smallest
   register margins are +9.0 ps of setup at SS (allocator report registers) and +3.6 ps of hold in
   shift at FF (alc_gnt_data[0] into u_alloc.pin_data_q[0]).
-- `make signoff` from a clean checkout (r016) ended with exit status 2: besides the listed clock
-  report figures, mux-switch failed because a netlist-edit change pulled in during the run broke
-  its probe script (fixed in 7f88aa4; the check passes alone on the same netlist), and
-  mux-switch-bad's pass came from a stale log (fixed in ed65ce8). The own-check loop run again
-  at ed65ce8 passes except the clock report; one `make signoff` from start to end at a single
-  commit after those fixes has not been made.
 - OpenROAD 26Q2 limits found by the closure rounds, none of them in the final database's path:
   inside a repair session its timing view drifts after buffer moves are undone (-17.2 ps read as
   -96.5 ps), and on several databases it stops with signal 11 in
