@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -631,6 +631,135 @@ $(FLOW_STAMPS)/eco10: $(FLOW_STAMPS)/eco9 $(FLOW_STAMPS)/eco10.sum
 	cp $(ECO10_RESULTS)/6_final.v build/brx/final.v
 	touch $@
 
+# scan_clk balance on r015, five rounds (run r017), not yet the final
+# database: the eleventh moves the lane_clk_b branch buffers of the latest
+# lane pair B sinks to the middle of their loads, as the ninth did for
+# core_clk (flow/eco_clock_tail.tcl, only buffers whose latest sink lies
+# within 12 ps of the tree's latest at SS); the twelfth gives the earliest
+# leaves of the core_clk and lane pair B trees a slower Vt and puts a chain
+# of cells on scan_clk's branch to the ring_clk and lane roots
+# (flow/eco_scan_clock.tcl, design step); the thirteenth keeps each chain's
+# first cell and its branch net's wires and chooses the cells after it again
+# on the twelfth round's extraction where a tree lies outside its window
+# (trim step); the fourteenth swaps the Vt of up to two cells that only
+# scan_clk passes, with no new wire (vt step); the fifteenth repairs hold,
+# slew and shift hold as the tenth did.
+SCAN_CHAIN_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL \
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+SCAN_BALANCE = BRX_SCAN_SKEW=80 BRX_SCAN_KEEP=u_core_clk_mux.u_mux BRX_SCAN_CELLS="$(SCAN_CHAIN_CELLS)" \
+  BRX_SCAN_EARLY_QUANTILE=0.01 BRX_SCAN_CHAIN=7
+
+# one ECO round's route, compare and finishing report: $(1) settings,
+# $(2) results, $(3) source results, $(4) variant, $(5) stamp name
+define ECO_ROUTE_ROUND
+	for pass in 1 2 3; do \
+	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$$$pass run || exit 1; \
+	  test -f $(2)/6_1_fill.odb && break; \
+	done
+	test -f $(2)/6_1_fill.odb
+	openroad -python -no_init -exit flow/eco_compare.py $(3)/6_final.odb \
+	  $(2)/6_0_eco.odb $(2)/6_1_fill.odb $(2)/eco_nets.txt \
+	  | tee $(FLOW_BUILD)/$(5)_compare.txt
+	$(ORFS_HOLD) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report
+endef
+
+ECO11_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco11
+ECO11_SETTINGS = FLOW_VARIANT=eco11 BRX_ECO_SOURCE=$(CURDIR)/$(ECO10_RESULTS) \
+  BRX_TAIL_CLOCKS="lane_clk_b" BRX_TAIL_WINDOW=12 BRX_TAIL_GAIN=25
+eco11: $(FLOW_STAMPS)/eco11
+$(FLOW_STAMPS)/eco11.sum: flow/eco_clock_tail.tcl
+$(FLOW_STAMPS)/eco11.sum: SUM_SETTINGS = $(ECO11_SETTINGS)
+$(FLOW_STAMPS)/eco11: $(FLOW_STAMPS)/eco10 $(FLOW_STAMPS)/eco11.sum
+	rm -rf $(ECO11_RESULTS)
+	mkdir -p $(ECO11_RESULTS)
+	cp $(ECO10_RESULTS)/1_2_yosys.v $(ECO11_RESULTS)/
+	cp $(ECO10_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_1_fill.sdc
+	cp $(ECO10_RESULTS)/6_final.sdc $(ECO11_RESULTS)/5_route.sdc
+	$(ORFS_HOLD) $(ECO11_SETTINGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_clock_tail.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_tail run
+	test -f $(ECO11_RESULTS)/6_0_eco.odb
+	$(call ECO_ROUTE_ROUND,$(ECO11_SETTINGS),$(ECO11_RESULTS),$(ECO10_RESULTS),eco11,eco11)
+	touch $@
+
+ECO12_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco12
+ECO12_SETTINGS = FLOW_VARIANT=eco12 BRX_ECO_SOURCE=$(CURDIR)/$(ECO11_RESULTS) $(SCAN_BALANCE) \
+  BRX_SCAN_STEP=design BRX_SCAN_EARLY_ROOTS="u_core_clk_mux.u_mux u_mux_b.u_out"
+eco12: $(FLOW_STAMPS)/eco12
+$(FLOW_STAMPS)/eco12.sum: flow/eco_scan_clock.tcl
+$(FLOW_STAMPS)/eco12.sum: SUM_SETTINGS = $(ECO12_SETTINGS)
+$(FLOW_STAMPS)/eco12: $(FLOW_STAMPS)/eco11 $(FLOW_STAMPS)/eco12.sum
+	rm -rf $(ECO12_RESULTS)
+	mkdir -p $(ECO12_RESULTS)
+	cp $(ECO11_RESULTS)/1_2_yosys.v $(ECO12_RESULTS)/
+	cp $(ECO11_RESULTS)/6_final.sdc $(ECO12_RESULTS)/6_1_fill.sdc
+	cp $(ECO11_RESULTS)/6_final.sdc $(ECO12_RESULTS)/5_route.sdc
+	$(ORFS_HOLD) $(ECO12_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_scan_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_scan run
+	test -f $(ECO12_RESULTS)/6_0_eco.odb
+	$(call ECO_ROUTE_ROUND,$(ECO12_SETTINGS),$(ECO12_RESULTS),$(ECO11_RESULTS),eco12,eco12)
+	touch $@
+
+ECO13_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco13
+ECO13_SETTINGS = FLOW_VARIANT=eco13 BRX_ECO_SOURCE=$(CURDIR)/$(ECO12_RESULTS) $(SCAN_BALANCE) \
+  BRX_SCAN_STEP=trim BRX_SCAN_EARLY_ROOTS=""
+eco13: $(FLOW_STAMPS)/eco13
+$(FLOW_STAMPS)/eco13.sum: flow/eco_scan_clock.tcl
+$(FLOW_STAMPS)/eco13.sum: SUM_SETTINGS = $(ECO13_SETTINGS)
+$(FLOW_STAMPS)/eco13: $(FLOW_STAMPS)/eco12 $(FLOW_STAMPS)/eco13.sum
+	rm -rf $(ECO13_RESULTS)
+	mkdir -p $(ECO13_RESULTS)
+	cp $(ECO12_RESULTS)/1_2_yosys.v $(ECO13_RESULTS)/
+	cp $(ECO12_RESULTS)/6_final.sdc $(ECO13_RESULTS)/6_1_fill.sdc
+	cp $(ECO12_RESULTS)/6_final.sdc $(ECO13_RESULTS)/5_route.sdc
+	$(ORFS_HOLD) $(ECO13_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_scan_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_scan run
+	test -f $(ECO13_RESULTS)/6_0_eco.odb
+	$(call ECO_ROUTE_ROUND,$(ECO13_SETTINGS),$(ECO13_RESULTS),$(ECO12_RESULTS),eco13,eco13)
+	touch $@
+
+ECO14_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco14
+ECO14_SETTINGS = FLOW_VARIANT=eco14 BRX_ECO_SOURCE=$(CURDIR)/$(ECO13_RESULTS) $(SCAN_BALANCE) \
+  BRX_SCAN_STEP=vt BRX_SCAN_EARLY_ROOTS=""
+eco14: $(FLOW_STAMPS)/eco14
+$(FLOW_STAMPS)/eco14.sum: flow/eco_scan_clock.tcl
+$(FLOW_STAMPS)/eco14.sum: SUM_SETTINGS = $(ECO14_SETTINGS)
+$(FLOW_STAMPS)/eco14: $(FLOW_STAMPS)/eco13 $(FLOW_STAMPS)/eco14.sum
+	rm -rf $(ECO14_RESULTS)
+	mkdir -p $(ECO14_RESULTS)
+	cp $(ECO13_RESULTS)/1_2_yosys.v $(ECO14_RESULTS)/
+	cp $(ECO13_RESULTS)/6_final.sdc $(ECO14_RESULTS)/6_1_fill.sdc
+	cp $(ECO13_RESULTS)/6_final.sdc $(ECO14_RESULTS)/5_route.sdc
+	$(ORFS_HOLD) $(ECO14_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_scan_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_scan_vt run
+	test -f $(ECO14_RESULTS)/6_1_fill.odb
+	$(ORFS_HOLD) FLOW_VARIANT=eco14 do-6_final.sdc do-6_report
+	touch $@
+
+ECO15_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco15
+ECO15_SETTINGS = FLOW_VARIANT=eco15 BRX_ECO_SOURCE=$(CURDIR)/$(ECO14_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=0 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1
+eco15: $(FLOW_STAMPS)/eco15
+$(FLOW_STAMPS)/eco15.sum: SUM_SETTINGS = $(ECO15_SETTINGS)
+$(FLOW_STAMPS)/eco15: $(FLOW_STAMPS)/eco14 $(FLOW_STAMPS)/eco15.sum
+	rm -rf $(ECO15_RESULTS)
+	mkdir -p $(ECO15_RESULTS)
+	cp $(ECO14_RESULTS)/1_2_yosys.v $(ECO15_RESULTS)/
+	cp $(ECO14_RESULTS)/6_final.odb $(ECO15_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO15_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO15_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO15_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO15_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO15_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO15_RESULTS)/6_0_eco.odb
+	rm -f $(ECO15_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO15_SETTINGS),$(ECO15_RESULTS),$(ECO14_RESULTS),eco15,eco15)
+	$(ORFS_HOLD) FLOW_VARIANT=eco15 do-gds
+	touch $@
+
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -663,8 +792,11 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # limit that the tree cannot meet, and a list of the cells that scan_en may
 # reach without the clock gates (the report lifts the case on scan_en in
 # shift only where it reaches no other cell)
-clock-report: $(FLOW_STAMPS)/eco10
-	set -o pipefail; BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
+# (CLOCK_ROUND names the ECO round to read, the final one by default)
+CLOCK_ROUND ?= eco10
+CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_ROUND)
+clock-report: $(FLOW_STAMPS)/$(CLOCK_ROUND)
+	set -o pipefail; BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
 clock-report-bad: $(FLOW_STAMPS)/eco10
