@@ -186,3 +186,13 @@ had whole sign-offs of their own; their figures are in their records.
      - as r015
      - as r015
      - scan_clk skew in shift 226.9 ps at SS and 191.8 ps at FF (limit 80), fails
+   * - `r017 <r017_scan_clk_balance.rst>`_
+     - 758270c; database of r015
+     - five ECO rounds for scan_clk skew in shift (lane_clk_b tail moves, early-leaf Vt, scan_clk chains, trim, Vt of scan_clk-only cells, hold repair); not yet the final database
+     - as r015 plus 2 moved and 18 Vt-swapped clock buffers, 13 chain cells and 136 hold and delay cells
+     - as r015 plus the rounds' cells
+     - setup passes at sign-off in every mode (part of the sign-off, fifteenth round)
+     - 0
+     - -27.8 at sign-off (shift, SS, one endpoint: scan_in[13] into lane pair B's tree); every other hold item passes
+     - 0 router violations
+     - DRC 3 of 3 and LVS 7 of 7 at sign-off; scan_clk skew 74.7 ps at SS and 73.5 ps at FF (passes), core_clk insertion 402.7 ps still fails

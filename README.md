@@ -69,6 +69,7 @@ same database and netlist. Earlier figures name their run.
 | Skew / insertion at SS, routed (clock report) | 80 ps; 350 ps core_clk, 420 ps through each mux | core_clk 73.3 / 402.7 ps (insertion fails), lane_clk_a 65.0 / 399.4 ps, lane_clk_b 72.5 / 400.0 ps, ring_clk 23.7 / 233.5 ps (r014: core_clk 101.3 / 430.7, lane_clk_b 90.0 / 417.5) | scripts/clock_report.tcl on r015, extracted, 199014a |
 | Skew / insertion at FF, routed | same | pass: core_clk 76.8 / 306.6 ps, lane_clk_b 79.0 / 296.4 ps, lane_clk_a 61.7 ps, ring_clk 23.7 ps (r014: core_clk 106.0, lane_clk_b 93.6 ps of skew) | same |
 | scan_clk skew / insertion in shift, routed | 80 ps; no insertion limit | fails: 226.9 / 575.3 ps at SS, 191.8 / 432.2 ps at FF over 25,368 sinks; each tree keeps its functional skew below its root cell, and the spread lies between the roots (ring_clk tree 348.4 to 372.1 ps at SS, core_clk tree 502.0 to 575.3 ps) | scripts/clock_report.tcl of 517b656 on r015 |
+| scan_clk skew in shift on the r017 candidate (not final) | 80 ps | pass: 74.7 ps at SS, 73.5 ps at FF; core_clk skew 65.1 / 70.4 ps, lane_clk_b 67.6 / 64.6 ps; core_clk insertion 402.7 ps at SS still fails; part of the sign-off on it fails one shift hold endpoint (-27.8 ps at SS) | scripts/clock_report.tcl of 758270c on rounds 14 and 15 of r017 |
 | SLVT share | <= 25% | 14.6% (25,712 of 176,566 cells); 13.9% of 162,421 placed cells in r008 | r015; r008 |
 | Die | 2:1, goal <= 74,121 um2 | 385.02 x 192.51 um (74,120.2 um2) | r003, 306c638 |
 | M7 reserve | one third | 32 bands of 4.0 um on a 12.0 um pitch, 33.2% of M7 | r005, 3c3668e |
@@ -115,20 +116,21 @@ answered by a test or an argument; the hand-off views of the final database, rea
 
 Open:
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
-  at FF against 80. scan_clk reaches the registers through the root cell of each functional tree
-  (the core_clk and ring_clk test clock muxes and the output stage of each glitch-free mux), and
-  below each root the tree keeps its functional skew; the spread is between the roots, from the
-  ring_clk tree (348.4 to 372.1 ps at SS) to the core_clk tree (502.0 to 575.3 ps). Sign-off's shift
-  hold passes on every path between the trees (+3.6 ps at FF at worst). Delay on scan_clk's own
-  branches ahead of the ring_clk and lane roots would bring the trees into one window without
-  touching a functional path. A study on r015 (scripts/study/scan_clk_balance.tcl, runs/r016) gave
-  each of those root cells the middle of its window with set_assigned_delay: skew 73.3 ps at SS
-  and 79.0 ps at FF, with shift hold at -30.8 ps (3 endpoints) and -35.0 ps (96) to repair. The
-  attempt to build it (flow/eco_scan_clock.tcl, design step only) found no chain of delay cells or
-  buffers for lane pair B: its window needs 74.0 to 88.2 ps at SS and 59.1 to 63.4 ps at FF, a
-  ratio of 1.17 to 1.49, and every cell tried slows down 1.58 to 2.0 times from FF to SS. Balancing
-  needs delay that grows like the trees' (wire behind large buffers) or a lane pair B tree with
-  less skew; neither has been made.
+  at FF against 80 on the final database r015. scan_clk reaches the registers through the root cell
+  of each functional tree, and below each root the tree keeps its functional skew; the spread is
+  between the roots. Run r017 closes it on a successor database that is not yet the final one:
+  five ECO rounds on r015 (`make eco11` to `make eco15`, flow/eco_scan_clock.tcl) move two
+  lane_clk_b branch buffers to their leaves, give 16 early core_clk and lane pair B leaf buffers a
+  slower Vt, put chains of buffers on scan_clk's own branches to the ring_clk and lane roots, trim
+  lane pair B's chain on the routed extraction, swap the Vt of two scan_clk-only buffers, and
+  repair hold. The clock report on the fourteenth round reads scan_clk skew 74.7 ps at SS and
+  73.5 ps at FF, core_clk skew 65.1 / 70.4 ps (was 73.3 / 76.8) and lane_clk_b 67.6 / 64.6 ps (was
+  72.5 / 79.0). Part of the sign-off on the fifteenth round (drc, parasitics, electrical,
+  corners, lvs pass) fails one shift hold endpoint at every corner (-27.8 ps at SS, -8.8 ps at FF:
+  scan_in[13] into the first register of a chain in lane pair B's tree, whose budget counts from a
+  core_clk tree register and which the chains moved 50 to 75 ps later in shift); that round is
+  therefore not signed off, and r015 stays the final database until a round repairs that input
+  path and passes the whole sign-off (runs/r017).
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
