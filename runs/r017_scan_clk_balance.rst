@@ -154,9 +154,8 @@ Sign-off checks on the fifteenth round
 The fifteenth round's database, netlist and GDS were copied into a checkout
 of 758270c and a part of the sign-off was run on them (``signoff run
 signoff/brx.toml --only parasitics,slack,corners,electrical,clocks,drc,lvs
--j 13``, from 06:31 on 2026-12-27; a part of the sign-off is no sign-off).
-The clocks check (clock slew, port skew) had not finished when this record
-was written, 40 minutes in, and has no result here::
+-j 13``, from 06:31 to 07:13 on 2026-12-27; a part of the sign-off is no
+sign-off)::
 
    PASS  drc          3 of 3 items passed
    PASS  parasitics   3 of 3 items passed
@@ -164,6 +163,8 @@ was written, 40 minutes in, and has no result here::
    FAIL  slack        69 of 72 items passed
    PASS  corners      14 of 14 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  clocks       33 of 33 items passed
+   SIGNOFF FAIL brx (not signed off): 6 passed; failed: slack; not run: (every other check)
 
 The three failed items are one endpoint in shift, at each corner::
 
@@ -171,7 +172,10 @@ The three failed items are one endpoint in shift, at each corner::
    hold/shift/TT: -12.1 ps, the same path
    hold/shift/FF:  -8.8 ps, the same path
 
-Every other setup and hold item passes in all three modes and corners. The
+Every other setup and hold item passes in all three modes and corners:
+setup +8.9 ps at SS (r015: +9.0), functional hold +19.8 / +13.0 / +10.3 ps
+at SS / TT / FF (r015: +24.7 / +19.1 / +10.3); clock skew 66.1 ps, port
+skew 41.5 ps, clock slew 40.3 ps at TT. The
 cause: the shift budget of scan_in[13] counts from a core_clk tree register
 (its input external delay ends at 472.0 ps at SS, the latency of a register
 under clkbuf_leaf_254), and the chain's first register is in lane pair B's

@@ -126,7 +126,7 @@ Open:
   repair hold. The clock report on the fourteenth round reads scan_clk skew 74.7 ps at SS and
   73.5 ps at FF, core_clk skew 65.1 / 70.4 ps (was 73.3 / 76.8) and lane_clk_b 67.6 / 64.6 ps (was
   72.5 / 79.0). Part of the sign-off on the fifteenth round (drc, parasitics, electrical,
-  corners, lvs pass) fails one shift hold endpoint at every corner (-27.8 ps at SS, -8.8 ps at FF:
+  corners, lvs and clocks pass; setup +8.9 ps at SS) fails one shift hold endpoint at every corner (-27.8 ps at SS, -8.8 ps at FF:
   scan_in[13] into the first register of a chain in lane pair B's tree, whose budget counts from a
   core_clk tree register and which the chains moved 50 to 75 ps later in shift); that round is
   therefore not signed off, and r015 stays the final database until a round repairs that input
