@@ -34,9 +34,10 @@ functional domain's skew passes at SS and FF.
 ``make signoff`` from a clean checkout (a clone of commit 4920ca6 into an
 empty build folder, continued to 4e6c3de with no flow stage input changed,
 run r016) rebuilt every stage and ECO round equal to the runs that made
-r015, the final database byte for byte. After the last change, at commit
-1f30629, one ``make signoff`` ran there from start to end (02:02 to 04:36 on
-2026-12-27) and gave::
+r015, the final database byte for byte. At commit 1f30629 one ``make
+signoff`` ran there from start to end (02:02 to 04:36 on 2026-12-27; the
+commits after it add the ECO rounds of run r017 and documents, and change
+nothing that ``make signoff`` builds or checks) and gave::
 
    SIGNOFF PASS brx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 

@@ -14,7 +14,8 @@ figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
 rebuilt the final database byte for byte, and one `make signoff` run there from start to end at
-commit 1f30629, after the last change, gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
+commit 1f30629 (later commits add the r017 rounds and documents, outside what `make signoff`
+builds and checks) gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
 every figure below as stated) and passed every own check except that clock report, which fails on
 the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
 0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
