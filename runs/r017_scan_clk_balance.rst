@@ -184,7 +184,12 @@ tree, which the chains now put 50 to 75 ps later in shift than before
 fifteenth round's shift step at FF put delay cells on five input paths, and
 its SS session read +19.6 ps and added none, so its view of this input at SS
 differs from the sign-off's by about 47 ps; that difference has not been
-traced. A delay cell on that SI path (and a look at the other scan_in paths
+traced. A likely cause, not verified: the shift budgets count from the
+register whose clock arrival lies nearest the mean, which the ECO session
+and the sign-off each pick on their own (flow/eco_shift.tcl records 11.9 ps
+of difference from that choice on r010), and with the trees now overlapping
+in shift, registers of every tree lie near the mean, so the choice can move
+a budget by tens of ps. A delay cell on that SI path (and a look at the other scan_in paths
 into lane trees) is the next round; this database is not signed off.
 
 Reproduction and limits of this record
