@@ -50,15 +50,20 @@ CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl flow/
 # (with the checkout's path taken out), and the list is written again only
 # when it changes. A checkout laid anew over a kept build folder therefore
 # reruns no stage whose inputs are the same. A change to a stage's commands
-# in this file is not in its list: remove that stage's stamp by hand.
+# in this file is not in its list: remove that stage's stamp by hand. Each
+# make writes its new list under a name of its own (the shell's process id)
+# and moves it in whole, so that two makes run side by side on one build
+# folder (CI's early run and floorplan check) never read each other's half-
+# written list as changed inputs and run a stage twice at once.
 .PHONY: FORCE
 FORCE:
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)) /dev/null; \
-	  printf '%s\n' $(foreach w,$(subst $(CURDIR),.,$(SUM_SETTINGS)),'$(w)'); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(sort $(filter-out FORCE,$^)) /dev/null; \
+	  printf '%s\n' $(foreach w,$(subst $(CURDIR),.,$(SUM_SETTINGS)),'$(w)'); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 
 $(FLOW_STAMPS)/synth.sum: $(RTL) $(FLOW_SDC) flow/config.mk flow/synth_registers.tcl
 $(FLOW_STAMPS)/synth.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
