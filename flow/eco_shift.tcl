@@ -53,6 +53,29 @@ if {$step eq "both"} {
     read_spef -corner $step $source_dir/6_final.spef
   }
   set ::clock_tree_built 1
+  # The shift constraints hold scan_en at 1, which opens every lane clock
+  # gate through its test enable, and the timer passes no rising edge
+  # through a clock gate whose test enable is held at 1: the registers
+  # behind the lane gates then have no scan_clk arrival, so their shift hold
+  # is not timed here, and the mean clock arrival that the port budgets
+  # count from leaves them out, while sign-off times them. With
+  # BRX_ECO_SHIFT_GATES, each clock gate's test enable is held at 0 by a
+  # case of its own, before the constraints are read, so that the edge
+  # passes every gate (as in flow/eco_scan_clock.tcl and the clock report).
+  # The rounds up to the fifteenth run without it.
+  if {[info exists ::env(BRX_ECO_SHIFT_GATES)] && $::env(BRX_ECO_SHIFT_GATES)} {
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ICGx* [[$inst getMaster] getName]]} {
+        set_case_analysis 0 [get_pins [$inst getName]/SE]
+        incr gates
+      }
+    }
+    if {!$gates} {
+      error "BRX_ECO_SHIFT_GATES: no clock gate found"
+    }
+    utl::info FLW 999 "Shift: test enables of $gates clock gates held at 0."
+  }
   read_sdc $::env(BRX_CONSTRAINTS)/brx_shift.sdc
 }
 
@@ -73,6 +96,24 @@ utl::info FLW 943 [format "Shift before repair, %s corner: hold %.1f ps." $step 
 report_checks -path_delay min -group_path_count 5 -format end
 set margin $::env(BRX_ECO_HOLD_MARGIN)
 set endpoints [brx_shift_hold_endpoints $margin 1]
+# With the test enables held at 0, the clock gates' enable pins get a gating
+# check that sign-off, with the test enables at 1, does not make: they are
+# no shift endpoints.
+proc brx_shift_not_gate {pins} {
+  set kept {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0
+        && [string match ICGx* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend kept $pin
+  }
+  return $kept
+}
+if {[info exists ::env(BRX_ECO_SHIFT_GATES)] && $::env(BRX_ECO_SHIFT_GATES)} {
+  set endpoints [brx_shift_not_gate $endpoints]
+}
 # The setup budgets are slow-corner slack; at the fast corner a delay cell
 # takes about half of its slow-corner delay.
 set scale [expr {$step eq "fast" ? 2.0 : 1.0}]
@@ -95,6 +136,9 @@ if {[info exists ::env(BRX_ECO_SHIFT_INPUT_MARGIN)] && $::env(BRX_ECO_SHIFT_INPU
     if {[string first / [get_full_name $pin]] >= 0 && [lsearch -exact $input_endpoints $pin] < 0} {
       lappend input_endpoints $pin
     }
+  }
+  if {[info exists ::env(BRX_ECO_SHIFT_GATES)] && $::env(BRX_ECO_SHIFT_GATES)} {
+    set input_endpoints [brx_shift_not_gate $input_endpoints]
   }
   lassign [brx_endpoint_hold $input_endpoints $budgets $input_margin ${prefix}_input $scale] input_cells input_skipped
   utl::info FLW 947 [format "Shift hold from inputs: %d delay cells on %d register pins to %.0f ps, %d pins without setup budget." \

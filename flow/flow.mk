@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -763,6 +763,37 @@ $(FLOW_STAMPS)/eco15: $(FLOW_STAMPS)/eco14 $(FLOW_STAMPS)/eco15.sum
 	rm -f $(ECO15_RESULTS)/6_0_eco_kept.spef
 	$(call ECO_ROUTE_ROUND,$(ECO15_SETTINGS),$(ECO15_RESULTS),$(ECO14_RESULTS),eco15,eco15)
 	$(ORFS_HOLD) FLOW_VARIANT=eco15 do-gds
+	touch $@
+
+# The sixteenth round repairs shift hold again, with each clock gate's test
+# enable held at 0 in the shift sessions (BRX_ECO_SHIFT_GATES), so that the
+# registers behind the lane clock gates are timed there as sign-off times
+# them, and the mean clock arrival that the shift port budgets count from
+# includes them. On the fifteenth round, sign-off failed one such register,
+# the chain head on scan_in[13] in lane pair B's tree, which the flow's shift
+# sessions had left untimed (runs/r017).
+ECO16_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco16
+ECO16_SETTINGS = FLOW_VARIANT=eco16 BRX_ECO_SOURCE=$(CURDIR)/$(ECO15_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=0 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1
+eco16: $(FLOW_STAMPS)/eco16
+$(FLOW_STAMPS)/eco16.sum: SUM_SETTINGS = $(ECO16_SETTINGS)
+$(FLOW_STAMPS)/eco16: $(FLOW_STAMPS)/eco15 $(FLOW_STAMPS)/eco16.sum
+	rm -rf $(ECO16_RESULTS)
+	mkdir -p $(ECO16_RESULTS)
+	cp $(ECO15_RESULTS)/1_2_yosys.v $(ECO16_RESULTS)/
+	cp $(ECO15_RESULTS)/6_final.odb $(ECO16_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO16_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO16_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO16_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO16_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO16_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO16_RESULTS)/6_0_eco.odb
+	rm -f $(ECO16_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO16_SETTINGS),$(ECO16_RESULTS),$(ECO15_RESULTS),eco16,eco16)
+	$(ORFS_HOLD) FLOW_VARIANT=eco16 do-gds
 	touch $@
 
 # floorplan and scan targets on the placed database

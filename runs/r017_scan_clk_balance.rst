@@ -192,6 +192,31 @@ in shift, registers of every tree lie near the mean, so the choice can move
 a budget by tens of ps. A delay cell on that SI path (and a look at the other scan_in paths
 into lane trees) is the next round; this database is not signed off.
 
+The failing register and the flow's shift sessions
+--------------------------------------------------
+
+Read in the RTL after the record above: u_lane3.u_rx66 is clocked by the
+lane's path_clk, the output of its path clock gate (brx_lane, u_path_gate,
+whose test enable is scan_en). The shift constraints hold scan_en at 1, and
+the timer passes no rising edge through a clock gate whose test enable is
+held at 1 by case analysis (found in r016 for the clock report). In the
+flow's shift sessions (flow/eco_shift.tcl, rounds one to fifteen) every
+register behind a lane clock gate therefore has no scan_clk arrival: its
+shift hold is not timed there, and the mean clock arrival from which the
+shift port budgets count leaves those registers out, while sign-off times
+them. That explains why the fifteenth round's SS session saw nothing on
+this path; it has not been checked on the database, whose build folder no
+longer exists on this machine.
+
+flow/eco_shift.tcl now takes BRX_ECO_SHIFT_GATES: each clock gate's test
+enable is then held at 0 by a case of its own before the shift constraints
+are read (as flow/eco_scan_clock.tcl and the clock report do), and the
+gates' own enable pins are left out of the endpoints. ``make eco16`` is a
+sixteenth round from the fifteenth with it set and otherwise the fifteenth
+round's settings. Without the setting the script does what it did, so the
+rounds up to the fifteenth are unchanged. The sixteenth round has not been
+run: it needs ``make eco10`` to ``make eco15`` rebuilt first.
+
 Reproduction and limits of this record
 --------------------------------------
 
