@@ -14,8 +14,9 @@ figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
 rebuilt the final database byte for byte, and one `make signoff` run there from start to end at
-commit 1f30629 (later commits add the r017 rounds and documents, outside what `make signoff`
-builds and checks) gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
+commit 1f30629 (later commits add the r017 rounds, the sixteenth round's definition and
+documents, outside what `make signoff` builds and checks, and make the content stamps safe for two
+makes side by side, which changes no stamp's content) gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
 every figure below as stated) and passed every own check except that clock report, which fails on
 the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
 0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
@@ -131,7 +132,12 @@ Open:
   scan_in[13] into the first register of a chain in lane pair B's tree, whose budget counts from a
   core_clk tree register and which the chains moved 50 to 75 ps later in shift); that round is
   therefore not signed off, and r015 stays the final database until a round repairs that input
-  path and passes the whole sign-off (runs/r017).
+  path and passes the whole sign-off (runs/r017). That register is clocked behind its lane's path
+  clock gate, and the flow's shift sessions hold scan_en at 1, where the timer passes no edge
+  through a gate whose test enable is held at 1: its shift hold was never timed in the flow, while
+  sign-off times it. `make eco16` repairs shift hold again with each gate's test enable held at 0
+  in those sessions (BRX_ECO_SHIFT_GATES); it has not been run, since the build folder of r017 is
+  gone and `make eco10` to `make eco15` must be rebuilt first.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
@@ -189,7 +195,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s) |
+| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s) |
 | `make bench` | `signoff run signoff/brx.toml --only lock,design,bench` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/flow |
@@ -206,6 +212,8 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco8` | the eighth round on the seventh one's extraction: SLVT swaps on those paths, held back where hold at FF would suffer, checked against the LEF to need no new wire (run r014) |
 | `make eco9` | the ninth round on the eighth one's extraction: the clock tree branch buffers of the latest core_clk and lane_clk_b sinks move to the middle of their leaves, and their nets are routed again |
 | `make eco10` | the tenth round on the ninth one's extraction: slew, hold and shift hold repair (setup margin 0); its database is the final one (run r015) |
+| `make eco11` to `make eco15` | the scan_clk balance rounds of run r017 on r015 (lane_clk_b tail, chains on scan_clk's branches, trim, Vt, hold repair); not the final database |
+| `make eco16` | shift hold repair on the fifteenth round with the registers behind the lane clock gates timed (not yet run) |
 | `make eco8-bad` | the eighth round's LEF check, seen to stop on a swap between two drive strengths |
 | `make eco-layers` | the layer trial on the fourth round: long nets of the same paths on M4-M7 only; it stops in the detailed router (DRT-0255) |
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
