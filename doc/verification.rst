@@ -499,3 +499,12 @@ Known weaknesses
   test=reset_alone covers one case at 1G.
 - LANE_STATUS lock timing and the sweep phase after a burst are not fixed by
   the specification, so mutant 22 can be argued but not tested.
+- The flow's shift hold steps (flow/shift_hold.tcl at the tree stage and
+  flow/eco_shift.tcl in the ECO rounds up to the fifteenth) time shift with
+  scan_en held at 1, where the timer passes no edge through a clock gate
+  whose test enable is held at 1, so the registers behind the lane clock
+  gates are not timed there, and only sign-off judges their shift hold. On
+  the final database r015 sign-off's shift hold passes (+3.6 ps at FF at
+  worst); on the fifteenth round of run r017 one such register failed it
+  (runs/r017). BRX_ECO_SHIFT_GATES, which ``make eco16`` sets, times them in
+  the ECO; the tree stage's step has no such setting.
