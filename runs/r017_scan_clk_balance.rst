@@ -205,8 +205,28 @@ register behind a lane clock gate therefore has no scan_clk arrival: its
 shift hold is not timed there, and the mean clock arrival from which the
 shift port budgets count leaves those registers out, while sign-off times
 them. That explains why the fifteenth round's SS session saw nothing on
-this path; it has not been checked on the database, whose build folder no
-longer exists on this machine.
+this path. The fifteenth round's database itself could not be read again:
+its build folder no longer exists on this machine.
+
+scripts/study/shift_gates.tcl shows the mechanism on the tree-stage
+database (4_cts.odb) of the rebuild that ``make signoff`` is making from a
+clone of commit 153ec57, at SS with the tree stage's placement estimate, the
+shift constraints read after the estimate::
+
+   test enables held at 0   scanned registers without a scan_clk arrival   paths through s1_term_payload[21]/SI   worst shift hold
+   none (as the flow)       4,840 of 25,322                                 0                                      +20.86 ps
+   all 12 clock gates       0 of 25,322                                     1, +31.54 ps                           +19.30 ps
+
+With the gates held, the path is the one that sign-off failed on the
+fifteenth round: scan_in[13]'s budget counts from u_mpcp2.queue_held_q[4]
+under the core_clk tree (472.9 ps), the register's clock comes through
+u_lane3.u_path_gate at 518.2 ps, and the path is scan_in_buffer_13 alone.
+At the tree stage, before the r017 chains put lane pair B 50 to 75 ps later
+in shift, it has 31.5 ps of hold; after them sign-off read -27.8 ps. Read
+with the constraints before the estimate, the same path reads +42.46 ps,
+because the register that the budgets count from is then chosen on untimed
+wires: the choice of that register moves a budget by about 11 ps, which is
+why the ECO's shift sessions read their parasitics first.
 
 flow/eco_shift.tcl now takes BRX_ECO_SHIFT_GATES: each clock gate's test
 enable is then held at 0 by a case of its own before the shift constraints
