@@ -196,3 +196,13 @@ had whole sign-offs of their own; their figures are in their records.
      - -27.8 at sign-off (shift, SS, one endpoint: scan_in[13] into lane pair B's tree); every other hold item passes
      - 0 router violations
      - DRC 3 of 3 and LVS 7 of 7 at sign-off; scan_clk skew 74.7 ps at SS and 73.5 ps at FF (passes), core_clk insertion 402.7 ps still fails
+   * - `r018 <r018_rebuild.rst>`_
+     - clone of 153ec57 brought forward to 0ad9615; no new database
+     - make signoff from an empty build folder on a new machine, to rebuild r015; stopped in the ECO rounds (see the record), detailed routing killed once for memory and finished with a swap file
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations in detailed routing (1,514,114 um, as r008); make eco to make eco10 and the sign-off not finished

@@ -138,6 +138,10 @@ Open:
   sign-off times it. `make eco16` repairs shift hold again with each gate's test enable held at 0
   in those sessions (BRX_ECO_SHIFT_GATES); it has not been run, since the build folder of r017 is
   gone and `make eco10` to `make eco15` must be rebuilt first.
+- The final database must be rebuilt on this machine: the build folder of r008 to r017 was lost
+  with the machine that held it. Run r018 (`make signoff` from a clean clone) rebuilt synthesis to
+  detailed routing (0 violations, 1,514,114 um of wire, as r008) and was stopped in the ECO
+  rounds; `make eco` to `make eco10`, the sign-off and the rounds of r017 wait for it.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
@@ -227,4 +231,5 @@ build/ is a scratch folder; every result rebuilds from the committed files. Each
 again when the content of its inputs or settings changes (build/flow/stamps/STAGE.sum), not
 their dates, so a checkout laid anew over a kept build folder goes on from its last finished
 stage; a change to a stage's commands in flow/flow.mk needs that stage's stamp removed by hand.
-Detailed routing takes about 47 to 49 GB and needs the machine to itself.
+Detailed routing takes about 47 to 49 GB and needs the machine to itself; on a machine of 49.5 GB
+it was killed for memory once even alone, and finished with a 24 GB swap file added (run r018).
