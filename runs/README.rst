@@ -198,11 +198,11 @@ had whole sign-offs of their own; their figures are in their records.
      - DRC 3 of 3 and LVS 7 of 7 at sign-off; scan_clk skew 74.7 ps at SS and 73.5 ps at FF (passes), core_clk insertion 402.7 ps still fails
    * - `r018 <r018_rebuild.rst>`_
      - clone of 153ec57 brought forward to 0ad9615; no new database
-     - make signoff from an empty build folder on a new machine, to rebuild r015; stopped in the ECO rounds (see the record), detailed routing killed once for memory and finished with a swap file
+     - make signoff from an empty build folder on a new machine, to rebuild r015; stopped after the second ECO round's route (see the record), detailed routing killed once for memory and finished with a swap file
      - not read
      - not read
      - not read
      - not read
      - not read
      - not read
-     - 0 router violations in detailed routing (1,514,114 um, as r008); make eco to make eco10 and the sign-off not finished
+     - 0 router violations in detailed routing (1,514,114 um, as r008) and in the first two ECO rounds (740 and 139 nets touched, as before); make eco3 to make eco10 and the sign-off not rebuilt

@@ -58,9 +58,13 @@ first leaving 5 violations on held nets, whose wires the second pass laid
 again with none; flow/eco_compare.py then read 177,279 signal and clock
 nets, 176,539 exactly as before, 348 rerouted, 392 new, 0 open, 740 touched
 (0.42%), 5 held nets changed, the figures of the round that r015 rests on
-(740 nets, 0.42%, in the README's ECO route row). The second round was
-running when this record was written, and the run stops with the session. The rounds after
-the first, the finishing of each, and the sign-off are not rebuilt.
+(740 nets, 0.42%, in the README's ECO route row). The second round (``make eco2``)
+routed in two passes, the second with no violation, and its compare read
+177,325 nets, 177,186 exactly as before, 93 rerouted, 46 new, 0 open, 139
+touched (0.08%), 7 held nets changed, again the figures of the README's ECO
+route row (139 nets, 0.08%); its finishing report was running when this
+record was written, and the run stops with the session. The rounds from the
+third on and the sign-off are not rebuilt.
 
 SHA-256 of this rebuild's files, so that a later rebuild can be compared
 byte for byte (r016 found the ODB files of the floorplan, placement and tree

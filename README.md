@@ -140,8 +140,8 @@ Open:
   gone and `make eco10` to `make eco15` must be rebuilt first.
 - The final database must be rebuilt on this machine: the build folder of r008 to r017 was lost
   with the machine that held it. Run r018 (`make signoff` from a clean clone) rebuilt synthesis to
-  detailed routing (0 violations, 1,514,114 um of wire, as r008) and was stopped in the ECO
-  rounds; `make eco` to `make eco10`, the sign-off and the rounds of r017 wait for it.
+  detailed routing (0 violations, 1,514,114 um of wire, as r008) and the first two ECO rounds (740
+  and 139 nets touched, as before), and was stopped there; `make eco3` to `make eco10`, the sign-off and the rounds of r017 wait for it.
 - Clock trees after routing (the project's clock report): core_clk insertion is 402.7 ps at SS
   against 350 (latest sink u_mpcp0.queue_data_q[101]); skew passes in every domain at SS and FF
   (core_clk 73.3 / 76.8 ps, lane_clk_b 72.5 / 79.0 ps, 1.0 ps under the limit at FF). The core_clk
