@@ -50,6 +50,10 @@ are timed against the source clock at the pin. Inside the block each source
 may take up to 420 ps through its glitch-free mux to the lane registers. The
 insertion delays that the layout reaches are listed under Clock trees.
 
+Outside a power-up reset, pcs1_clk may stop while neither pair selects it,
+once a switch away from it has completed (step 4 of the rate change procedure
+in the brx block specification).
+
 The codeword ports run on the lane clock of their pair, which is generated
 inside the block from pcs10_clk. The decoder must be clocked from the same
 pcs10_clk, with its clock arriving at its own port registers at the same time
@@ -180,8 +184,9 @@ together for at least 80 ns. The chip then releases them, in any order. Every
 lane comes up disabled at 10G with the default patterns and thresholds. The
 bring-up continues over the ring:
 
-1. Wait for the 256 core cycles of table initialization (TBL_STATUS.busy
-   covers it, a table command waits for it).
+1. Wait for the 256 core cycles of table initialization (an LLID or
+   queue-state table command waits for it, with TBL_STATUS.busy 1 until the
+   command completes).
 2. Write the LLID table entry of every link to be received, including the
    broadcast LLID 0x7FFF (index 0xFF, tag 0x7F) for discovery.
 3. Write any patterns, thresholds, guard and window margin that differ from

@@ -403,6 +403,7 @@ recent).
 
 Any other block type, or an invalid sync header (00 or 11), inside a frame is a
 code violation and marks the frame errored.
+An idle block inside a frame ends it as errored.
 
 The preamble is P0 = start, P1 = 0x55, P2 = 0xD5, P3 = 0x55, P4 = 0x55,
 P5 = LLID[15:8], P6 = LLID[7:0] and P7 = the CRC-8 of the preamble, which is not
@@ -422,7 +423,9 @@ Bits [9:0] of the lane word carry one 10-bit code group per pcs1_clk cycle, bit
 bit offsets of the stream. The code groups are those of IEEE 802.3 Clause 36.
 The idle /I/ is K28.5 D16.2, the start /S/ is K27.7, the terminate /T/ is K29.7
 and the carrier extend /R/ is K23.7. Running disparity is not checked, and an
-invalid code group is a code violation.
+invalid code group is a code violation. Each 6b and 4b sub-block is decoded on
+its own, and a code group is invalid only when a sub-block is in no column of
+the Clause 36 tables.
 
 Synchronization is acquired after 3 commas (K28.5) at one alignment with no
 invalid group between them, and lost after 4 invalid groups within 16. A 1G
@@ -555,6 +558,11 @@ the REPORT did not carry keep their previous values. The REPORTs of the four
 ports are sent round robin, and the REPORTs of one port in order of arrival.
 The order between ports is free.
 
+A REPORT is read in the REPORT MPCPDU layout of IEEE 802.3 (Clauses 64 and 77),
+with the timestamp in bytes 16 to 19 and the first queue set, whose bitmap is
+byte 21 and whose queue values follow from byte 22. Only that queue set is
+merged, and byte 20 is not read.
+
 Each port queues up to four merged REPORTs for the allocator. While the
 allocator holds alc_rpt_ready low, a further REPORT of that port still updates
 the queue-state table but is not sent, and is counted as RPT_DROPS. The
@@ -644,8 +652,9 @@ The node answers every request that it takes with a four-beat response: a
 header with hop count 0, operation 2 (read) or 3 (write) and the request's
 tag, then the address, then the read data or the written data, low half first.
 For a configuration or status register the response header leaves seven ring
-cycles after the request header entered. A counter or table access waits for
-the bridge to the core domain in addition.
+cycles after the request header entered. A TBL_CMD write is answered like a
+register, and the access then runs while TBL_STATUS.busy is 1. A counter read
+waits for the bridge to the core domain in addition.
 
 The ring master keeps at most one request outstanding on the ring. While the
 node sends a response it does not forward, and a request for the node that
@@ -795,7 +804,8 @@ asserted together), so a ring reset alone leaves them as they are.
      - 0
      - [15:0] grant beats that reached a full receiver
 
-The TBL_* registers are reset by the ring reset. Patterns are sent with bit 0
+Bits outside the listed fields read as 0, and writes to them are ignored. The
+TBL_* registers are reset by the ring reset. Patterns are sent with bit 0
 first on the line, and a pattern or threshold is changed only while the lanes
 that use it are disabled. The rate of a pair is changed only while both of its
 lanes are disabled, by the procedure in the brx block specification. GUARD and
@@ -823,7 +833,8 @@ another time can give one grant bounds made of old and new bits.
    * - 3
      - ERRORED
      - frames with an error flag, shorter than 64 or longer than 1522 bytes,
-       MPCP frames other than 64 bytes, or frames cut by the next START or
+       MPCP frames other than 64 bytes, except a REPORT longer than 64 bytes,
+       which is judged on its first 64, or frames cut by the next START or
        BURST entry
    * - 4
      - STORE_DROPS
@@ -849,6 +860,10 @@ another time can give one grant bounds made of old and new bits.
    * - 11
      - RPT_DROPS
      - merged REPORTs not sent because the port's REPORT queue was full
+
+A REPORT is counted once, by its verdict at byte 64 (REPORTS, CRC_ERRORS or
+LLID_MISSES), or as ERRORED when it ends, is cut or has an error before that
+byte. An error, a cut or further bytes after its first 64 bytes add no count.
 
 Table access
 ------------
@@ -881,7 +896,8 @@ are initialized after a core reset.
    * - Grant schedule (2)
      - slot 0 to 127 of the circular schedule
      - TBL_DATA0 and TBL_DATA1 in the grant format, the last grant written to
-       the slot
+       the slot. After a core reset the first grant that the schedule takes
+       goes to slot 0, and each later one to the next slot, modulo 128.
 
 A lookup hits when the entry at LLID[7:0] is valid and its tag equals
 LLID[14:8], and a frame is accepted only on a hit. This includes the broadcast

@@ -408,6 +408,14 @@ as many at 15. When a burst's SP is already running as the search
 restarts after the previous burst, add 4 repetitions for the 8 uncounted lane
 cycles.
 
+Before the BD the locked phase is kept, and a hit at another phase is ignored.
+The search restarts after 64 blocks without an SP hit at the locked phase. In a
+burst, block lock is lost when 16 of the last 64 blocks have an invalid sync
+header (00 or 11). Blocks 27 to 30 of every codeword, counting its first block
+as 0, are the parity of a full codeword and count as valid whatever their
+headers. The parity blocks of the shortened last codeword are counted where
+they lie before block 27, because the aligner does not know the burst length.
+
 Line-to-core FIFO
 =================
 
