@@ -19,17 +19,17 @@ commit 199014a; runs/r015_clock_tail.rst records both.
 Verdict
 =======
 
-The block is signed off by the sign-off command, and the project's own
-clock report still fails on two listed figures (below). The whole sign-off
-of r015 gives::
+The block is not signed off. A design is signed off when its whole sign-off
+gives SIGNOFF PASS and the project's own checks pass, and the project's clock
+report fails on two figures: core_clk insertion, 402.7 ps at SS against 350,
+and scan_clk skew in shift, 226.9 ps at SS against 80 (listed below, and in
+signoff/pending as the project's row). Every functional domain's skew passes
+at SS and FF. The whole sign-off of r015 by the sign-off command gives::
 
    SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Setup passes with +9.0 ps at SS, hold in every mode and corner (+3.6 ps in
-shift at FF the smallest), and every other check passes. The project's own
-clock report fails on core_clk insertion and on scan_clk skew in shift
-(listed below, and in signoff/pending as the project's row); every
-functional domain's skew passes at SS and FF.
+shift at FF the smallest), and every other check of the command passes.
 
 ``make signoff`` from a clean checkout (a clone of commit 4920ca6 into an
 empty build folder, continued to 4e6c3de with no flow stage input changed,
@@ -78,7 +78,7 @@ GDS). Views are build outputs and are not committed.
 
    * - View
      - Files
-   * - GDS, with the fill it was signed off with
+   * - GDS, with the fill that the sign-off read
      - brx.gds
    * - Abstract: pins by side and layer, M1 to M6 obstructed, the M7
        reserve bands open

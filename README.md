@@ -8,8 +8,9 @@ consumed and their queue state goes to the grant allocator; a checker per port t
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
 and about 157,000 synthesized cells (the planned size is corrected to about 155,000 at
-CORR_OFFSETS = 8). The block is signed off: the whole sign-off of the final database gives **SIGNOFF PASS** (`SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
-from a checkout of commit 199014a, run r015). The project's own clock report still fails on two
+CORR_OFFSETS = 8). The block is **not signed off**: the whole sign-off of the final database gives
+**SIGNOFF PASS** from the sign-off command (`SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
+from a checkout of commit 199014a, run r015), but the project's own clock report fails on two
 figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350), and scan_clk
 skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
 commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
