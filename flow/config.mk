@@ -60,6 +60,7 @@ export PLACE_DENSITY = 0.58
 # the repair stages after it finished in 12 minutes and left -4 ps at SS.
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export PRE_RESIZE_TCL = $(BRX_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW)/post_place.tcl
 
 # clock tree

@@ -69,7 +69,7 @@ $(FLOW_STAMPS)/synth.sum: $(RTL) $(FLOW_SDC) flow/config.mk flow/synth_registers
 $(FLOW_STAMPS)/synth.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
 $(FLOW_STAMPS)/floorplan.sum: $(FLOORPLAN_SCRIPTS)
 $(FLOW_STAMPS)/floorplan.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
-$(FLOW_STAMPS)/place.sum: flow/post_place.tcl flow/layer_rc.tcl flow/place_report.tcl flow/layout_image.tcl
+$(FLOW_STAMPS)/place.sum: flow/pre_resize.tcl flow/post_place.tcl flow/layer_rc.tcl flow/place_report.tcl flow/layout_image.tcl
 $(FLOW_STAMPS)/place.sum: SUM_SETTINGS = $(DONT_USE_EARLY)
 $(FLOW_STAMPS)/cts.sum: $(CTS_SCRIPTS)
 $(FLOW_STAMPS)/cts.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
