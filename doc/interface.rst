@@ -401,8 +401,9 @@ recent).
    * - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
      - terminate with 0 to 7 data bytes in payload bytes 1 to k
 
-Any other block type, or an invalid sync header (00 or 11), inside a frame is a
-code violation and marks the frame errored.
+A start block inside a frame ends that frame as errored and starts the next
+frame. Any other block type, or an invalid sync header (00 or 11), inside a
+frame is a code violation and marks the frame errored.
 
 The preamble is P0 = start, P1 = 0x55, P2 = 0xD5, P3 = 0x55, P4 = 0x55,
 P5 = LLID[15:8], P6 = LLID[7:0] and P7 = the CRC-8 of the preamble, which is not

@@ -454,12 +454,15 @@ The write side is reset by the pair reset and the read side by the core reset.
 A reset of either side starts a four-phase handshake through two-flop
 synchronizers:
 
-1. The side in reset clears its pointers and raises its flush request, which it
-   holds until its reset has been released and the acknowledge has arrived.
+1. The side in reset raises its flush request, which it holds until its reset
+   has been released and the acknowledge has arrived. Its pointers keep their
+   values until the acknowledge has arrived, because the pointers and the
+   request cross in separate synchronizers and only the acknowledge shows that
+   the other side is blocked.
 2. The other side sees the request, clears its own pointers, and raises its
    acknowledge one cycle later.
-3. The first side sees the acknowledge and, once out of reset, drops the
-   request, and resumes.
+3. The first side sees the acknowledge and clears its pointers. One cycle
+   later, once out of reset, it drops the request and resumes.
 4. The other side sees the request fall, drops the acknowledge, and resumes.
 
 While a side takes part in the handshake it is blocked. A blocked write side
@@ -472,8 +475,9 @@ its own cycles after the request falls.
   within the 80 ns minimum. The lane accepts entries again at most 4 lane cycles
   after the release (32 ns at 1G) and the core reads 4 ns after that.
 - After a core reset the acknowledge arrives at most 32 ns + 3 ns after the
-  assertion at 1G (15.4 ns at 10G). The core resumes once it has arrived and the
-  core is out of reset, and the lane at most 4 lane cycles later, 32 ns at 1G.
+  assertion at 1G (15.4 ns at 10G). The core resumes one cycle after it has
+  arrived, once out of reset, and the lane at most 4 lane cycles later, 32 ns
+  at 1G.
   Both fall inside the 256 cycles of table initialization, during which the
   core does not read the FIFO.
 

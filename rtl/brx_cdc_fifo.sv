@@ -20,6 +20,7 @@ module brx_cdc_fifo (
   logic [6:0]  rd_ptr_wside;
   logic        wr_flush_req;
   logic        wr_flush_ack;
+  logic        wr_clear;
   logic        wr_cleared;
   logic        wr_block;
   logic        wr_room;
@@ -36,6 +37,7 @@ module brx_cdc_fifo (
   logic [6:0]  wr_gray_rsync;
   logic        rd_flush_req;
   logic        rd_flush_ack;
+  logic        rd_clear;
   logic        rd_cleared;
   logic        rd_block;
   logic        wr_flush_req_rsync;
@@ -114,18 +116,22 @@ module brx_cdc_fifo (
   // write side flush handshake
   assign wr_block = wr_rst || wr_flush_req || wr_flush_ack || rd_flush_req_wsync;
 
+  // The pointers are cleared only once the read side is blocked, when it has acknowledged
+  // the request or while its own request is seen, because a pointer jump and the request
+  // cross in separate synchronizers with nothing to bound the skew between them.
+  assign wr_clear = rd_flush_req_wsync || (wr_flush_req && rd_flush_ack_wsync);
+
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_flush_req <= 1'b1;
-    end else if (rd_flush_ack_wsync) begin
+    end else if (rd_flush_ack_wsync && wr_cleared) begin
       wr_flush_req <= 1'b0;
     end
   end
 
-  // the acknowledge follows the pointer clear by one cycle, so the zero
-  // pointer reaches the read side no later than the acknowledge
+  // the acknowledge and the fall of the request follow the pointer clear by a cycle or more
   always_ff @(posedge wr_clk) begin
-    wr_cleared <= wr_block;
+    wr_cleared <= wr_clear;
     wr_flush_ack <= rd_flush_req_wsync && wr_cleared;
   end
 
@@ -136,10 +142,12 @@ module brx_cdc_fifo (
   assign wr_used_next = wr_ptr_next - rd_ptr_wside;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_block) begin
+    if (wr_clear) begin
       wr_ptr <= 7'd0;
       wr_gray <= 7'd0;
       rd_ptr_wside <= 7'd0;
+      wr_room <= 1'b0;
+    end else if (wr_block) begin
       wr_room <= 1'b0;
     end else begin
       wr_ptr <= wr_ptr_next;
@@ -152,16 +160,19 @@ module brx_cdc_fifo (
   // read side flush handshake
   assign rd_block = rd_rst || rd_flush_req || rd_flush_ack || wr_flush_req_rsync;
 
+  // cleared once the write side is blocked, as on the write side
+  assign rd_clear = wr_flush_req_rsync || (rd_flush_req && wr_flush_ack_rsync);
+
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       rd_flush_req <= 1'b1;
-    end else if (wr_flush_ack_rsync) begin
+    end else if (wr_flush_ack_rsync && rd_cleared) begin
       rd_flush_req <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    rd_cleared <= rd_block;
+    rd_cleared <= rd_clear;
     rd_flush_ack <= wr_flush_req_rsync && rd_cleared;
   end
 
@@ -174,7 +185,7 @@ module brx_cdc_fifo (
   assign rd_issue = !rd_block && rd_nonempty && (!rd_full_pipe || rd_pop_ok);
 
   always_ff @(posedge rd_clk) begin
-    if (rd_block) begin
+    if (rd_clear) begin
       rd_ptr <= 7'd0;
       rd_gray <= 7'd0;
     end else if (rd_issue) begin

@@ -172,8 +172,8 @@ module brx_rx66
   logic closing;
 
   assign decode = s1_block && s1_primed;
-  assign open_start0 = decode && !in_frame && !after_start4 && s1_control && s1_start0;
-  assign open_start4 = decode && !in_frame && !after_start4 && s1_control && s1_start4;
+  assign open_start0 = decode && !after_start4 && s1_control && s1_start0;
+  assign open_start4 = decode && !after_start4 && s1_control && s1_start4;
   assign second_data = decode && after_start4 && s1_data;
   assign second_bad = after_start4 && ((decode && !s1_data) || s1_end);
   assign frame_data = decode && in_frame && s1_data;
@@ -237,6 +237,7 @@ module brx_rx66
   logic [63:0] part_word;
   logic merge_end;
   logic [63:0] last_data;
+  logic end_first;
 
   assign room = (QUEUE_DEPTH - count + 4'(pop)) >= ROOM_ENTRIES;
   assign want_start = open_start0 || second_data || second_bad;
@@ -266,6 +267,9 @@ module brx_rx66
   assign merge_end = part_ok && end_ok;
   assign last_data = {1'b1, 2'b00, end_data[4:0], leftover};
 
+  // a start block inside a frame writes that frame's end entry ahead of the new start entry
+  assign end_first = in_frame && open_start0 && end_ok;
+
   // up to two entries a cycle, in frame order
   logic entry0_valid;
   logic [1:0] entry0_tag;
@@ -278,7 +282,9 @@ module brx_rx66
     entry0_valid = 1'b1;
     entry0_tag = TAG_END;
     entry0_data = end_data;
-    if (start_ok) begin
+    if (end_first) begin
+      entry0_data = merge_end ? last_data : end_data;
+    end else if (start_ok) begin
       entry0_tag = TAG_START;
       entry0_data = start_data;
     end else if (full_ok) begin
@@ -297,7 +303,11 @@ module brx_rx66
   always_comb begin
     entry1_tag = TAG_END;
     entry1_data = end_data;
-    if (start_ok) begin
+    if (end_first) begin
+      entry1_valid = start_ok;
+      entry1_tag = TAG_START;
+      entry1_data = start_data;
+    end else if (start_ok) begin
       entry1_valid = end_ok;
     end else if (full_ok) begin
       entry1_valid = part_ok || end_ok;
@@ -331,9 +341,12 @@ module brx_rx66
         pending <= 3'd0;
         held <= 56'd0;
       end else if (open_start4) begin
+        in_frame <= 1'b0;
         after_start4 <= 1'b1;
         frame_error <= s1_fail;
         frame_bytes <= 11'd0;
+        pending <= 3'd0;
+        held <= 56'd0;
       end else if (second_data) begin
         after_start4 <= 1'b0;
         in_frame <= 1'b1;
