@@ -795,7 +795,8 @@ asserted together), so a ring reset alone leaves them as they are.
      - 0
      - [15:0] grant beats that reached a full receiver
 
-The TBL_* registers are reset by the ring reset. Patterns are sent with bit 0
+TBL_CMD and TBL_STATUS.error are reset by the ring reset, and TBL_DATA0 to
+TBL_DATA3 only by the power-up reset. Patterns are sent with bit 0
 first on the line, and a pattern or threshold is changed only while the lanes
 that use it are disabled. The rate of a pair is changed only while both of its
 lanes are disabled, by the procedure in the brx block specification. GUARD and
@@ -936,7 +937,8 @@ Ordering and conflicts
    * - A ring reset during a table or counter access
      - The core completes the access in flight, so a table write still takes
        effect, and its result is discarded. TBL_STATUS.busy stays 1 until the
-       core has completed it.
+       core has completed it, so a TBL_CMD written meanwhile is not started and
+       sets TBL_STATUS.error, and a counter read waits.
    * - A ring access to a counter or table during a core reset
      - The access completes at once, a read returning 0 and a write being
        lost.

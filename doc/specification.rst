@@ -727,11 +727,11 @@ they keep their ports closed until they have completed.
        flight ends on the ring side. 3 of 20 cycles are needed.
    * - ring_rst_n
      - 20 ns
-     - 4 ring_clk cycles. Every ring register is reset by the second edge.
-       While the ring is in reset the request toggle of the bridge follows the
-       acknowledge that comes back through a two-flop synchronizer, 3 cycles,
-       so that an access completed by the core during the reset leaves the
-       toggles equal. 3 of 4 cycles are needed.
+     - 4 ring_clk cycles. Every ring register that the reset clears is
+       cleared by the second edge. The request toggle and command fields of
+       the bridge are kept, so an access in flight needs no part of the reset.
+       At power-up the request toggle is cleared, and the core reset returns it
+       as the acknowledge. 2 of 4 cycles are needed.
    * - lane_a_rst_n, lane_b_rst_n
      - 80 ns
      - 10 pcs1_clk cycles (25 pcs10_clk cycles). With the lane clock running,
@@ -779,16 +779,18 @@ Ring reset alone
 
 The ring node returns to its reset state. Every configuration register keeps its
 value, because the configuration is reset only at power-up, so a ring reset
-never changes a lane or switches a mux under traffic. TBL_DATA0 to TBL_DATA3,
-TBL_CMD and TBL_STATUS.error are cleared. A packet passing through the node is
-lost and ring_out_valid is low. After the release the node waits for one idle
-ring cycle before it takes a header, so it never starts inside a packet.
+never changes a lane or switches a mux under traffic. TBL_CMD and
+TBL_STATUS.error are cleared. A packet passing through the node is lost and
+ring_out_valid is low. After the release the node waits for one idle ring cycle
+before it takes a header, so it never starts inside a packet.
 
-A table or counter access that the core has already started completes there,
-so a table write still takes effect, and its result is discarded on the ring
-side. If the core completes it after the ring reset has ended, the bridge runs
-one more counter read whose result is also discarded, and TBL_STATUS.busy is 1
-until then.
+The bridge keeps its request toggle, its command fields and TBL_DATA0 to
+TBL_DATA3, so a table or counter access already passed to the bridge runs to
+completion in the core. A table write still takes effect, and the result is
+discarded on the ring side. TBL_STATUS.busy is 1 until the acknowledge of that
+access has returned, so a TBL_CMD written meanwhile is refused with
+TBL_STATUS.error set, and a counter read waits. A core reset at the same time
+ends the access at once, as in a core reset alone.
 
 Pair reset alone
 ----------------

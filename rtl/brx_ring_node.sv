@@ -257,9 +257,14 @@ module brx_ring_node
   logic [127:0] br_rdata;
   logic         bridge_free;
   logic         bridge_done;
+  logic         power_up;
 
   assign bridge_free = pending == PEND_NONE && br_ack == br_req;
   assign bridge_done = pending != PEND_NONE && br_ack == br_req;
+
+  // The power-up reset is taken as cfg_rst together with rst, because cfg_rst outlasts the
+  // ring reset while the lane resets are held, and the request sequencing already runs then.
+  assign power_up = rst && cfg_rst;
 
   assign cmd_write = state == ST_EXECUTE && req_write && req_addr == ADDR_TBL_CMD;
   assign cmd_valid = req_wdata[1:0] != 2'd3 && !(req_wdata[1:0] == 2'd2 && req_wdata[31]);
@@ -271,16 +276,19 @@ module brx_ring_node
     .q   (br_ack)
   );
 
-  // A ring reset leaves a request in the core half, so the request toggle is parked on the
-  // returning acknowledge to avoid launching a stale transfer.
+  // A ring reset alone clears pending but keeps the request toggle and the command fields,
+  // because the core may still be working on the last request. Busy then holds until its
+  // acknowledge returns, and the result is dropped.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      br_req <= br_ack;
+    if (power_up) begin
+      br_req <= 1'b0;
       br_table <= 1'b0;
       br_write <= 1'b0;
       br_sel <= '0;
       br_port <= '0;
       br_index <= '0;
+      pending <= PEND_NONE;
+    end else if (rst) begin
       pending <= PEND_NONE;
     end else begin
       if (state == ST_COUNTER_LAUNCH && bridge_free) begin
@@ -304,11 +312,18 @@ module brx_ring_node
   end
 
   // table registers
+  // TBL_DATA carries the write data of that request, so a ring reset alone keeps it too.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (power_up) begin
       for (int i = 0; i < 4; i++) begin
         tbl_data[i] <= '0;
       end
+      tbl_table <= '0;
+      tbl_port <= '0;
+      tbl_index <= '0;
+      tbl_write <= 1'b0;
+      tbl_error <= 1'b0;
+    end else if (rst) begin
       tbl_table <= '0;
       tbl_port <= '0;
       tbl_index <= '0;

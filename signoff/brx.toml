@@ -97,7 +97,7 @@ scheme = "qualified"
 from = ["u_ring.br_table", "u_ring.br_write", "u_ring.br_sel", "u_ring.br_port", "u_ring.br_index", "u_ring.tbl_data"]
 to = ["u_ring.u_bridge.state", "u_ring.u_bridge.sched", "u_ring.u_bridge.port_select", "u_ring.u_bridge.counter_select", "u_ring.u_bridge.mpcp_tbl_write", "u_ring.u_bridge.mpcp_tbl_sel", "u_ring.u_bridge.mpcp_tbl_index", "u_ring.u_bridge.mpcp_tbl_wdata"]
 gated_by = ["u_ring.br_req"]
-reason = "the command fields and TBL_DATA words are held from before the request toggle until the acknowledge returns, because TBL_CMD and TBL_DATA writes are not taken while TBL_STATUS.busy is 1, and the core takes them only when its synchronized request differs from its acknowledge (the brx interface specification, section Table access)"
+reason = "the command fields and TBL_DATA words are held from before the request toggle until the acknowledge returns, because TBL_STATUS.busy is 1 while the toggle differs from the synchronized acknowledge, TBL_CMD and TBL_DATA writes are not taken while busy is 1, and a ring reset alone clears neither the toggle nor these fields. The core takes them only when its synchronized request differs from its acknowledge (the brx interface specification, section Table access; the brx block specification, section Ring reset alone)"
 
 [[crossing]]
 scheme = "qualified"
