@@ -588,29 +588,49 @@ time.
    * - [63:57]
      - reserved, written as 0
 
-The checker of a port compares the MPCP time of every burst start with the head
-grant of its schedule:
+The checker of a port times every burst start against the grants of its
+schedule, taken in order. The first grant is the head grant, and the grant after
+it is the next grant. A burst start at time t is handled as follows:
 
-- A burst start at time t is classified against the head grant when one exists
-  and t < start + length. It is early if t < start - cfg_guard, late if
-  t > start + cfg_guard, and on time otherwise. The grant is then removed from
-  the schedule and becomes the current grant.
-- A burst start with no such head grant is counted as unexpected.
-- A head grant whose start + length passes with no burst is removed and counted
-  as missing.
-- When start + length + cfg_win_margin of the current grant passes, the lane
-  ends a burst that is still in progress.
+- Every head grant with start + length <= t is removed and counted as missing.
+- The head grant is also removed and counted as missing when t > start +
+  cfg_guard of the head grant and the next grant has start - cfg_guard <= t <=
+  start + cfg_guard, so that a burst start within the guard of a grant's start
+  is timed against that grant. The next grant then becomes the head grant.
+  These two steps are repeated until neither applies.
+- The burst start is then timed against the head grant. It is early if t <
+  start - cfg_guard, late if t > start + cfg_guard, and on time otherwise. The
+  grant is removed from the schedule and becomes the current grant, and the
+  burst is timed against it.
+- A burst start that finds no head grant is counted as unexpected and is timed
+  against no grant.
+
+A head grant whose start + length passes with no burst is removed and counted as
+missing. Its end is judged against t while the start of a burst is known and not
+yet timed, and against mpcp_time otherwise, so a grant is never counted as
+missing before a burst that started inside it is timed. The outcome therefore
+does not depend on the delay from the delimiter to the checker or on the phase
+of mpcp_time. A delimiter time whose BURST entry has not been read within 128
+TQ, as after a pair reset, no longer holds back the removal. A burst start is
+timed only once the next grant is in the checker
+or the schedule holds no further grant, so every grant that reached alc_gnt_*
+at least 1 TQ before MPCP time start - cfg_guard takes part.
+
+When start + length + cfg_win_margin of the current grant passes, the window end
+is sent to the lane. At 10G it ends the burst that was timed against that grant
+if the burst is still in progress, and no other burst. A burst timed against no
+grant is therefore not ended by any window end. It ends on its EBD or on loss of
+block lock. At 1G a window end ends no burst, and a 1G burst ends as given in
+section Line format at 1G. Window ends of one port leave the checker at least 32
+core cycles apart, so one can be sent up to 32 ns after its window has passed.
 
 Times are compared modulo 2^32, as the sign of their 32-bit difference, so they
 wrap freely as long as the times compared lie within 2^31 TQ of each other. The
 burst start time t is bd_time, the MPCP time that ingress latches for the
-burst's delimiter (see Receive time and RTT in the brx block specification). A
-burst start is classified before a head grant that expires in the same cycle is
-counted as missing. A burst that starts after the head grant's start + length
-is unexpected, and the head grant is then counted as missing. The schedule
-holds 128 grants, and the head grant is held in flops besides. A grant is
-written to the schedule only in a cycle in which the schedule neither
-prefetches its head nor serves a ring read.
+burst's delimiter (see Receive time and RTT in the brx block specification). The
+schedule holds 128 grants, and the head and next grants are held in flops
+besides. A grant is written to the schedule only in a cycle in which the
+schedule neither prefetches a grant nor serves a ring read.
 
 Register ring
 =============

@@ -109,7 +109,10 @@ when code-group synchronization is acquired and ends on loss of synchronization
 or after cfg_idle_run consecutive idle code groups. The checker times the first
 start character of the burst. After a code violation, or once a frame has passed
 1522 bytes, the lane writes no more data words of that frame, only its END entry
-with the error bit set, as at 10G.
+with the error bit set, as at 10G. A partial last word is an ordinary DATA entry
+at 1G, so ingress takes the verdict of a 1G REPORT at the entry after its eighth
+DATA word, and only when that entry is a DATA entry or an END entry without the
+runt bit.
 
 Core path
 ---------
@@ -333,7 +336,8 @@ registered copy of mpcp_time in ingress.
   the BURST entry, also when the entry has waited behind the previous burst.
 - At 1G the BURST entry never waits, and ingress latches bd_time when it pops
   the entry. Ingress reads the FIFO at full rate except during table
-  initialization.
+  initialization and while a BURST entry waits for the checker to finish
+  timing the burst before it.
 
 In both cases bd_time has a fixed latency from the delimiter at the pins. During
 table initialization, while the FIFO is not read, a 10G BURST entry that is
@@ -423,9 +427,9 @@ tag column is kept in flops beside the register file.
      - Data
    * - 11
      - BURST
-     - [0] rate (1 = 1G). Written at the BD (10G) or the first /S/ of a burst
-       (1G), or at 10G after the last entry of the previous burst when that
-       comes later.
+     - [0] rate (1 = 1G), [3:1] burst tag (10G). Written at the BD (10G) or
+       the first /S/ of a burst (1G), or at 10G after the last entry of the
+       previous burst when that comes later.
    * - 01
      - START
      - [14:0] LLID[14:0], [35:16] offset in TQ, [38] rate

@@ -255,6 +255,7 @@ module brx
   logic        cw_in_fail [4];
   logic        cw_in_end [4];
   logic        window_end_toggle [4];
+  logic [BURST_TAG_BITS-1:0] window_end_tag [4];
   logic        fifo_wr_valid [4];
   logic [1:0]  fifo_wr_tag [4];
   logic [63:0] fifo_wr_data [4];
@@ -290,6 +291,7 @@ module brx
     .cw_in_fail        (cw_in_fail[0]),
     .cw_in_end         (cw_in_end[0]),
     .window_end_toggle (window_end_toggle[0]),
+    .window_end_tag    (window_end_tag[0]),
     .fifo_wr_valid     (fifo_wr_valid[0]),
     .fifo_wr_tag       (fifo_wr_tag[0]),
     .fifo_wr_data      (fifo_wr_data[0]),
@@ -326,6 +328,7 @@ module brx
     .cw_in_fail        (cw_in_fail[1]),
     .cw_in_end         (cw_in_end[1]),
     .window_end_toggle (window_end_toggle[1]),
+    .window_end_tag    (window_end_tag[1]),
     .fifo_wr_valid     (fifo_wr_valid[1]),
     .fifo_wr_tag       (fifo_wr_tag[1]),
     .fifo_wr_data      (fifo_wr_data[1]),
@@ -362,6 +365,7 @@ module brx
     .cw_in_fail        (cw_in_fail[2]),
     .cw_in_end         (cw_in_end[2]),
     .window_end_toggle (window_end_toggle[2]),
+    .window_end_tag    (window_end_tag[2]),
     .fifo_wr_valid     (fifo_wr_valid[2]),
     .fifo_wr_tag       (fifo_wr_tag[2]),
     .fifo_wr_data      (fifo_wr_data[2]),
@@ -398,6 +402,7 @@ module brx
     .cw_in_fail        (cw_in_fail[3]),
     .cw_in_end         (cw_in_end[3]),
     .window_end_toggle (window_end_toggle[3]),
+    .window_end_tag    (window_end_tag[3]),
     .fifo_wr_valid     (fifo_wr_valid[3]),
     .fifo_wr_tag       (fifo_wr_tag[3]),
     .fifo_wr_data      (fifo_wr_data[3]),
@@ -567,6 +572,10 @@ module brx
   logic         st_drop [4];
   logic         burst_evt [4];
   logic [31:0]  bd_time [4];
+  logic [BURST_TAG_BITS-1:0] burst_tag [4];
+  logic         bd_pending [4];
+  logic [31:0]  bd_next [4];
+  logic         event_busy [4];
   logic [NUM_COUNTERS*16-1:0] counters;
 
   brx_ingress u_ingress0 (
@@ -601,6 +610,10 @@ module brx
     .st_drop         (st_drop[0]),
     .burst_evt       (burst_evt[0]),
     .bd_time         (bd_time[0]),
+    .burst_tag       (burst_tag[0]),
+    .bd_pending      (bd_pending[0]),
+    .bd_next         (bd_next[0]),
+    .burst_hold      (event_busy[0]),
     .cnt_frames_ok      (counters[16*(PORT_COUNTERS*0+CNT_FRAMES_OK) +: 16]),
     .cnt_crc_errors     (counters[16*(PORT_COUNTERS*0+CNT_CRC_ERRORS) +: 16]),
     .cnt_llid_misses    (counters[16*(PORT_COUNTERS*0+CNT_LLID_MISSES) +: 16]),
@@ -641,6 +654,10 @@ module brx
     .st_drop         (st_drop[1]),
     .burst_evt       (burst_evt[1]),
     .bd_time         (bd_time[1]),
+    .burst_tag       (burst_tag[1]),
+    .bd_pending      (bd_pending[1]),
+    .bd_next         (bd_next[1]),
+    .burst_hold      (event_busy[1]),
     .cnt_frames_ok      (counters[16*(PORT_COUNTERS*1+CNT_FRAMES_OK) +: 16]),
     .cnt_crc_errors     (counters[16*(PORT_COUNTERS*1+CNT_CRC_ERRORS) +: 16]),
     .cnt_llid_misses    (counters[16*(PORT_COUNTERS*1+CNT_LLID_MISSES) +: 16]),
@@ -681,6 +698,10 @@ module brx
     .st_drop         (st_drop[2]),
     .burst_evt       (burst_evt[2]),
     .bd_time         (bd_time[2]),
+    .burst_tag       (burst_tag[2]),
+    .bd_pending      (bd_pending[2]),
+    .bd_next         (bd_next[2]),
+    .burst_hold      (event_busy[2]),
     .cnt_frames_ok      (counters[16*(PORT_COUNTERS*2+CNT_FRAMES_OK) +: 16]),
     .cnt_crc_errors     (counters[16*(PORT_COUNTERS*2+CNT_CRC_ERRORS) +: 16]),
     .cnt_llid_misses    (counters[16*(PORT_COUNTERS*2+CNT_LLID_MISSES) +: 16]),
@@ -721,6 +742,10 @@ module brx
     .st_drop         (st_drop[3]),
     .burst_evt       (burst_evt[3]),
     .bd_time         (bd_time[3]),
+    .burst_tag       (burst_tag[3]),
+    .bd_pending      (bd_pending[3]),
+    .bd_next         (bd_next[3]),
+    .burst_hold      (event_busy[3]),
     .cnt_frames_ok      (counters[16*(PORT_COUNTERS*3+CNT_FRAMES_OK) +: 16]),
     .cnt_crc_errors     (counters[16*(PORT_COUNTERS*3+CNT_CRC_ERRORS) +: 16]),
     .cnt_llid_misses    (counters[16*(PORT_COUNTERS*3+CNT_LLID_MISSES) +: 16]),
@@ -1000,6 +1025,10 @@ module brx
     .rst               (core_rst),
     .burst_evt         (burst_evt[0]),
     .bd_time           (bd_time[0]),
+    .burst_tag         (burst_tag[0]),
+    .bd_pending        (bd_pending[0]),
+    .bd_next           (bd_next[0]),
+    .event_busy        (event_busy[0]),
     .mpcp_time         (mpcp_time_q),
     .cfg_guard         (cfg_guard),
     .cfg_win_margin    (cfg_win_margin),
@@ -1007,6 +1036,7 @@ module brx
     .gnt_ready         (gnt_ready[0]),
     .gnt_data          (gnt_data[64*0 +: 64]),
     .window_end_toggle (window_end_toggle[0]),
+    .window_end_tag    (window_end_tag[0]),
     .tbl_req           (sched_tbl_req[0]),
     .tbl_index         (sched_tbl_index),
     .tbl_ack           (sched_tbl_ack[0]),
@@ -1023,6 +1053,10 @@ module brx
     .rst               (core_rst),
     .burst_evt         (burst_evt[1]),
     .bd_time           (bd_time[1]),
+    .burst_tag         (burst_tag[1]),
+    .bd_pending        (bd_pending[1]),
+    .bd_next           (bd_next[1]),
+    .event_busy        (event_busy[1]),
     .mpcp_time         (mpcp_time_q),
     .cfg_guard         (cfg_guard),
     .cfg_win_margin    (cfg_win_margin),
@@ -1030,6 +1064,7 @@ module brx
     .gnt_ready         (gnt_ready[1]),
     .gnt_data          (gnt_data[64*1 +: 64]),
     .window_end_toggle (window_end_toggle[1]),
+    .window_end_tag    (window_end_tag[1]),
     .tbl_req           (sched_tbl_req[1]),
     .tbl_index         (sched_tbl_index),
     .tbl_ack           (sched_tbl_ack[1]),
@@ -1046,6 +1081,10 @@ module brx
     .rst               (core_rst),
     .burst_evt         (burst_evt[2]),
     .bd_time           (bd_time[2]),
+    .burst_tag         (burst_tag[2]),
+    .bd_pending        (bd_pending[2]),
+    .bd_next           (bd_next[2]),
+    .event_busy        (event_busy[2]),
     .mpcp_time         (mpcp_time_q),
     .cfg_guard         (cfg_guard),
     .cfg_win_margin    (cfg_win_margin),
@@ -1053,6 +1092,7 @@ module brx
     .gnt_ready         (gnt_ready[2]),
     .gnt_data          (gnt_data[64*2 +: 64]),
     .window_end_toggle (window_end_toggle[2]),
+    .window_end_tag    (window_end_tag[2]),
     .tbl_req           (sched_tbl_req[2]),
     .tbl_index         (sched_tbl_index),
     .tbl_ack           (sched_tbl_ack[2]),
@@ -1069,6 +1109,10 @@ module brx
     .rst               (core_rst),
     .burst_evt         (burst_evt[3]),
     .bd_time           (bd_time[3]),
+    .burst_tag         (burst_tag[3]),
+    .bd_pending        (bd_pending[3]),
+    .bd_next           (bd_next[3]),
+    .event_busy        (event_busy[3]),
     .mpcp_time         (mpcp_time_q),
     .cfg_guard         (cfg_guard),
     .cfg_win_margin    (cfg_win_margin),
@@ -1076,6 +1120,7 @@ module brx
     .gnt_ready         (gnt_ready[3]),
     .gnt_data          (gnt_data[64*3 +: 64]),
     .window_end_toggle (window_end_toggle[3]),
+    .window_end_tag    (window_end_tag[3]),
     .tbl_req           (sched_tbl_req[3]),
     .tbl_index         (sched_tbl_index),
     .tbl_ack           (sched_tbl_ack[3]),

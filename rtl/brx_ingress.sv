@@ -7,6 +7,7 @@ module brx_ingress
   import brx_pkg::OPCODE_REPORT;
   import brx_pkg::CRC32_POLY;
   import brx_pkg::CRC32_RESIDUE;
+  import brx_pkg::BURST_TAG_BITS;
 (
   input  logic         clk,
   input  logic         rst,
@@ -44,6 +45,10 @@ module brx_ingress
 
   output logic         burst_evt,
   output logic [31:0]  bd_time,
+  output logic [BURST_TAG_BITS-1:0] burst_tag,
+  output logic         bd_pending,
+  output logic [31:0]  bd_next,
+  input  logic         burst_hold,
 
   output logic [15:0]  cnt_frames_ok,
   output logic [15:0]  cnt_crc_errors,
@@ -75,6 +80,7 @@ module brx_ingress
 
   localparam logic [7:0] WORDS_MPCP = 8'd8;
   localparam logic [7:0] WORDS_MAX  = 8'd191;
+  localparam logic [31:0] BD_WAIT_LIMIT = 32'd128;
 
   // end entry split
   // An END entry with bit 63 set carries the partial last word in [55:0] and the end fields in
@@ -109,7 +115,8 @@ module brx_ingress
   logic pop_data;
   logic pop_end;
 
-  assign pop = entry_valid & ~init_busy;
+  // a BURST entry waits while the checker still times the burst before it
+  assign pop = entry_valid & ~init_busy & ~((entry_tag == TAG_BURST) & (burst_evt | burst_hold));
   assign rd_pop = pop & ~split_q;
   assign pop_burst = pop & (entry_tag == TAG_BURST);
   assign pop_start = pop & (entry_tag == TAG_START);
@@ -132,6 +139,7 @@ module brx_ingress
 
   // frame state
   logic        frame_open;
+  logic        frame_1g;
   logic        report_done;
   logic [7:0]  word_count;
   logic [63:0] held_word;
@@ -144,12 +152,13 @@ module brx_ingress
 
   logic        frame_data;
   logic        frame_end;
+  logic        report_last;
   logic        frame_cut;
   logic        have_word;
   logic        room;
 
   assign frame_data = pop_data & frame_open;
-  assign frame_end = pop_end & frame_open & ~report_done;
+  assign frame_end = pop_end & frame_open & ~report_done & ~report_last;
   assign frame_cut = (pop_start | pop_burst) & frame_open & ~report_done;
   assign have_word = (word_count != 8'd0);
   assign room = (word_count[7:6] != 2'b11);
@@ -179,10 +188,11 @@ module brx_ingress
     .crc_out (crc_next)
   );
 
+  // a REPORT keeps the state of its first 64 bytes for the verdict
   always_ff @(posedge clk) begin
     if (pop_start) begin
       crc <= 32'hFFFF_FFFF;
-    end else if (frame_data) begin
+    end else if (frame_data & ~(is_report & (word_count >= WORDS_MPCP))) begin
       crc <= crc_next;
     end
   end
@@ -211,7 +221,7 @@ module brx_ingress
           is_mpcp <= mpcp_now;
           is_report <= report_now;
         end
-        if ((word_count == 8'd7) & is_report) begin
+        if (report_last) begin
           report_done <= 1'b1;
         end
       end
@@ -228,6 +238,7 @@ module brx_ingress
     if (pop_start) begin
       llid <= entry_data[14:0];
       rx_time <= bd_time + {12'd0, entry_data[35:16]};
+      frame_1g <= entry_data[38];
     end
   end
 
@@ -240,12 +251,18 @@ module brx_ingress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (pop_burst) begin
+      burst_tag <= entry_data[BURST_TAG_BITS:1];
+    end
+  end
+
   // At 10G the BURST entry can wait behind the previous burst, so the time is taken when the
   // lane's delimiter toggle arrives, which is before the entry arrives. At 1G the entry is
   // written at once and the time is taken when it is popped.
   logic bd_sync;
   logic bd_seen;
-  logic [31:0] bd_next;
+  logic [31:0] bd_limit;
 
   brx_sync #(.WIDTH(1)) u_bd_sync (
     .clk (clk),
@@ -264,6 +281,19 @@ module brx_ingress
   always_ff @(posedge clk) begin
     if (rst || (bd_sync != bd_seen)) begin
       bd_next <= mpcp_time;
+      bd_limit <= mpcp_time + BD_WAIT_LIMIT;
+    end
+  end
+
+  // A latched time whose BURST entry never comes, after a pair reset, is dropped after the
+  // longest wait of a BURST entry, so the checker does not hold its grants for ever.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bd_pending <= 1'b0;
+    end else if (bd_sync != bd_seen) begin
+      bd_pending <= 1'b1;
+    end else if (pop_burst || !(signed'(32'(mpcp_time - bd_limit)) < 32'sd0)) begin
+      bd_pending <= 1'b0;
     end
   end
 
@@ -476,13 +506,17 @@ module brx_ingress
   logic       report_word2;
   logic       report_word3;
   logic       report_word4;
-  logic       report_last;
 
   assign bitmap_now = entry_data[47:40];
   assign report_word2 = frame_data & is_report & (word_count == 8'd2);
   assign report_word3 = frame_data & is_report & (word_count == 8'd3);
   assign report_word4 = frame_data & is_report & (word_count == 8'd4);
-  assign report_last = frame_data & is_report & (word_count == 8'd7) & ~report_done;
+  // The verdict needs a whole eighth word. At 10G a partial one comes split from an END entry.
+  // At 1G it is a DATA entry like any other, so the verdict waits for the next entry, which is
+  // an END entry with the runt bit set exactly when the eighth word was partial.
+  assign report_last = is_report & ~report_done
+                     & (frame_1g ? (frame_open & (word_count == WORDS_MPCP) & (pop_data | (pop_end & ~entry_data[4])))
+                                 : (frame_data & (word_count == 8'd7) & ~split_now));
 
   function automatic logic [2:0] slot_of(logic [7:0] bitmap, int unsigned queue);
     logic [2:0] count;

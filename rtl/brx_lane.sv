@@ -27,6 +27,7 @@ module brx_lane
   input  logic        cw_in_fail,
   input  logic        cw_in_end,
   input  logic        window_end_toggle,
+  input  logic [BURST_TAG_BITS-1:0] window_end_tag,
   output logic        fifo_wr_valid,
   output logic [1:0]  fifo_wr_tag,
   output logic [63:0] fifo_wr_data,
@@ -47,6 +48,9 @@ module brx_lane
   logic enable_sync;
   logic window_sync;
   logic window_seen;
+  logic window_taken;
+  logic [BURST_TAG_BITS-1:0] window_tag;
+  logic [BURST_TAG_BITS-1:0] burst_tag;
   logic window_end;
 
   brx_sync #(
@@ -69,7 +73,23 @@ module brx_lane
     window_seen <= window_sync;
   end
 
-  assign window_end = (window_sync != window_seen) && !rst;
+  // The tag is held by the checker from the toggle on, so it is taken when the toggle is seen.
+  // A window end ends only the burst that was timed against that grant.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_taken <= 1'b0;
+    end else begin
+      window_taken <= window_sync != window_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_sync != window_seen) begin
+      window_tag <= window_end_tag;
+    end
+  end
+
+  assign window_end = window_taken && (window_tag == burst_tag) && !rst;
 
   // a disable takes effect at the burst boundary
   logic active;
@@ -271,6 +291,15 @@ module brx_lane
 
   assign rx66_ready = fifo_wr_ready && !burst_write;
 
+  // every burst gets the next tag at its BD, and its BURST entry carries it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_tag <= '0;
+    end else if (burst_mark) begin
+      burst_tag <= burst_tag + 1'b1;
+    end
+  end
+
   // The time of a BD crosses to ingress on its own, because its BURST entry may wait. The toggle
   // flips in the cycle in which an entry that does not wait is written, so the delimiter keeps
   // nearly the latency of the FIFO crossing and its time still reaches ingress before the entry.
@@ -297,7 +326,7 @@ module brx_lane
     end else if (burst_write) begin
       fifo_wr_valid = 1'b1;
       fifo_wr_tag = TAG_BURST;
-      fifo_wr_data = 64'd0;
+      fifo_wr_data = 64'(burst_tag) << 1;
     end else begin
       fifo_wr_valid = rx66_valid;
       fifo_wr_tag = rx66_tag;

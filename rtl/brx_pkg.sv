@@ -69,4 +69,7 @@ package brx_pkg;
   localparam logic [31:0] CRC32_POLY        = 32'hEDB88320;
   localparam logic [31:0] CRC32_RESIDUE     = 32'hDEBB20E3;
 
+  // burst tag carried in BURST entry bits [3:1] and returned with the window end
+  localparam int unsigned BURST_TAG_BITS = 3;
+
 endpackage

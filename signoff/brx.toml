@@ -87,6 +87,13 @@ to = ["u_lane*.u_window_sync.meta"]
 reason = "the checker signals the window end of the current grant as one toggle, which the lane takes through a two-flop synchronizer to end its burst (the brx interface specification, section Grants)"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_checker*.window_end_tag"]
+to = ["u_lane*.window_tag"]
+gated_by = ["u_checker*.window_end_toggle"]
+reason = "the checker sets the burst tag of the window end in the cycle in which it flips the toggle and holds it for at least 32 core cycles, more than the three lane cycles at 1G in which the lane takes it on the change of its synchronized toggle (the brx interface specification, section Grants)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.br_req", "u_ring.u_bridge.ack"]
 to = ["u_ring.u_bridge.u_req_sync.meta", "u_ring.u_ack_sync.meta"]
@@ -147,7 +154,7 @@ reason = "the lane toggles a flag for each BURST entry that it writes at 10G, an
 [[crossing]]
 scheme = "static"
 from = ["u_ring.cfg_guard", "u_ring.cfg_win_margin"]
-to = ["u_checker*.head_early_q", "u_checker*.head_late_q", "u_checker*.current_close_q"]
+to = ["u_checker*.head_early_q", "u_checker*.head_late_q", "u_checker*.next_early_q", "u_checker*.next_late_q", "u_checker*.current_close_q"]
 reason = "the guard and window margin are changed only while every lane is disabled and no grant is queued or current (the brx interface specification, section Register map; the brx block specification, section Rate change)"
 
 [[crossing]]
