@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/brx.toml
 JOBS ?= 8
 
-.PHONY: all model bench mutants ci-function early floorplan-known views views-check signoff clean
+.PHONY: all model bench mutants ci-function fifo-flush early floorplan-known views views-check signoff clean
 
 all: place
 
@@ -21,6 +21,31 @@ mutants:
 # the function checks as CI runs them
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
+
+# Unit test of the lane FIFO flush on the RTL. The flush synchronizers are
+# held 0, 1 and 2 cycles behind the pointer synchronizers at both lane rates.
+FIFO_FLUSH_BUILD ?= build/unit/fifo_flush
+FIFO_FLUSH_FILES = tests/fifo_flush/brx_fifo_flush_tb.sv rtl/brx_cdc_fifo.sv rtl/brx_sync.sv \
+  rtl/brx_sram_fifo.sv rtl/macros/fakeregfile_64x64.v
+
+fifo-flush:
+	mkdir -p $(FIFO_FLUSH_BUILD)
+	iverilog -g2012 -s brx_fifo_flush_tb -o $(FIFO_FLUSH_BUILD)/sim.vvp $(FIFO_FLUSH_FILES)
+	failed=0; \
+	for rate in 10g 1g; do \
+	  for skew in 0 1 2; do \
+	    log=$(FIFO_FLUSH_BUILD)/$${rate}_skew$$skew.log; \
+	    timeout 600 vvp -n $(FIFO_FLUSH_BUILD)/sim.vvp +rate=$$rate +skew=$$skew > $$log 2>&1; \
+	    if grep -q '^FIFO_FLUSH PASS$$' $$log; then \
+	      echo "pass $$rate skew $$skew"; \
+	    else \
+	      grep 'ERROR\|FAIL' $$log | head -3; \
+	      echo "FAIL $$rate skew $$skew ($$log)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
 
 -include flow/flow.mk
 -include flow/scan.mk
