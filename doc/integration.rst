@@ -201,7 +201,9 @@ The resets may also be used alone, each for at least its minimum length
   entries must be written again, and the allocator must treat every grant sent
   to the block and every REPORT not yet received as lost.
 - A ring reset keeps the configuration. A ring request in flight through the
-  block is lost, so the ring master must time out and repeat it.
+  block is lost, so the ring master must time out and repeat it. A table
+  access already passed to the core still completes, so a TBL_CMD is repeated
+  only once TBL_STATUS.busy reads 0.
 - A pair reset drops the bursts in progress on the pair and keeps the lane
   clock running. The decoder's side of the pair must be reset with it.
 
@@ -269,7 +271,9 @@ ones. Both sides register the pins. The allocator must:
 - launch a grant for port p only in a cycle in which its registered copy of
   alc_gnt_ready[p] is high,
 - send the grants of one port in order of start time,
-- treat grants and REPORTs as lost on a core reset of the block.
+- send each grant early enough to take part in timing the bursts, as the brx
+  interface specification gives in section Grants,
+- treat grants and REPORTs as lost on a core reset of the block,
 - keep alc_rpt_ready high often enough that no port queues more than four
   REPORTs, because a port's fifth waiting REPORT updates the queue-state table
   but is not sent.

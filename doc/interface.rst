@@ -616,14 +616,17 @@ it is the next grant. A burst start at time t is handled as follows:
 
 A head grant whose start + length passes with no burst is removed and counted as
 missing. Its end is judged against t while the start of a burst is known and not
-yet timed, and against mpcp_time otherwise, so a grant is never counted as
-missing before a burst that started inside it is timed. The outcome therefore
-does not depend on the delay from the delimiter to the checker or on the phase
-of mpcp_time. A delimiter time whose BURST entry has not been read within 128
-TQ, as after a pair reset, no longer holds back the removal. A burst start is
-timed only once the next grant is in the checker
-or the schedule holds no further grant, so every grant that reached alc_gnt_*
-at least 1 TQ before MPCP time start - cfg_guard takes part.
+yet timed, and against mpcp_time otherwise, so a grant is not counted as missing
+before a burst that started inside it is timed. The outcome therefore does not
+depend on the delay from the delimiter to the checker or on the phase of
+mpcp_time. There are two exceptions. A delimiter time whose BURST entry has not
+been read within 128 TQ, as after a pair reset, no longer holds back the
+removal. Ingress holds one such time per lane, so when a second delimiter
+arrives before the BURST entry of the first has been read, the removal is held
+back only until that entry is read. A burst start is timed only once the next
+grant is in the checker or the schedule holds no further grant, so every grant
+that reached alc_gnt_* at least 1 TQ before MPCP time start - cfg_guard takes
+part.
 
 When start + length + cfg_win_margin of the current grant passes, the window end
 is sent to the lane. At 10G it ends the burst that was timed against that grant
@@ -752,7 +755,7 @@ asserted together), so a ring reset alone leaves them as they are.
      - WIN_MARGIN
      - RW
      - 64
-     - [15:0] TQ after the end of a grant at which a burst is ended
+     - [15:0] TQ after the end of a grant at which its window end is sent
    * - 0x0010
      - SP0
      - RW

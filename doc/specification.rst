@@ -334,15 +334,16 @@ registered copy of mpcp_time in ingress.
   mpcp_time when it sees the flag change, at least one core cycle before the
   BURST entry can be popped. Ingress takes that time as bd_time when it pops
   the BURST entry, also when the entry has waited behind the previous burst.
-- At 1G the BURST entry never waits, and ingress latches bd_time when it pops
-  the entry. Ingress reads the FIFO at full rate except during table
-  initialization and while a BURST entry waits for the checker to finish
+- At 1G the BURST entry never waits in the lane, and ingress latches bd_time
+  when it pops the entry. Ingress reads the FIFO at full rate except during
+  table initialization and while a BURST entry waits for the checker to finish
   timing the burst before it.
 
 In both cases bd_time has a fixed latency from the delimiter at the pins. During
 table initialization, while the FIFO is not read, a 10G BURST entry that is
 still in the FIFO when the next BD of its lane arrives takes the time of that
-BD, and a 1G one the time at which it is popped.
+BD, and a 1G one the time at which it is popped. A 1G BURST entry that waits
+for the checker also takes the time at which it is popped.
 
 The receive time therefore does not depend on where a frame sits in its
 codeword or on the decoder latency. bd_time lags the delimiter at the pins by
@@ -468,9 +469,9 @@ synchronizers:
 
 1. The side in reset raises its flush request, which it holds until its reset
    has been released and the acknowledge has arrived. Its pointers keep their
-   values until the acknowledge has arrived, because the pointers and the
-   request cross in separate synchronizers and only the acknowledge shows that
-   the other side is blocked.
+   values until the acknowledge, or a flush request of the other side, has
+   arrived. The pointers and the request cross in separate synchronizers, and
+   only the acknowledge or that request shows that the other side is blocked.
 2. The other side sees the request, clears its own pointers, and raises its
    acknowledge one cycle later.
 3. The first side sees the acknowledge and clears its pointers. One cycle
@@ -746,8 +747,9 @@ they keep their ports closed until they have completed.
      - 4 ring_clk cycles. Every ring register that the reset clears is
        cleared by the second edge. The request toggle and command fields of
        the bridge are kept, so an access in flight needs no part of the reset.
-       At power-up the request toggle is cleared, and the core reset returns it
-       as the acknowledge. 2 of 4 cycles are needed.
+       Together with both pair resets the ring reset clears the request
+       toggle, and a core reset at the same time returns it as the
+       acknowledge. 2 of 4 cycles are needed.
    * - lane_a_rst_n, lane_b_rst_n
      - 80 ns
      - 10 pcs1_clk cycles (25 pcs10_clk cycles). With the lane clock running,

@@ -99,6 +99,9 @@ reasons in the table.
        -seq 2 and on a stuck-at-0 copy. It assumes that every lane reset holds
        the lane through at least three running lane clock edges while
        window_end is masked. The proof scripts are not in the repository.
+       The proof was made on the RTL of commit 1b47e42. The lane now registers
+       the toggle change once more and compares a burst tag before it ends a
+       burst, and the proof has not been repeated on that logic.
    * - 22
      - The correlator clock gate of lane 1 is always open.
      - Not proved. The correlator also runs during bursts and at 1G, where the
@@ -463,6 +466,49 @@ test=reset_all keeps its random register start with Verilator seed 7.
 The frozen RTL fails test=burst_end at 19 of these 20 seeds (all but seed 11)
 and test=reset_all at all 20, in the directed checks above.
 
+FIFO flush unit test
+====================
+
+``make fifo-flush`` simulates ``brx_cdc_fifo`` alone in Icarus
+(tests/fifo_flush/), with the lane clock at the 10G and at the 1G period. Both
+flush synchronizers are rebuilt in the testbench with 0, 1 or 2 extra cycles of
+their own clock, so that the flush request and acknowledge reach the other side
+that much later than the pointers. Each round fills and drains the FIFO, leaves
+it empty with its pointers away from zero, and applies a pair reset, a core
+reset or both. The test fails on any entry presented or popped from the start of
+a reset until the first word written after it, on a write accepted in reset,
+and on any word at the output that is not the next one written. It is not run
+by the sign-off command or in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra cycles
+     - RTL of commit 1b47e42
+     - Current RTL
+   * - 0
+     - passes at 10G and 1G
+     - passes at 10G and 1G
+   * - 1
+     - passes at 10G and 1G
+     - passes at 10G and 1G
+   * - 2
+     - fails at 10G and 1G
+     - passes at 10G and 1G
+
+With 2 extra cycles on the RTL of commit 1b47e42, the read side pops a word
+written 64 entries earlier while the write side is in reset, because the write
+pointer is cleared in the same lane edge that raises the flush request.
+
+The test has these limits:
+
+- Only the flush synchronizers are delayed, so a pointer that arrives late is
+  not exercised.
+- The skew is in whole cycles, on ideal flops.
+- The resets are applied only with the FIFO empty.
+- A core reset is applied only with the lane idle.
+- Resumption after a reset is held only to a loose limit of 200 lane cycles.
+
 Faults found and fixed
 ======================
 
@@ -508,3 +554,30 @@ Known weaknesses
   worst); on the fifteenth round of run r017 one such register failed it
   (runs/r017). BRX_ECO_SHIFT_GATES, which ``make eco16`` sets, times them in
   the ECO; the tree stage's step has no such setting.
+- A 10G burst timed against no grant is not ended by any window end. An
+  unexpected burst that loses its EBD therefore ends only on loss of block
+  lock. If a sync pattern with a valid sync header follows at the same bit
+  phase, as the default one has, the lane stays in that burst and misses the
+  next BD.
+- A grant takes part in timing a burst only when it reaches alc_gnt_* at least
+  1 TQ before MPCP time start - cfg_guard (brx interface specification,
+  section Grants). That margin is counted from the RTL, about 10 core cycles
+  from the pins to the next-grant register of the checker, and has not been
+  measured on the layout.
+- The 3-bit burst tag of a lane restarts at a pair reset, while the checker
+  keeps its current grant. A window end of a grant that was timed before the
+  reset can therefore end the burst after the reset that reuses its tag.
+- Ingress marks a latched delimiter time as pending with one flag
+  (bd_pending), not a count. When a second BD of a lane arrives before the
+  first burst's BURST entry has been read, the checker stops holding back the
+  removal of grants once that first entry is read, so the grant of the second
+  burst can be counted as missing before that burst is timed.
+- Window ends of one port are spaced 32 core cycles apart, so a window end
+  can leave the checker up to 32 core cycles late.
+- When ring_rst_n and both pair resets are asserted without core_rst_n, the
+  request toggle on the ring side is reset to 0 while the acknowledge of the
+  core may be 1. The core then runs one counter read of index 0, whose result
+  is dropped, and TBL_STATUS.busy is 1 until it ends.
+- TBL_CMD reads 0 after a ring reset, also while TBL_STATUS.busy is held by
+  the access that was in flight, so software cannot read which access that
+  is.
