@@ -477,8 +477,8 @@ that much later than the pointers. Each round fills and drains the FIFO, leaves
 it empty with its pointers away from zero, and applies a pair reset, a core
 reset or both. The test fails on any entry presented or popped from the start of
 a reset until the first word written after it, on a write accepted in reset,
-and on any word at the output that is not the next one written. It is not run
-by the sign-off command or in CI.
+and on any word at the output that is not the next one written. CI runs it;
+the sign-off command does not.
 
 .. list-table::
    :header-rows: 1
