@@ -32,6 +32,7 @@ package brx_model_pkg;
   localparam int FAULT_LONG     = 6;
   localparam int FAULT_CUT      = 7;
   localparam int FAULT_CTRL_LEN = 8;
+  localparam int FAULT_START_CUT = 9;
 
   // counter indices, per port
   localparam int CNT_FRAMES_OK   = 0;
@@ -100,6 +101,8 @@ package brx_model_pkg;
     int fault;
     bit start4;
     int preamble_gap;
+    // frame bytes on the line before the next start block cuts the frame, -1 when it is terminated
+    int cut_at;
 
     logic [7:0] bitmap;
     logic [15:0] qval[8];
@@ -129,6 +132,7 @@ package brx_model_pkg;
       kind = KIND_DATA;
       fault = FAULT_NONE;
       start4 = 0;
+      cut_at = -1;
       burst = -1;
       maybe = 0;
     endfunction
@@ -170,7 +174,7 @@ package brx_model_pkg;
   endfunction
 
   function automatic void fill_report(brx_frame f, logic [7:0] bitmap, logic [15:0] values[8],
-                                      logic [31:0] timestamp);
+                                      logic [31:0] timestamp, int length = 64);
     bytes_t d;
     d = header(48'h0180_C200_0001, 48'h0600_0000_0000 | 48'(f.llid), 16'h8808);
     d.push_back(OPCODE_REPORT[15:8]);
@@ -185,7 +189,7 @@ package brx_model_pkg;
         d.push_back(values[q][7:0]);
       end
     end
-    while (d.size() < 60)
+    while (d.size() < length - 4)
       d.push_back(8'h00);
     append_fcs(d);
     f.data = d;
@@ -358,8 +362,9 @@ package brx_model_pkg;
       stream.push_back(f.llid[7:0]);
       stream.push_back(8'hA7);
       foreach (f.data[i])
-        stream.push_back(f.data[i]);
-      fcs_byte_stream = 8 + ((f.kind == KIND_REPORT) ? 63 : f.data.size() - 1);
+        if (f.cut_at < 0 || i < f.cut_at)
+          stream.push_back(f.data[i]);
+      fcs_byte_stream = 8 + ((f.kind == KIND_REPORT && f.data.size() >= 64) ? 63 : f.data.size() - 1);
       lane = f.start4 ? 4 : 0;
       first = plain.size();
       f.first_block = first;
@@ -388,6 +393,17 @@ package brx_model_pkg;
           f.fcs_block = plain.size();
         add_block(data_block(payload), -1);
         pos += 8;
+      end
+
+      // a cut frame ends with its last full data block, and the next frame's start block follows
+      if (f.cut_at >= 0) begin
+        if (f.fcs_block < 0)
+          f.fcs_block = plain.size() - 1;
+        f.term_only_block = 0;
+        f.last_block = plain.size() - 1;
+        fcs_frame_of[f.fcs_block] = f.id;
+        frames.push_back(f);
+        return;
       end
 
       // terminate block
@@ -729,14 +745,17 @@ package brx_model_pkg;
         FAULT_CODE, FAULT_CUT: begin
           flex_errored[f.port]++;
         end
-        FAULT_FEC, FAULT_RUNT, FAULT_LONG, FAULT_CTRL_LEN: begin
+        FAULT_FEC, FAULT_RUNT, FAULT_LONG, FAULT_CTRL_LEN, FAULT_START_CUT: begin
           counters[f.port][CNT_ERRORED]++;
         end
         FAULT_CRC: begin
           counters[f.port][CNT_CRC_ERRORS]++;
         end
         default: begin
-          if (!hit) begin
+          // length rules of ERRORED come before the crc and the lookup (interface specification, Port counters)
+          if (f.data.size() < 64 || f.data.size() > 1522 || (f.kind != KIND_DATA && f.data.size() != 64)) begin
+            counters[f.port][CNT_ERRORED]++;
+          end else if (!hit) begin
             counters[f.port][CNT_LLID_MISSES]++;
           end else if (f.kind == KIND_REPORT) begin
             counters[f.port][CNT_REPORTS]++;

@@ -1224,13 +1224,13 @@ module brx_tb;
     return f;
   endfunction
 
-  function automatic brx_frame report_frame(int port, logic [15:0] llid, logic [7:0] bitmap);
+  function automatic brx_frame report_frame(int port, logic [15:0] llid, logic [7:0] bitmap, int length = 64);
     brx_frame f;
     logic [15:0] v[8];
     f = new_frame(port, llid);
     for (int q = 0; q < 8; q++)
       v[q] = 16'($urandom());
-    fill_report(f, bitmap, v, 32'($urandom()));
+    fill_report(f, bitmap, v, 32'($urandom()), length);
     return f;
   endfunction
 
@@ -1645,6 +1645,95 @@ module brx_tb;
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 256; i++)
         check_rtt_entry(p, i);
+  endtask
+
+  task automatic check_qstate(int port, int link);
+    logic [127:0] e;
+    table_read(TBL_QSTATE, port, link, e);
+    if (e !== model.qstate[port][link])
+      fail($sformatf("port %0d queue state of link %0d reads %h, expected %h", port, link, e,
+                     model.qstate[port][link]));
+  endtask
+
+  // wait until a port's line, decoder and expected output are idle, at most 5 us
+  task automatic port_settle(int port);
+    real t0;
+    bit busy;
+    t0 = $realtime;
+    do begin
+      #100;
+      busy = !line_idle(port) || dec_return[port].size() > 0 || dec_codeword[port].size() > 0;
+      foreach (model.north[port][i])
+        if (!model.north[port][i].maybe)
+          busy = 1;
+      foreach (model.reports[port][i])
+        if (!frame_by_id[model.reports[port][i].frame].maybe)
+          busy = 1;
+    end while (busy && $realtime - t0 < 5000.0);
+    #300;
+  endtask
+
+  // One burst with the port's frame counts read before and after it. The run's totals allow some
+  // errored frames to count as either ERRORED or CRC_ERRORS, so these counts are held to the
+  // model's for this burst alone. A frame of the burst that has not arrived by then is reported
+  // here and no longer expected, so that later frames of the port are still compared in order.
+  localparam int COUNTED_NUM = 4;
+
+  // String arguments and locals are shared between concurrent calls of a task in this simulator,
+  // so the description of each counted burst is kept by burst id.
+  string burst_what[int];
+
+  task automatic counted_burst(brx_burst10g b10, brx_burst1g b1);
+    int counted[COUNTED_NUM];
+    int port;
+    int id;
+    int model_before[COUNTED_NUM];
+    int rtl_before[COUNTED_NUM];
+    int rtl_delta[COUNTED_NUM];
+    int model_delta[COUNTED_NUM];
+    string counts;
+    logic [31:0] v;
+    counted = '{CNT_FRAMES_OK, CNT_CRC_ERRORS, CNT_ERRORED, CNT_REPORTS};
+    port = (b10 != null) ? b10.port : b1.port;
+    id = (b10 != null) ? b10.id : b1.id;
+    port_settle(port);
+    for (int i = 0; i < COUNTED_NUM; i++) begin
+      ring_read(counter_addr(port, counted[i]), v);
+      rtl_before[i] = v[15:0];
+      model_before[i] = model.counters[port][counted[i]];
+    end
+    if (b10 != null)
+      send_burst10(b10);
+    else
+      send_burst1g(b1);
+    port_settle(port);
+    for (int i = 0; i < COUNTED_NUM; i++) begin
+      ring_read(counter_addr(port, counted[i]), v);
+      rtl_delta[i] = int'(v[15:0]) - rtl_before[i];
+      model_delta[i] = model.counters[port][counted[i]] - model_before[i];
+    end
+
+    counts = "";
+    for (int i = 0; i < COUNTED_NUM; i++)
+      if (rtl_delta[i] != model_delta[i])
+        counts = {counts, (counts == "") ? "" : ",", $sformatf(" %s +%0d (expected +%0d)", counter_name(counted[i]),
+                                                               rtl_delta[i], model_delta[i])};
+    if (counts != "")
+      fail($sformatf("port %0d %s:%s", port, burst_what[id], counts));
+    for (int i = model.north[port].size() - 1; i >= 0; i--)
+      if (model.north[port][i].burst == id) begin
+        fail($sformatf("port %0d %s: frame %0d of %0d bytes never reached the north port", port, burst_what[id],
+                       model.north[port][i].id, model.north[port][i].length()));
+        model.north[port].delete(i);
+        north_lost++;
+        north_lost_port[port]++;
+      end
+    for (int i = model.reports[port].size() - 1; i >= 0; i--)
+      if (frame_by_id[model.reports[port][i].frame].burst == id) begin
+        fail($sformatf("port %0d %s: report frame %0d never reached the allocator", port, burst_what[id],
+                       model.reports[port][i].frame));
+        model.reports[port].delete(i);
+      end
   endtask
 
   // resets
@@ -2333,6 +2422,27 @@ module brx_tb;
           end
           send_burst10(b);
 
+          // A start block inside a frame ends that frame as errored and starts the next one. The
+          // four lanes take the four pairs of start types, and a frame that starts in lane 4 leaves
+          // half a word in the packer at every block boundary.
+          begin
+            brx_frame g;
+            b = new_burst10(port);
+            b.add_idle(1);
+            f = any_frame(port, 0, $urandom_range(64, 400));
+            f.start4 = port[0];
+            f.cut_at = f.length();
+            f.fault = FAULT_START_CUT;
+            b.add_frame(f);
+            g = any_frame(port, 1, $urandom_range(64, 400));
+            g.start4 = port[1];
+            b.add_frame(g);
+            b.add_idle(2);
+            burst_what[b.id] = $sformatf("frame of %0d bytes started by 0x%h right after frame %0d (0x%h, %0d bytes, no terminate)",
+                                         g.length(), g.start4 ? 8'h33 : 8'h78, f.id, f.start4 ? 8'h33 : 8'h78, f.length());
+            counted_burst(b, null);
+          end
+
           // the lane must be whole again
           traffic10g(port, 1);
           active--;
@@ -2683,6 +2793,75 @@ module brx_tb;
       if (drops_after[15:0] - drops_before[15:0] != 16'd4)
         fail($sformatf("port 1 rpt_drops went from %0d to %0d, expected 4 more", drops_before[15:0], drops_after[15:0]));
     end
+
+    // REPORTs of 60 to 63 bytes with a good fcs, and one that starts in lane 4 and is cut by the
+    // next start block after its byte 59, are errored and not merged. Every length is sent with
+    // each start type. The REPORT after each one carries a single queue, so the allocator sees the
+    // other seven as the table holds them.
+    active = 0;
+    for (int p = 0; p < 4; p++) begin
+      automatic int port = p;
+      active++;
+      fork
+        begin
+          for (int k = 0; k < 3; k++) begin
+            brx_burst10g b;
+            brx_frame f;
+            int length;
+            length = (k < 2) ? 60 + (port + k) % 4 : 64;
+            b = new_burst10(port);
+            b.add_idle(1);
+            f = report_frame(port, llid_of(port, 0), 8'hFF, length);
+            if (k < 2) begin
+              f.start4 = k[0];
+              burst_what[b.id] = $sformatf("report of %0d bytes with a good fcs, start 0x%h", length,
+                                           f.start4 ? 8'h33 : 8'h78);
+              b.add_frame(f);
+            end else begin
+              f.start4 = 1;
+              f.cut_at = 60;
+              f.fault = FAULT_START_CUT;
+              burst_what[b.id] = "report started by 0x33 and cut by a start block after its byte 59";
+              b.add_frame(f);
+              b.add_frame(any_frame(port, 1, 64 + 40 * port));
+            end
+            b.add_frame(report_frame(port, llid_of(port, 0), 8'(1 << (length - 60))));
+            b.add_idle(1);
+            counted_burst(b, null);
+          end
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
+    for (int p = 0; p < 4; p++)
+      check_qstate(p, link_of(p, 0));
+
+    // the same lengths at 1G on pair B
+    configure(0, 1, 4'b1111);
+    repeat (40) @(negedge ring_clk);
+    active = 0;
+    for (int p = 2; p < 4; p++) begin
+      automatic int port = p;
+      active++;
+      fork
+        begin
+          for (int length = 58 + port; length <= 63; length += 2) begin
+            brx_burst1g b;
+            b = burst1g_of(port, '{report_frame(port, llid_of(port, 1), 8'hFF, length),
+                                   report_frame(port, llid_of(port, 1), 8'(1 << (length - 60)))});
+            burst_what[b.id] = $sformatf("1G report of %0d bytes with a good fcs", length);
+            counted_burst(null, b);
+          end
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain(60000);
+    for (int p = 2; p < 4; p++)
+      check_qstate(p, link_of(p, 1));
     check_counters();
     check_rtt();
   endtask
