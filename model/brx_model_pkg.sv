@@ -786,11 +786,25 @@ package brx_model_pkg;
 
     function int burst_event(int port, longint t);
       grant_t g;
-      advance(port, t);
+      bit skip;
+
+      // a start late for the head grant and within the guard of the next one takes the next one
+      do begin
+        advance(port, t);
+        skip = schedule[port].size() > 1 && t > longint'(schedule[port][0].start) + GUARD_TQ &&
+               t >= longint'(schedule[port][1].start) - GUARD_TQ &&
+               t <= longint'(schedule[port][1].start) + GUARD_TQ;
+        if (skip) begin
+          counters[port][CNT_MISSING]++;
+          void'(schedule[port].pop_front());
+        end
+      end while (skip);
+
       if (schedule[port].size() == 0) begin
         counters[port][CNT_UNEXPECTED]++;
         return CNT_UNEXPECTED;
       end
+
       g = schedule[port].pop_front();
       current[port] = g;
       have_current[port] = 1;

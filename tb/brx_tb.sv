@@ -1332,10 +1332,10 @@ module brx_tb;
   // Grants of one port never overlap, as on any TDMA upstream, so a burst waits until the last
   // grant of its port has ended. A grant left by a burst lost in a reset then passes as missing
   // before the next burst starts, instead of taking that burst and ending it at its window end.
-  // The window end of the last grant ends whatever burst is in progress then (interface
-  // specification, Grants), and a new burst replaces that grant only once ingress has taken its
-  // BURST entry, so no delimiter is sent within the latency of that entry before the window end.
-  // A burst without a grant of its own never replaces it and waits for the window end.
+  // The window end of the last grant ends the burst timed against it, and can also end a burst
+  // that is not timed against any grant (interface specification, Grants). No delimiter is sent
+  // within the latency of its BURST entry before the window end, and a burst without a grant of
+  // its own waits for the window end.
   function automatic bit burst_may_start(int port, real bd_tq, int grant_kind);
     real close;
     close = real'(grant_close[port]);
@@ -2465,10 +2465,347 @@ module brx_tb;
                      b.id, dec_end_beats[lane] - ends_before));
   endtask
 
+  // bursts placed by the caller
+
+  // Put a burst on the line at once, behind whatever the lane still has queued, with no grant.
+  task automatic queue_burst10(brx_burst10g b);
+    chunk_t c;
+    int lane;
+    lane = b.port;
+    if (b.blocks.size() == 0)
+      b.finish({$urandom(), 26'($urandom())}, $urandom());
+    foreach (b.frames[i])
+      model.classify(b.frames[i]);
+    burst_is_1g[b.id] = 0;
+    truth_pending[lane].push_back(b);
+    c.n = 66;
+    c.marker = -1;
+    c.bits = SP_PATTERN;
+    for (int i = 0; i < b.sp_count; i++)
+      line_queue[lane].push_back(c);
+    c.bits = BD_PATTERN;
+    c.marker = b.id;
+    line_queue[lane].push_back(c);
+    c.marker = -1;
+    foreach (b.blocks[i]) begin
+      c.bits = b.blocks[i].line;
+      line_queue[lane].push_back(c);
+    end
+    c.bits = EBD_PATTERN;
+    line_queue[lane].push_back(c);
+  endtask
+
+  // Latched delimiter time less the predicted line time of the delimiter, per lane. Every placed
+  // burst with a known receive time narrows the interval, so that a grant can be set a chosen
+  // number of TQ from the time that the burst will latch.
+  real placed_lo[4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  real placed_hi[4] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+  real placed_line[int];
+
+  function automatic real placed_latency(int lane);
+    if (placed_hi[lane] - placed_lo[lane] > 1.5)
+      return real'(LAT_NOM_TQ);
+    return (placed_lo[lane] + placed_hi[lane]) / 2.0;
+  endfunction
+
+  function automatic void placed_learn(int burst);
+    real lo;
+    real hi;
+    int lane;
+    if (!burst_bd.exists(burst) || !placed_line.exists(burst))
+      return;
+    lane = burst_port[burst];
+    lo = real'(burst_bd[burst]) - placed_line[burst];
+    hi = lo + 1.0;
+    // a jitter beyond the interval restarts it from this burst
+    if (lo > placed_hi[lane] || hi < placed_lo[lane]) begin
+      placed_lo[lane] = lo;
+      placed_hi[lane] = hi;
+    end else begin
+      placed_lo[lane] = (lo > placed_lo[lane]) ? lo : placed_lo[lane];
+      placed_hi[lane] = (hi < placed_hi[lane]) ? hi : placed_hi[lane];
+    end
+  endfunction
+
+  function automatic string time_text(string base, int offset);
+    if (offset == 0)
+      return base;
+    return $sformatf("%s%s%0d", base, (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  function automatic real fraction(real x);
+    return x - $floor(x);
+  endfunction
+
+  // wait for an idle line with a delimiter behind the given number of blocks at a phase of its TQ,
+  // and after the given time
+  task automatic placed_wait(int lane, int blocks, real after_tq, real phase, output real line_tq);
+    real x;
+    do begin
+      @(posedge pcs10_clk);
+      line_tq = predict_bd_tq(lane, 66 * (blocks + 1));
+      x = fraction(line_tq + placed_latency(lane)) - phase;
+    end while (!line_idle(lane) || line_tq < after_tq || x > 0.1 || x < -0.1);
+  endtask
+
+  // Short bursts with no grant, one REGISTER_ACK each, at four phases of the delimiter in its TQ.
+  task automatic placed_calibration();
+    active = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int bound_lane = lane;
+      active++;
+      fork
+        begin
+          for (int k = 0; k < 4; k++) begin
+            brx_burst10g b;
+            real line_tq;
+            b = burst_of(bound_lane, '{ctrl_frame(bound_lane, llid_of(bound_lane, 1), OPCODE_REGISTER_ACK)});
+            placed_wait(bound_lane, b.sp_count, tq_now() + 20.0, 0.125 + 0.25 * k, line_tq);
+            placed_line[b.id] = line_tq;
+            void'(model.burst_event(bound_lane, longint'($floor(line_tq + placed_latency(bound_lane)))));
+            queue_burst10(b);
+            while (!line_idle(bound_lane))
+              @(negedge pcs10_clk);
+          end
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
+    foreach (placed_line[id])
+      placed_learn(id);
+    for (int lane = 0; lane < 4; lane++)
+      note($sformatf("lane %0d latches the delimiter %0.2f to %0.2f TQ after its predicted line time", lane,
+                     placed_lo[lane], placed_hi[lane]));
+  endtask
+
+  typedef int checker_counts_t[5];
+
+  task automatic read_checker_counts(int port, output checker_counts_t counts);
+    logic [31:0] v;
+    for (int c = 0; c < 5; c++) begin
+      ring_read(counter_addr(port, CNT_ON_TIME + c), v);
+      counts[c] = v[15:0];
+    end
+  endtask
+
+  function automatic string checker_deltas(checker_counts_t first, checker_counts_t last);
+    return $sformatf("on_time +%0d early +%0d late +%0d missing +%0d unexpected +%0d", last[0] - first[0],
+                     last[1] - first[1], last[2] - first[2], last[3] - first[3], last[4] - first[4]);
+  endfunction
+
+  function automatic bit checker_moved(checker_counts_t first, checker_counts_t last, int on_time, int late,
+                                       int missing);
+    return last[0] - first[0] == on_time && last[1] == first[1] && last[2] - first[2] == late &&
+           last[3] - first[3] == missing && last[4] == first[4];
+  endfunction
+
+  // latest start of a second grant placed by next_burst_cases
+  longint last_grant_two = 0;
+
+  // WIN_MARGIN is changed with every lane disabled. The grants of the case before are past their
+  // window under both margins, so the change moves no window end that is still to come.
+  task automatic set_win_margin(int margin, int old_margin);
+    while (last_grant_two > 0 &&
+           tq_now() < real'(last_grant_two + 302 + ((margin > old_margin) ? margin : old_margin) + 2))
+      @(negedge core_clk);
+    configure(0, 0, 4'b0000);
+    ring_write(REG_WIN_MARGIN, margin);
+    configure(0, 0, 4'b1111);
+  endtask
+
+  // An unused grant G1 of 40 TQ, then the burst's own grant G2 of 400 TQ from S on, and a burst of
+  // five 900-byte frames whose delimiter latches within the guard of S. The burst is on time
+  // against G2, G1 is missing, and the window end of G1 (S + 64) does not cut the burst (interface
+  // specification, Grants). A REGISTER_ACK opens the burst, so that its receive time gives the
+  // latched delimiter time even when the rest is lost.
+  localparam int UNUSED_GRANT_TQ = 40;
+  localparam int OWN_GRANT_TQ = 400;
+
+  int unused_offsets[$];
+
+  // per lane, written by the lane's process of a round
+  int placed_burst[4];
+  longint placed_start[4];
+  checker_counts_t placed_before[4];
+  int placed_delivered[4];
+
+  task automatic unused_grant_round(int aim[4], real phase[4]);
+    active = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int bound_lane = lane;
+      active++;
+      fork
+        begin
+          brx_burst10g b;
+          brx_frame frames[$];
+          real line_tq;
+          longint t;
+          frames.push_back(ctrl_frame(bound_lane, llid_of(bound_lane, 1), OPCODE_REGISTER_ACK));
+          for (int i = 0; i < 5; i++)
+            frames.push_back(any_frame(bound_lane, i % 2, 900));
+          b = burst_of(bound_lane, frames);
+          b.sp_count = 110;
+          b.decoder_latency = 5;
+          for (int i = 1; i < b.frames.size(); i++)
+            b.frames[i].maybe = 1;
+          read_checker_counts(bound_lane, placed_before[bound_lane]);
+          placed_delivered[bound_lane] = north_delivered[bound_lane];
+          placed_wait(bound_lane, b.sp_count, real'(grant_close[bound_lane]) + 3.0, phase[bound_lane], line_tq);
+          t = longint'($floor(line_tq + placed_latency(bound_lane)));
+          placed_start[bound_lane] = t + aim[bound_lane];
+          send_grant(bound_lane, placed_start[bound_lane] - UNUSED_GRANT_TQ, UNUSED_GRANT_TQ, 0);
+          send_grant(bound_lane, placed_start[bound_lane], OWN_GRANT_TQ, 0);
+          void'(model.burst_event(bound_lane, t));
+          placed_line[b.id] = line_tq;
+          placed_burst[bound_lane] = b.id;
+          queue_burst10(b);
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      checker_counts_t after;
+      int burst;
+      int offset;
+      int got;
+      burst = placed_burst[lane];
+      placed_learn(burst);
+      if (!burst_bd.exists(burst)) begin
+        fail($sformatf("port %0d burst %0d after an unused grant: no receive time", lane, burst));
+        continue;
+      end
+      offset = int'(burst_bd[burst] - placed_start[lane]);
+      unused_offsets.push_back(offset);
+      note($sformatf("port %0d burst %0d latched at %s after an unused grant (aim %s)", lane, burst,
+                     time_text("S", offset), time_text("S", -aim[lane])));
+      if (offset < -GUARD_TQ || offset > GUARD_TQ) begin
+        fail($sformatf("bench: port %0d burst %0d latched at %s, outside the guard of its grant", lane, burst,
+                       time_text("S", offset)));
+        continue;
+      end
+      read_checker_counts(lane, after);
+      if (!checker_moved(placed_before[lane], after, 1, 0, 1))
+        fail($sformatf("port %0d burst at %s after an unused grant: %s, expected on_time +1 missing +1", lane,
+                       time_text("S", offset), checker_deltas(placed_before[lane], after)));
+      got = north_delivered[lane] - placed_delivered[lane];
+      if (got != 6)
+        fail($sformatf("port %0d burst at %s after an unused grant: %0d of its 6 frames received", lane,
+                       time_text("S", offset), got));
+    end
+  endtask
+
+  task automatic unused_grant_cases();
+    int hits_before;
+    int hits_exact;
+    unused_offsets.delete();
+    unused_grant_round('{1, 2, 3, 0}, '{0.5, 0.5, 0.5, 0.5});
+    unused_grant_round('{0, 0, 0, 1}, '{0.2, 0.45, 0.7, 0.85});
+    hits_before = 0;
+    hits_exact = 0;
+    foreach (unused_offsets[i]) begin
+      if (unused_offsets[i] >= -3 && unused_offsets[i] <= -1)
+        hits_before++;
+      if (unused_offsets[i] == 0)
+        hits_exact++;
+    end
+    if (hits_before == 0 || hits_exact < 2)
+      fail($sformatf("bench: %0d bursts latched at S-3 to S-1 and %0d at S after an unused grant", hits_before,
+                     hits_exact));
+  endtask
+
+  // Two bursts back to back on one lane with a decoder latency of 60 lane cycles. Burst 1 is on time
+  // in G1, which ends at E, and burst 2 follows with 25 SP repetitions, its delimiter latching at
+  // E + WIN_MARGIN - 1 against G2 (from E, 302 TQ). G1's window end passes while burst 2's BURST
+  // entry still waits for burst 1's drain, and must not end burst 2, which is timed against G2
+  // (interface specification, Grants).
+  task automatic next_burst_cases(int margin);
+    active = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int bound_lane = lane;
+      active++;
+      fork
+        begin
+          brx_burst10g b[2];
+          real line_tq[2];
+          longint t[2];
+          int blocks;
+          for (int k = 0; k < 2; k++) begin
+            brx_frame f[2];
+            b[k] = new_burst10(bound_lane);
+            b[k].add_idle(2);
+            for (int i = 0; i < 2; i++) begin
+              f[i] = any_frame(bound_lane, (k + i) % 2, 300);
+              f[i].start4 = $urandom_range(0, 1);
+              b[k].add_frame(f[i]);
+              b[k].add_idle(1);
+            end
+            b[k].decoder_latency = 60;
+            b[k].finish({$urandom(), 26'($urandom())}, $urandom());
+          end
+          b[1].sp_count = 25;
+          foreach (b[1].frames[i])
+            b[1].frames[i].maybe = 1;
+          read_checker_counts(bound_lane, placed_before[bound_lane]);
+          placed_delivered[bound_lane] = north_delivered[bound_lane];
+          // burst 2 latches late in its TQ, so that G1's window end comes early against the drain
+          blocks = b[0].sp_count + 1 + b[0].blocks.size() + 1 + b[1].sp_count;
+          placed_wait(bound_lane, blocks, real'(grant_close[bound_lane]) + 3.0, 0.8, line_tq[1]);
+          line_tq[0] = predict_bd_tq(bound_lane, 66 * (b[0].sp_count + 1));
+          for (int k = 0; k < 2; k++)
+            t[k] = longint'($floor(line_tq[k] + placed_latency(bound_lane)));
+          placed_start[bound_lane] = t[1] + 1 - margin;
+          if (margin < 10 && line_tq[1] + placed_latency(bound_lane) - 26.0 * 66.0 * pcs10_period / 512.0 >
+              real'(placed_start[bound_lane]))
+            fail($sformatf("bench: lane %0d burst %0d does not end inside its grant", bound_lane, b[0].id));
+          send_grant(bound_lane, t[0], int'(placed_start[bound_lane] - t[0]), 0);
+          send_grant(bound_lane, placed_start[bound_lane], 302, 0);
+          for (int k = 0; k < 2; k++)
+            void'(model.burst_event(bound_lane, t[k]));
+          queue_burst10(b[0]);
+          queue_burst10(b[1]);
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      checker_counts_t after;
+      int got;
+      read_checker_counts(lane, after);
+      if (!checker_moved(placed_before[lane], after, (margin < 10) ? 2 : 1, (margin < 10) ? 0 : 1, 0))
+        fail($sformatf("port %0d, WIN_MARGIN %0d, burst 2 latching at E+%0d: %s, expected on_time +%0d late +%0d",
+                       lane, margin, margin - 1, checker_deltas(placed_before[lane], after), (margin < 10) ? 2 : 1,
+                       (margin < 10) ? 0 : 1));
+      got = north_delivered[lane] - placed_delivered[lane];
+      if (got != 4)
+        fail($sformatf("port %0d, WIN_MARGIN %0d, burst 2 latching at E+%0d: %0d of the 4 frames received",
+                       lane, margin, margin - 1, got));
+    end
+    foreach (placed_start[lane])
+      if (placed_start[lane] > last_grant_two)
+        last_grant_two = placed_start[lane];
+  endtask
+
   task automatic test_checker();
     brx_burst10g b;
     configure(0, 0, 4'b1111);
     program_population(2);
+
+    // grants placed against the latched delimiter time
+    placed_calibration();
+    set_win_margin(2, WIN_MARGIN_TQ);
+    next_burst_cases(2);
+    set_win_margin(30, 2);
+    next_burst_cases(30);
+    set_win_margin(WIN_MARGIN_TQ, 30);
+    unused_grant_cases();
 
     // port 0: on time, early, late
     traffic10g(0, 1);
@@ -3219,6 +3556,10 @@ module brx_tb;
 
     note("core reset in the middle of a 1G frame");
     core_reset_in_1g_frame();
+
+    note("ring reset while a table access waits in the core");
+    ring_reset_in_table_access(0);
+    ring_reset_in_table_access(1);
   endtask
 
   // After a core reset in the middle of a 1G frame the lane writes the rest of the frame, which
@@ -3273,6 +3614,93 @@ module brx_tb;
         fail($sformatf("port %0d crc_errors %0d and errored %0d from one frame cut by a core reset",
                        p, v[CNT_CRC_ERRORS][15:0], v[CNT_ERRORED][15:0]));
     end
+  endtask
+
+  // A ring reset while a table write waits in the core for the table initialization after a core
+  // reset. The core completes the write, and TBL_STATUS.busy stays 1 until then, so a TBL_CMD in
+  // that time is refused with TBL_STATUS.error (interface specification, Ordering and conflicts).
+  // A read that was started must not return the entry of the first write, and the write case must
+  // not lose the second write without the error flag.
+  task automatic ring_reset_in_table_access(bit write_case);
+    logic [31:0] status;
+    logic [31:0] v;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [127:0] e;
+    logic [7:0] index_a;
+    logic [7:0] index_b;
+    int port;
+    int polls;
+    real released;
+    real command_time;
+    bit refused;
+    string which;
+    port = write_case ? 3 : 2;
+    index_a = 8'h31;
+    index_b = 8'h32;
+    first = brx_ref::llid_entry(16'h0500 | 16'(index_a), 8'd77, 16'h1234);
+    second = brx_ref::llid_entry(16'h0600 | 16'(index_b), 8'd78, 16'h5678);
+    which = write_case ? "write case" : "read case";
+
+    ring_write(REG_TBL_DATA0, first);
+    core_reset(20.0);
+    released = $realtime;
+    ring_write(REG_TBL_CMD, table_cmd(1, TBL_LLID, port, index_a));
+    ring_reset(20.0, 0);
+    model.llid_write(port, index_a, first);
+
+    // the node's reset synchronizer releases within a few ring cycles
+    repeat (6) @(negedge ring_clk);
+    if (!write_case) begin
+      ring_read(REG_TBL_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("%s: TBL_STATUS %h after a ring reset, %0.0f core cycles after the core reset, %s %h",
+                       which, status, ($realtime - released) / core_period,
+                       "while the core still holds the write of LLID entry", index_a));
+      ring_write(REG_TBL_CMD, table_cmd(0, TBL_LLID, port, index_b));
+    end else begin
+      ring_write(REG_TBL_DATA0, second);
+      ring_write(REG_TBL_CMD, table_cmd(1, TBL_LLID, port, index_b));
+    end
+    command_time = ($realtime - released) / core_period;
+
+    // The core takes no table access before the 256-cycle initialization has ended, so a TBL_CMD
+    // acknowledged earlier was written while busy had to be 1.
+    refused = 0;
+    polls = 0;
+    do begin
+      ring_read(REG_TBL_STATUS, status);
+      refused |= status[1];
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail($sformatf("%s: table access stays busy after a ring reset", which));
+    if (command_time < 256.0 && !refused)
+      fail($sformatf("%s: TBL_CMD %0.0f core cycles after the core reset was started, %s %h", which,
+                     command_time, "while the core still held the write of LLID entry", index_a));
+    if (!write_case && !refused) begin
+      ring_read(REG_TBL_DATA0, v);
+      if (v !== 32'd0)
+        fail($sformatf("%s: read of LLID entry %h returns %h, the entry is 0 (%s)", which, index_b, v,
+                       (v === first) ? "the value of the write in flight" : "unknown value"));
+    end
+
+    table_read(TBL_LLID, port, index_a, e);
+    if (e[31:0] !== first)
+      fail($sformatf("%s: LLID entry %h reads %h after its write across a ring reset, expected %h", which,
+                     index_a, e[31:0], first));
+    table_read(TBL_LLID, port, index_b, e);
+    if (!write_case && e[31:0] !== 32'd0)
+      fail($sformatf("%s: LLID entry %h reads %h, never written", which, index_b, e[31:0]));
+    if (write_case && refused && e[31:0] !== 32'd0)
+      fail($sformatf("%s: LLID entry %h reads %h after a refused write", which, index_b, e[31:0]));
+    if (write_case && !refused && e[31:0] !== second)
+      fail($sformatf("%s: LLID entry %h reads %h, written %h with TBL_STATUS.error 0", which, index_b, e[31:0],
+                     second));
+    if (write_case && !refused)
+      model.llid_write(port, index_b, second);
+    note($sformatf("%s: TBL_CMD %0.0f core cycles after the core reset, %s", which, command_time,
+                   refused ? "refused" : "started"));
   endtask
 
   task automatic test_reset_all();
