@@ -177,6 +177,67 @@ of the bench is counted as in the specification, from the sampled closing beat
 at the cw*_out pins to the first returned block at the cw*_in pins, in lane
 cycles.
 
+Checks of the receive, checker, ring and flush repairs
+------------------------------------------------------
+
+Five more checks went into existing runs for the repairs of the 10G start
+block inside a frame, the REPORT verdict, the ring reset during a table
+access, the grant a burst is timed against and the window end. Each fails on
+the RTL of commit 1b47e42 (the RTL of the final database r015) and passes on
+the repaired RTL (signoff run --only lock,design,bench on each; the repaired
+RTL also in direct Verilator builds of all twelve runs). The FIFO flush repair
+has a unit test of its own (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Check
+     - RTL of commit 1b47e42
+   * - test=errors
+     - On each 10G lane, frame A (64 to 400 bytes) with no terminate, then in
+       the next block the start of a good frame B, one lane for each pair of
+       start blocks (0x78 or 0x33 for A and for B). ERRORED must rise by one,
+       FRAMES_OK by one, and B must reach the north port.
+     - fails: B never reaches the north port on any lane
+       (frames_ok +0, expected +1)
+   * - test=report
+     - REPORTs of 60 to 63 bytes with a good FCS at 10G (each length after
+       0x78 and after 0x33) and at 1G on lanes 2 and 3, and on every 10G lane
+       a REPORT started by 0x33 and cut by the next start block after its
+       byte 59. Each must count ERRORED and nothing else, and leave the
+       queue-state entry as the model holds it, read back over the ring.
+     - fails: crc_errors +1 and errored +0 for every length, at both rates
+   * - test=reset_alone
+     - A ring reset while a table write waits for the table initialization
+       after a core reset, with a read case and a write case. TBL_STATUS.busy
+       must read 1 after the ring reset, a TBL_CMD written meanwhile must be
+       refused with TBL_STATUS.error, a read must not return the value of the
+       write in flight, and a second write must land or be refused.
+     - fails: busy reads 0, the read returns the value of the write in
+       flight, and the second write is lost with error 0
+   * - test=checker
+     - An unused grant G1 of 40 TQ, then G2 at S of 400 TQ, and a burst of a
+       REGISTER_ACK and five 900-byte frames latching at S-3 to S (S at five
+       phases). G1 must count MISSING, the burst ON_TIME, and every frame
+       must arrive.
+     - fails: the burst counts LATE against G1 and is cut after 162 to 168
+       blocks, 2 of its 6 frames received
+   * - test=checker
+     - A burst on time in G1, then G2 from G1's end E, and a second burst
+       right behind the first with a decoder latency of 60 lane cycles,
+       latching at E + 1 TQ with WIN_MARGIN 2 and at E + 29 with WIN_MARGIN
+       30. Both bursts must be timed and every frame must arrive.
+     - fails: the second burst is ended by G1's window end, 2 of the 4
+       frames received
+
+The placed start of each burst in test=checker is set from a delay that the
+run measures first, per lane; the run stops with a bench error when a burst
+lands outside the guard. The case at exactly S did not fail on the RTL of
+commit 1b47e42 at seed 1, because that fault depends on the phase of
+mpcp_time, so the check fails there only through the cases at S-1 to S-3.
+
 Seeds
 =====
 
