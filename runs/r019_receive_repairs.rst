@@ -1,0 +1,121 @@
+=====================================================================
+r019: the repaired RTL laid out again from synthesis (in progress)
+=====================================================================
+
+Run r019 lays out the RTL that repairs six faults of the RTL of commit
+1b47e42, the RTL of the final database r015. The repairs change the
+checker's grant registers, the ingress hold of BURST entries, the lane's
+burst tag, the ring node's reset and the FIFO's flush order, which adds
+about 4,600 cells and new registers in every port and lane, so the block is
+laid out again from synthesis with ``make grt`` and the stages after it,
+not changed by an ECO on r015 (whose build folder this machine does not have,
+runs/r018). Flow at commit e8b1c0c, RTL of commit f0f05a1 (the RTL is the
+same at every later commit of this record), started at 03:41 on 2026-12-28
+in the checkout's build folder.
+
+The faults and their repairs
+----------------------------
+
+Each fault broke a rule of the brx interface or block specification with
+legal input, and each repair has a check that fails on the RTL of 1b47e42
+(doc/verification.rst, section Directed checks, and the FIFO flush unit
+test):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Repair
+     - Check
+   * - 10G: a good frame whose start block follows an unterminated frame at
+       once was lost
+     - brx_rx66 opens a frame also inside a frame: the start block writes
+       the END entry of the cut frame and the START entry of the next in one
+       cycle, and a 0x33 start clears the packing state (c53be49)
+     - test=errors
+   * - A REPORT of 57 to 63 bytes with a good FCS counted as CRC_ERRORS
+     - brx_ingress takes the byte-64 verdict only on a whole eighth word; at
+       1G it waits for the next entry (14c9e08)
+     - test=report
+   * - A ring reset while a table access waits in the core read
+       TBL_STATUS.busy 0, and the next table command was lost
+     - brx_ring_node keeps the request toggle, command fields and TBL_DATA
+       through a ring reset alone, so busy holds until the core acknowledges
+       (7abd0a2)
+     - test=reset_alone
+   * - A burst inside its own grant's guard after an unused grant was timed
+       against the unused grant and cut at its window end
+     - brx_checker holds the next grant beside the head and judges expiry
+       on the latched burst time, so the grant whose guard holds the burst
+       start times it (14c9e08)
+     - test=checker
+   * - A window end ended the next burst before it was timed
+     - the lane tags each 10G burst, the tag rides in the BURST entry, and
+       a window end ends only the burst with the tag of its grant (14c9e08)
+     - test=checker
+   * - FIFO flush: the write pointer was cleared in the edge that raised the
+       flush request
+     - brx_cdc_fifo clears the pointers of a side only once the other side
+       is blocked (its acknowledge, or its own request) (c53be49)
+     - make fifo-flush
+
+On the repaired RTL the function checks of the sign-off command pass (make
+ci-function at c063df3: bench 19 of 19, coverage 9 of 9; mutants below).
+
+Placement: design repair kept off the scan flops
+------------------------------------------------
+
+The stock resizing step had taken 2,551 s in r008 and 47 min 43 s in r018,
+against 146 s in r007. A placement of the RTL of 1b47e42 in a scratch clone
+stood 45 minutes into repair_design with 27,470 of about 161,000 vertices
+left. Stack samples of the stage (gdb on the running openroad) were all
+under RepairDesign::repairNet, first in EstimateParasitics::updateParasitics
+(primDijkstra and ReduceToPiElmore on a net of 25,331 pins, the scan enable
+net that flow/scan_swap.tcl connects to every scan flop), and, with that net
+buffered beforehand (590 buffers in 36 s), in GraphDelayCalc::findDelays.
+Each SDFH that repair_design resizes changes the load on its clock net and on
+scan_en, and the update after it estimates that net again and recomputes the
+delays behind it. The last 27,000 drivers of the repair's order (the flops)
+went at about ten a second.
+
+flow/pre_resize.tcl (PRE_RESIZE_TCL) bars SDFH for that step only; the setup
+repair after detailed placement may still resize the scan flops. On the same
+placement in a scratch session, repair_design took 102 s with SDFH barred,
+71 s with scan_en also buffered first, and the buffering alone did not help.
+In this run the resizing step took 2 min 16 s.
+
+Stage times
+-----------
+
+NUM_CORES = 8, from the stage logs:
+
+===========================  ===========  ===========
+stage                        elapsed      peak memory
+===========================  ===========  ===========
+1_2_yosys                    6 min 36 s   0.8 GB
+2_1 to 2_4 floorplan         2 min 19 s   1.9 GB
+3_3_place_gp                 4 min 49 s   2.2 GB
+3_4_place_resized            2 min 16 s   2.1 GB
+3_5_place_dp                 5 min 58 s   2.5 GB
+4_1_cts                      26 min 26 s  5.1 GB
+===========================  ===========  ===========
+
+Figures
+-------
+
+Synthesis gave 161,890 cells (r008: 157,298); u_checker has 12,091. After
+placement (flow/place_report.tcl, SS setup and FF hold, ideal clocks) the
+worst setup slack is -32.7 ps on core_clk (TNS -1,737.5 ps) and the worst
+hold -10.3 ps, on 167,915 cells at 55.0% of the core, SLVT 12.7%. At the
+tree stage setup repair took 447 violating endpoints to none, the lane input
+procedure placed 614 delay cells (worst lane input hold 15.3 ps), hold
+repair inserted 3,821 buffers on 7,090 endpoints and left -31.1 ps on one
+scan input, u_mpcp3.tbl_rdata[118]/SI (RSZ-0064), and the shift hold step
+put 376 delay cells on 417 register pins with 71 pins without setup budget,
+all of them write data inputs of the queue-state SRAMs of ports 0 and 3
+(r008: 414 cells on 374 pins, none without budget)::
+
+   [INFO FLW-0933] Shift hold: 376 delay cells on 417 register pins, 71 pins without setup budget.
+
+Global routing: no overflow, 1,955,679 um (r008: 1,851,668 um).

@@ -22,6 +22,16 @@ every figure below as stated) and passed every own check except that clock repor
 the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
 0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
 
+**The RTL has changed since that sign-off.** Commits c53be49, 14c9e08 and 7abd0a2 (merged at
+f0f05a1) repair six faults of the RTL of commit 1b47e42: a 10G frame lost after an unterminated
+one, short REPORTs counted as CRC errors, a table command lost after a ring reset, a burst timed
+against an unused grant, a window end that ended the next burst, and the order of the FIFO flush.
+Each has a check that fails on the RTL of 1b47e42 and passes on the repaired RTL
+(doc/verification.rst), and the function checks of the sign-off command pass on it. The final
+database r015 and every layout and sign-off figure below are of the RTL of 1b47e42, which has those
+faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_receive_repairs.rst);
+STAGE_REACHED, and it is not yet closed or signed off.
+
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
 pins for port skew and clock slew, move 32 clock tree buffers onto supply straps for IR drop, repair
@@ -91,7 +101,9 @@ Every figure comes from the run record named in runs/.
 The RTL is frozen at commit 5c223ce (the REPORT latency fix; the documents follow in 49b8984). The
 frozen floorplan is the die of 385.02 x 192.51 um with a core of 380.70 x 188.19 um, 52% utilized
 at the floorplan and 53.4% after placement (run r007). From here on an RTL change needs a reason
-from a report, a review finding or a failing test, and the run records name it.
+from a report, a review finding or a failing test, and the run records name it. The RTL changed
+twice since: at 1b47e42 (the aligner's drain end and the codeword outputs' reset) and at f0f05a1
+(the six repairs above, each named by a check that failed on 1b47e42; runs/r019).
 
 ## What is closed and what is open
 
@@ -118,6 +130,12 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
+- The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
+  e8b1c0c) reached STAGE_REACHED_SHORT. The ECO rounds `make eco` to `make eco16` were written on
+  r008's database and have not been run on r019's; `make signoff` from a clean checkout now
+  builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
+  or a successor is routed, closed and signed off, the final database r015 is of the RTL of
+  1b47e42, with the six faults that the checks of doc/verification.rst find in it.
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
   at FF against 80 on the final database r015. scan_clk reaches the registers through the root cell
   of each functional tree, and below each root the tree keeps its functional skew; the spread is
@@ -200,8 +218,9 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s) |
+| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the FIFO flush unit test, the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s) |
 | `make bench` | `signoff run signoff/brx.toml --only lock,design,bench` |
+| `make fifo-flush` | the unit test of the lane FIFO flush with the flush synchronizers held behind the pointers (Icarus, about 1 s; in CI) |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under build/flow |
 | `make early` | `signoff run --early` on the global placement |
