@@ -110,6 +110,32 @@ Checks of the project on the final netlist
 - Clock report: fails on core_clk insertion and on scan_clk skew in shift
   (below).
 
+Faults of the released RTL
+==========================
+
+The RTL of this release, that of commit 1b47e42, has six faults at its ports,
+each found by a check that fails on it (doc/verification.rst, sections
+Directed checks and FIFO flush unit test):
+
+- At 10G a good frame whose start block follows an unterminated frame at
+  once is lost (test=errors).
+- A REPORT of 57 to 63 bytes with a good FCS counts as CRC_ERRORS instead of
+  ERRORED, at both rates (test=report).
+- A ring reset while a table access waits in the core reads
+  TBL_STATUS.busy 0, and the next table command is lost (test=reset_alone).
+- A burst inside its own grant's guard, right after an unused grant, is timed
+  against the unused grant and cut at that grant's window end
+  (test=checker).
+- The window end of one grant ends the next burst before that burst is timed
+  against its own grant (test=checker).
+- A pair reset clears the FIFO write pointer in the edge that raises the
+  flush request, so a stale entry can reach ingress when the two
+  synchronizers differ by two core cycles (make fifo-flush).
+
+The RTL of commit f0f05a1 repairs all six, and the documents of this
+checkout describe the repaired design. That RTL is not yet laid out to a
+routed database (run r019), so no release of it is made.
+
 Listed misses
 =============
 
