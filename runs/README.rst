@@ -206,3 +206,13 @@ had whole sign-offs of their own; their figures are in their records.
      - not read
      - not read
      - 0 router violations in detailed routing (1,514,114 um, as r008) and in the first two ECO rounds (740 and 139 nets touched, as before); make eco3 to make eco10 and the sign-off not rebuilt
+   * - `r019 <r019_receive_repairs.rst>`_
+     - flow of e8b1c0c, RTL of f0f05a1 (the six repairs)
+     - synthesis to global route from an empty build folder; hold repair at global route not finished, not routed (see the record)
+     - 161,890 synthesized, 167,915 placed
+     - 24,367 of cells placed, core 71,644
+     - -32.7 after placement; +16.1 after setup repair at global route (slow corner of the flow's sessions)
+     - -1,737.5 after placement
+     - -223.3 at global route after 200 hold repair iterations (SRAM inputs of port 3's LLID table); tree stage core_clk skew 98.4 ps at SS
+     - 0 (global route)
+     - not routed

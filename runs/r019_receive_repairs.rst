@@ -1,5 +1,5 @@
 =====================================================================
-r019: the repaired RTL laid out again from synthesis (in progress)
+r019: the repaired RTL laid out again from synthesis, to global route
 =====================================================================
 
 Run r019 lays out the RTL that repairs six faults of the RTL of commit
@@ -81,8 +81,9 @@ went at about ten a second.
 
 flow/pre_resize.tcl (PRE_RESIZE_TCL) bars SDFH for that step only; the setup
 repair after detailed placement may still resize the scan flops. On the same
-placement in a scratch session, repair_design took 102 s with SDFH barred,
-71 s with scan_en also buffered first, and the buffering alone did not help.
+placement (scripts/study/resize_trial.tcl through the flow's run target),
+repair_design took 102 s with SDFH barred, 71 s with scan_en also buffered
+first, and the buffering alone did not help.
 In this run the resizing step took 2 min 16 s.
 
 Stage times
@@ -118,4 +119,108 @@ all of them write data inputs of the queue-state SRAMs of ports 0 and 3
 
    [INFO FLW-0933] Shift hold: 376 delay cells on 417 register pins, 71 pins without setup budget.
 
-Global routing: no overflow, 1,955,679 um (r008: 1,851,668 um).
+The project's clock report on the tree-stage database with placement
+parasitics (scripts/clock_report.tcl, BRX_CLOCK_SPEF=placement, func_10g),
+insertion / skew in ps, against r008 at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk
+     - lane_clk_a
+     - lane_clk_b
+     - ring_clk
+   * - SS, r019
+     - 403.8 / 98.4 (fails both)
+     - 410.4 / 64.9
+     - 418.5 / 58.3
+     - 271.8 / 40.3
+   * - SS, r008
+     - 379.7 / 67.3
+     - 412.0 / 48.3
+     - 471.3 / 125.7
+     - 261.1 / 27.6
+   * - FF, r019
+     - 308.2 / 96.8 (fails skew)
+     - 294.8 / 60.0
+     - 302.3 / 60.3
+     - 201.6 / 38.5
+
+The core_clk registers span 305.4 to 401.3 ps at SS, from
+u_store2.rd_data[47] to the branch of the port 2 and 3 queue-state SRAMs
+(latest sink u_mpcp2.u_qstate.u_mem/clk). The lane_clk_b tree is better than
+r008's, core_clk's is 31 ps worse in skew.
+
+Global route and its repair
+---------------------------
+
+Global routing: no overflow, 1,955,679 um (r008: 1,851,668 um), 15 min.
+Design repair with global-route parasitics took 1,564 s (r008: 1,044 s).
+Stack samples show every step in the global router's incremental update
+(GlobalRouter::updateDirtyRoutes, then FastRouteCore::run sweeping the whole
+grid in getOverflow2Dmaze, check2DEdgesUsage and rebuildUsedGrids), once for
+each repeater that repair_design places, so its time follows the number of
+repairs, not the size of the nets. Setup repair (aiming 50 ps above zero)
+took 1,571 violating endpoints to +16.1 ps, with 36 endpoints inside the
+margin (RSZ-0062).
+
+Hold repair then found 3,243 endpoints, the worst -261.9 ps at
+u_mpcp3.u_llid.u_mem/wd_in[12] and -223.3 ps at its addr_in[3] (TNS
+-136,250 ps), where r008 had needed 855 buffers and reached +15.0 ps. The
+repair moved the TNS but not the worst endpoint; its progress row at
+iteration 660 reads::
+
+        660 |      85 |      56 |            0 |    +0.5% | -223.260 | -72179.508 | u_mpcp3.u_llid.u_mem/addr_in[3]
+
+The stage was stopped there, 1 h 50 min in, and the block was
+not routed: detailed routing needs hold to be nearly met first, and the
+cause lies in the tree stage.
+
+Why the SRAM inputs fail hold
+-----------------------------
+
+scripts/study/grt_hold.tcl (global route of the tree-stage database without
+repair, then the global-route estimate, FF) reads the same endpoints. Every one of
+the worst is a data input of an SRAM whose clock pin hangs on the leaf
+parent net clknet_6_62__leaf (port 3's LLID table, port 3's checker
+schedule, and the queue-state SRAMs of ports 2 and 3)::
+
+   clkbuf_6_62__f_clknet_root_core_clk/Y (BUFx24)  fanout 17  124.6 fF   207.4 ps
+   clkbuf_sram_18/Y (BUFx24)                                  +363.2    570.6 ps
+   u_mpcp3.u_llid.u_mem/clk                                              573.0 ps
+   ...
+   u_mpcp3.u_llid.u_mem/addr_in[3]   slack -238.8 ps (launch clock at 218.1 ps)
+
+flow/sram_clock.tcl hangs each SRAM clock buffer on the leaf parent net
+whose nearest leaf buffer lies nearest the SRAM's clock pin, with the long
+wire on the buffer's input. On r019's placement that net's driver sits at
+(264, 152) um, its leaf buffers between x = 286 and 354 um, and two of its
+four SRAM buffers at the top edge (y = 190 um) above the queue-state SRAMs,
+37 and 17 um from the nearest leaf (FLW-0916). The placement estimate gives
+the net 75.2 fF and the SRAM clock 134 ps behind the launching register at
+FF (-15.5 ps of hold, which the tree stage's repair nearly met); the global
+route gives 124.6 fF and 363 ps of wire delay to the SRAM buffers, so the
+SRAM clocks of that branch arrive about 355 ps after the registers that feed
+them. A fix must keep the SRAM buffers off the wide leaf parent nets (a
+driver of their own from one level higher, or a repeater at the leaf end of
+the long wire) and be judged again at global route; it has not been made.
+
+What is not done
+----------------
+
+- Detailed routing, the finishing stage, the ECO rounds and the whole
+  sign-off of the repaired RTL: none has run. The ECO rounds ``make eco`` to
+  ``make eco16`` were written on r008's database and have not been run on
+  r019's.
+- The SRAM clock fix at the tree stage (above) and the core_clk tree skew of
+  98.4 ps at the tree stage.
+- The 71 shift hold pins without setup budget at the tree stage (write data
+  of the queue-state SRAMs of ports 0 and 3) are not repaired.
+- gatesim, equivalence and crossings of the sign-off command have not run on
+  a netlist of the repaired RTL; the crossings added for the burst tag are
+  listed in signoff/brx.toml but unchecked.
+- The mutant check on the repaired RTL caught 27 of 30 mutants over all
+  modules and 18 of 20 in control logic (the bars pass), with a new
+  survivor, mutant 104: u_checker1.next_guard_hit_q stuck at 1 in the pass
+  over of the head grant.
