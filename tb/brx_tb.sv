@@ -2828,6 +2828,119 @@ module brx_tb;
                      hits_exact));
   endtask
 
+  // A burst late for G1 at S1 + 10, with the next grant G2 from the end of G1, 400 TQ on (far) or
+  // just outside the guard at S2 - 5 (near). The burst does not pass over to G2 unless G2's guard
+  // holds its start, so it is late against G1, and G2 is counted missing only when its own end
+  // passes (interface specification, Grants).
+  localparam int LATE_AIM_TQ = 10;
+  localparam int NEXT_GRANT_TQ = 40;
+
+  longint late_first[4];
+  checker_counts_t late_middle[4];
+  int late_near_hits;
+
+  task automatic late_grant_round(bit near[4]);
+    active = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int bound_lane = lane;
+      active++;
+      fork
+        begin
+          brx_burst10g b;
+          brx_frame frames[$];
+          real line_tq;
+          longint t;
+          int length;
+          frames.push_back(ctrl_frame(bound_lane, llid_of(bound_lane, 1), OPCODE_REGISTER_ACK));
+          for (int i = 0; i < 2; i++)
+            frames.push_back(any_frame(bound_lane, i % 2, 300));
+          b = burst_of(bound_lane, frames);
+          b.sp_count = 110;
+          b.decoder_latency = 5;
+          for (int i = 1; i < b.frames.size(); i++)
+            b.frames[i].maybe = 1;
+          read_checker_counts(bound_lane, placed_before[bound_lane]);
+          placed_delivered[bound_lane] = north_delivered[bound_lane];
+          placed_wait(bound_lane, b.sp_count, real'(grant_close[bound_lane]) + 3.0, 0.5, line_tq);
+          t = longint'($floor(line_tq + placed_latency(bound_lane)));
+          length = near[bound_lane] ? LATE_AIM_TQ + GUARD_TQ + 1 : OWN_GRANT_TQ;
+          late_first[bound_lane] = t - LATE_AIM_TQ;
+          placed_start[bound_lane] = late_first[bound_lane] + length;
+          send_grant(bound_lane, late_first[bound_lane], length, 0);
+          send_grant(bound_lane, placed_start[bound_lane], NEXT_GRANT_TQ, 0);
+          placed_line[b.id] = line_tq;
+          placed_burst[bound_lane] = b.id;
+          queue_burst10(b);
+
+          // far case: the burst is timed while G2 is still some 400 TQ from its end
+          if (!near[bound_lane]) begin
+            while (tq_now() < real'(t + 30))
+              @(negedge core_clk);
+            read_checker_counts(bound_lane, late_middle[bound_lane]);
+          end
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      checker_counts_t after;
+      int burst;
+      int first;
+      int offset;
+      int got;
+      bit pass;
+      string where;
+      string expected;
+      burst = placed_burst[lane];
+      placed_learn(burst);
+      if (!burst_bd.exists(burst)) begin
+        fail($sformatf("port %0d burst %0d late for its grant: no receive time", lane, burst));
+        void'(model.burst_event(lane, late_first[lane] + LATE_AIM_TQ));
+        continue;
+      end
+      void'(model.burst_event(lane, burst_bd[burst]));
+      first = int'(burst_bd[burst] - late_first[lane]);
+      offset = int'(burst_bd[burst] - placed_start[lane]);
+      where = $sformatf("%s (%s)", time_text("S1", first), time_text("S2", offset));
+      if (near[lane] && offset == -GUARD_TQ - 1)
+        late_near_hits++;
+      if (first <= GUARD_TQ) begin
+        fail($sformatf("bench: port %0d burst %0d latched at %s, not late for G1", lane, burst, where));
+        continue;
+      end
+      pass = offset >= -GUARD_TQ && offset <= GUARD_TQ;
+      expected = "late +1 missing +1";
+      if (pass)
+        expected = "on_time +1 missing +1";
+      note($sformatf("port %0d burst %0d latched at %s", lane, burst, where));
+
+      if (!near[lane] && !checker_moved(placed_before[lane], late_middle[lane], 0, 1, 0))
+        fail($sformatf("port %0d burst late at %s, G2 not yet ended: %s, expected late +1", lane, where,
+                       checker_deltas(placed_before[lane], late_middle[lane])));
+
+      while (tq_now() < real'(placed_start[lane] + NEXT_GRANT_TQ + 4))
+        @(negedge core_clk);
+      read_checker_counts(lane, after);
+      if (!checker_moved(placed_before[lane], after, pass ? 1 : 0, pass ? 0 : 1, 1))
+        fail($sformatf("port %0d burst late at %s, after the end of G2: %s, expected %s", lane, where,
+                       checker_deltas(placed_before[lane], after), expected));
+      got = north_delivered[lane] - placed_delivered[lane];
+      if (got != 3)
+        fail($sformatf("port %0d burst late at %s: %0d of its 3 frames received", lane, where, got));
+    end
+  endtask
+
+  task automatic late_grant_cases();
+    late_near_hits = 0;
+    late_grant_round('{0, 1, 0, 1});
+    late_grant_round('{1, 0, 1, 0});
+    if (late_near_hits < 2)
+      fail($sformatf("bench: %0d of 4 bursts late for G1 latched at S2-%0d", late_near_hits, GUARD_TQ + 1));
+  endtask
+
   // Two bursts back to back on one lane with a decoder latency of 60 lane cycles. Burst 1 is on time
   // in G1, which ends at E, and burst 2 follows with 25 SP repetitions, its delimiter latching at
   // E + WIN_MARGIN - 1 against G2 (from E, 302 TQ). G1's window end passes while burst 2's BURST
@@ -2916,6 +3029,7 @@ module brx_tb;
     next_burst_cases(30);
     set_win_margin(WIN_MARGIN_TQ, 30);
     unused_grant_cases();
+    late_grant_cases();
 
     // port 0: on time, early, late
     traffic10g(0, 1);
