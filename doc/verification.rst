@@ -37,6 +37,19 @@ lock,design,bench,mutants -j 8).
      - 70%
      - 19 of 20 caught (95%)
 
+On the repaired RTL of commit f0f05a1, with the testbench of commit 96b275a
+(signoff run --only lock,design,bench,coverage,mutants -j 8, make
+ci-function), coverage reads 99.39% of lines (1,962 of 1,974) and 99.40% of
+branches (825 of 830), and the mutant check catches 27 of 30 over all
+modules and 18 of 20 in control logic (90% each). The survivors are mutants
+12, 22, 23 and 97 of the table below and a new one, mutant 104:
+u_checker1.next_guard_hit_q stuck at 1 in the pass over of the head grant,
+which no case with a late burst and a next grant outside its guard reached.
+The check late_grant_cases in test=checker (commit bb90fd3) fails on a copy
+of brx_checker with that term forced to 1 in every port (the burst counts
+EARLY against the next grant and the head MISSING, where LATE is expected);
+the mutant check has not been run again with it.
+
 No mutant is drawn in brx_rx8b10b. Yosys writes its byte packing as a
 part-select with a negative base, which Verilator reads as the whole byte, so
 a mutant build of that unit loses bytes 1 to 6 of every 1G word. The source

@@ -29,8 +29,11 @@ against an unused grant, a window end that ended the next burst, and the order o
 Each has a check that fails on the RTL of 1b47e42 and passes on the repaired RTL
 (doc/verification.rst), and the function checks of the sign-off command pass on it. The final
 database r015 and every layout and sign-off figure below are of the RTL of 1b47e42, which has those
-faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_receive_repairs.rst);
-STAGE_REACHED, and it is not yet closed or signed off.
+faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_receive_repairs.rst). It
+reached global routing with no overflow and setup at +16.1 ps, where hold at the SRAM inputs of one
+core_clk branch failed by up to 265 ps, because its SRAM clock buffers widened their parent net;
+the stage was stopped, and the tree stage is built again with those buffers beside their leaves
+(commit 426e304). The repaired RTL is not yet routed, closed or signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -131,7 +134,9 @@ answered by a test or an argument; the hand-off views of the final database, rea
 
 Open:
 - The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
-  e8b1c0c) reached STAGE_REACHED_SHORT. The ECO rounds `make eco` to `make eco16` were written on
+  e8b1c0c) reached global routing and was stopped in its hold repair (SRAM inputs at -223 ps, see
+  above); the tree stage with the SRAM clock buffers beside their leaves (426e304) is judged at
+  global route in the record. The ECO rounds `make eco` to `make eco16` were written on
   r008's database and have not been run on r019's; `make signoff` from a clean checkout now
   builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
   or a successor is routed, closed and signed off, the final database r015 is of the RTL of
