@@ -134,14 +134,9 @@ proc brx_sram_clock_attach {} {
       utl::error FLW 915 "SRAM clocks: $net_name has no register tree below it for $inst_name/$pin_name."
     }
 
-    # A leaf buffer of its own beside the nearest leaf buffer of that net,
-    # with the long wire on its output to the macro's clock pin. On the
-    # input side that wire widens a net that the tree builder balanced for
-    # its own leaves: on r019 two SRAMs at the top edge, 17 and 37 um away,
-    # put all four SRAM clocks of their parent net 363 ps behind its driver
-    # at FF after global routing.
+    # A leaf buffer of its own at the pin. The long wire is on its input,
+    # where it sees one buffer pin rather than the macro's clock pin.
     set leaf [$nearest_load getInst]
-    lassign [brx_iterm_xy $nearest_load] x y
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     if {$buffer eq "NULL" || $net eq "NULL"} {
