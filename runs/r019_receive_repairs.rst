@@ -100,6 +100,7 @@ stage                        elapsed      peak memory
 3_4_place_resized            2 min 16 s   2.1 GB
 3_5_place_dp                 5 min 58 s   2.5 GB
 4_1_cts                      26 min 26 s  5.1 GB
+5_1_grt (stopped)            1 h 50 min   7 GB
 ===========================  ===========  ===========
 
 Figures
@@ -202,9 +203,48 @@ the net 75.2 fF and the SRAM clock 134 ps behind the launching register at
 FF (-15.5 ps of hold, which the tree stage's repair nearly met); the global
 route gives 124.6 fF and 363 ps of wire delay to the SRAM buffers, so the
 SRAM clocks of that branch arrive about 355 ps after the registers that feed
-them. A fix must keep the SRAM buffers off the wide leaf parent nets (a
-driver of their own from one level higher, or a repeater at the leaf end of
-the long wire) and be judged again at global route; it has not been made.
+them.
+
+One attempt: SRAM clock buffers beside their leaves
+---------------------------------------------------
+
+The first reading was that the SRAM buffers at the top edge had widened the
+parent net. Commit 426e304 placed each SRAM clock buffer beside the nearest
+leaf buffer of its parent net, with the long wire on its output, and the
+tree stage was built again (27 min 48 s). Judged the same way at global
+route, it was worse, and commit f55836b put the buffers back at their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (FF unless stated)
+     - SRAM buffers at their pins
+     - beside their leaves (426e304)
+   * - clknet_6_62__leaf after global route
+     - 124.6 fF
+     - 117.2 fF
+   * - wire delay to clkbuf_sram_18 (4.7 um from a leaf)
+     - 363.2 ps
+     - 431.5 ps
+   * - worst SRAM input hold
+     - -265.3 ps (checker 3 schedule)
+     - -341.8 ps (checker 3 schedule)
+   * - core_clk skew at the tree stage, placement estimate, SS
+     - 98.4 ps (registers 305.4 to 401.3)
+     - 107.0 ps (registers 305.4 to 387.8, SRAMs to 412.4)
+   * - lane_clk_a / lane_clk_b skew, tree stage, SS
+     - 64.9 / 58.3 ps
+     - 83.8 / 89.2 ps (FIFO write clocks 32 to 50 ps behind)
+   * - shift hold pins without setup budget
+     - 71
+     - 133
+
+The SRAM buffers' positions are not the cause: with all of them beside the
+leaves the parent net still grows from 75 fF in the placement estimate to
+117 fF in the global route, and its sinks see 430 ps of wire delay. Where
+the global router takes that one net (its layers and detour around the
+port 3 SRAMs) has not yet been read; that is the next step, at the tree
+stage and global route, before detailed routing.
 
 What is not done
 ----------------
@@ -213,8 +253,10 @@ What is not done
   sign-off of the repaired RTL: none has run. The ECO rounds ``make eco`` to
   ``make eco16`` were written on r008's database and have not been run on
   r019's.
-- The SRAM clock fix at the tree stage (above) and the core_clk tree skew of
-  98.4 ps at the tree stage.
+- The cause of the slow global route of clknet_6_62__leaf (above), and the
+  core_clk tree skew of 98.4 ps at the tree stage. The build folder's tree
+  stage is that of the attempt of 426e304; the content stamps rebuild it
+  from f55836b.
 - The 71 shift hold pins without setup budget at the tree stage (write data
   of the queue-state SRAMs of ports 0 and 3) are not repaired.
 - gatesim, equivalence and crossings of the sign-off command have not run on

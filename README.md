@@ -31,9 +31,10 @@ Each has a check that fails on the RTL of 1b47e42 and passes on the repaired RTL
 database r015 and every layout and sign-off figure below are of the RTL of 1b47e42, which has those
 faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_receive_repairs.rst). It
 reached global routing with no overflow and setup at +16.1 ps, where hold at the SRAM inputs of one
-core_clk branch failed by up to 265 ps, because its SRAM clock buffers widened their parent net;
-the stage was stopped, and the tree stage is built again with those buffers beside their leaves
-(commit 426e304). The repaired RTL is not yet routed, closed or signed off.
+core_clk branch failed by up to 265 ps at FF: after global routing their shared parent clock net
+carries 363 ps of wire delay (124.6 fF against 75.2 fF in the placement estimate). The stage was
+stopped there; one attempt at the tree stage (SRAM clock buffers beside their leaves) made it worse
+and was taken back. The repaired RTL is not yet routed, closed or signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -96,6 +97,9 @@ same database and netlist. Earlier figures name their run.
 | Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns on both pairs; lane back in at most 13 cycles | make mux-switch on the r015 netlist |
 | Four-state reset, routed netlist | no unknown control output | pass | make four-state on the r015 netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
+| Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught (new survivor 104 answered by a check in test=checker at bb90fd3, the mutant check not run again) | make ci-function at 96b275a |
+| Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
+| Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
 
@@ -135,8 +139,7 @@ answered by a test or an argument; the hand-off views of the final database, rea
 Open:
 - The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
   e8b1c0c) reached global routing and was stopped in its hold repair (SRAM inputs at -223 ps, see
-  above); the tree stage with the SRAM clock buffers beside their leaves (426e304) is judged at
-  global route in the record. The ECO rounds `make eco` to `make eco16` were written on
+  above); the global route of the one core_clk leaf parent net behind it has not yet been read. The ECO rounds `make eco` to `make eco16` were written on
   r008's database and have not been run on r019's; `make signoff` from a clean checkout now
   builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
   or a successor is routed, closed and signed off, the final database r015 is of the RTL of
@@ -223,7 +226,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the FIFO flush unit test, the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s) |
+| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the FIFO flush unit test, the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s; with the FIFO flush unit test, from a fresh clone of ff33d9a with an empty HOME beside a layout run, 7 passed in 2,404 s) |
 | `make bench` | `signoff run signoff/brx.toml --only lock,design,bench` |
 | `make fifo-flush` | the unit test of the lane FIFO flush with the flush synchronizers held behind the pointers (Icarus, about 1 s; in CI) |
 | `make model` | the Murphi models (outside CI) |
