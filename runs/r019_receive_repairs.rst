@@ -244,7 +244,10 @@ leaves the parent net still grows from 75 fF in the placement estimate to
 117 fF in the global route, and its sinks see 430 ps of wire delay. Where
 the global router takes that one net (its layers and detour around the
 port 3 SRAMs) has not yet been read; that is the next step, at the tree
-stage and global route, before detailed routing.
+stage and global route, before detailed routing. scripts/study/clock_net_route.tcl
+is written for it; its first run stopped on a Tcl error in its own
+summing of guide lengths after the global route, and the corrected script
+has not been run.
 
 What is not done
 ----------------
