@@ -40,7 +40,7 @@ route: $(FLOW_STAMPS)/route
 finish: $(FLOW_STAMPS)/finish
 
 # From the tree on, the HB delay cells are free for hold repair.
-CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/lane_hold.tcl \
+CTS_SCRIPTS = $(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/modes.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/sram_clock.tcl flow/clock_split.tcl flow/lane_hold.tcl \
   flow/clock_cells.tcl flow/clock_roots.tcl flow/shift_hold.tcl)
 
 # Each stage starts again from its own input when the content of its scripts

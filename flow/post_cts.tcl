@@ -9,6 +9,14 @@ set_dont_touch [brx_clock_nets]
 brx_sram_clock_attach
 set_dont_touch [get_nets clknet_sram_*]
 
+# core_clk leaf parent nets that cross an SRAM column get a buffer for each
+# far channel (clock_split.tcl)
+source $::env(BRX_FLOW)/clock_split.tcl
+if {[brx_clock_split clknet_root_core_clk 30] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
