@@ -3,9 +3,10 @@
 # can feed leaf buffers in two or three channels between SRAM columns. The
 # global router then takes its wire around the end of the SRAM column on
 # M4 rather than over it, and the whole net's charge passes through that
-# detour: on the repaired RTL one net (17 loads, 75 fF in the placement
-# estimate) grew to 125 fF and 357 ps of wire delay after global routing,
-# where the next worst leaf parent net had 99 ps.
+# detour: on the repaired RTL one net of 17 loads, 75 fF in the placement
+# estimate, had 117 to 125 fF and up to 363 ps of wire delay after global
+# routing in two tree-stage attempts, where the next worst clock net had
+# 99 ps (runs/r019, runs/r020).
 #
 # Each load of a leaf parent net belongs to the channel between the SRAMs
 # to its left and right at its height. Where two or more loads lie in a

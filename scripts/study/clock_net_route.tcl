@@ -1,7 +1,8 @@
 # Clock net route study (not a check): the tree-stage database routed
 # globally without repair, and for each named clock net its global-route
 # guides by layer, its capacitance in the global-route estimate, the
-# position of each pin and the wire delay to each sink at the fast corner;
+# position of each pin and the arrival at each sink (arrival_max_rise, the
+# latest over the loaded corners);
 # then the clock nets with the longest wire delay after global routing.
 # The globally routed database is written beside the results as
 # study_grt.odb. Runs through the flow's run target, like resize_trial.tcl.
@@ -63,8 +64,13 @@ foreach net [$block getNets] {
   }
   lappend rows [list $worst $name [llength $sinks] $worst_pin]
 }
-puts "clock nets by largest wire delay after global route (ps, fast corner):"
+puts "clock nets by largest wire delay after global route (ps, arrival_max_rise: the latest over the loaded corners):"
 foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$top - 1}]] {
   lassign $row worst name count pin
   puts [format "  %7.1f  %-45s %3d sinks  %s" $worst $name $count $pin]
 }
+
+# hold at the fast corner and setup at the slow corner, before any repair
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_checks -path_delay min -group_path_count 15 -endpoint_path_count 1 -format end -corner fast -digits 1

@@ -1,0 +1,153 @@
+=====================================================================
+r020: core_clk leaf parent nets split at the SRAM columns (tree stage)
+=====================================================================
+
+Run r020 takes the repaired RTL of r019 (RTL of f0f05a1, the same
+synthesis, floorplan and placement, which the content stamps kept) through
+the tree stage again with one change, flow/clock_split.tcl (commit
+167ccfa), and judges it at global route. It answers the cause that stopped
+r019: hold at the SRAM inputs of one core_clk branch, up to 265 ps short at
+FF after global routing. Started on 2026-12-28 in the checkout's build
+folder, NUM_CORES = 8.
+
+Where the wire of clknet_6_62__leaf went
+----------------------------------------
+
+scripts/study/clock_net_route.tcl (global route of a tree-stage database
+without repair, then the global-route estimate) ran first on the tree-stage
+database of the attempt of 426e304 (runs/r019, section One attempt), which
+has the same tree above the SRAM clock buffers. Its guides for
+clknet_6_62__leaf, by layer: M4 148 um, M5 233 um, M6 64 um, and about
+10 um on each of M1 to M3 at the pins. The net's driver, the level-6 buffer
+clkbuf_6_62__f, stands at (264, 152) um, left of the SRAM column of port 2's
+store bank 1 and checker schedule; its 17 loads lie in three channels
+between SRAM columns: one leaf buffer at x = 286 um, eleven loads (leaf and
+SRAM clock buffers) in the channel from x = 299.4 to 316.0 um, and five in
+the channel from x = 349.5 to 366.1 um, beyond the column of port 3's store
+bank 1, checker schedule and port 2's queue-state SRAM, which runs without
+a gap from y = 106 to 190 um. The guides go from the driver down to
+y = 92 um, below the foot of those columns, east along M4 to x = 358 um and
+up again: about 150 um of wire where the placement estimate takes the
+Steiner tree across the columns. The whole net's charge passes through that
+detour, so its sinks saw up to 357 ps of wire delay (the load nearest the
+driver, 22 um away on the near side, arrived 311 ps before the latest). The same study ranks
+every clock net by its largest driver-to-sink wire delay after global
+routing: the next was clknet_6_59__leaf at 99.1 ps, then 79.4 and 74.8 ps.
+
+Why the global router takes M4 around the columns rather than M6 over them,
+with the clock nets' layer range set to M5 to M7 in the database, has not
+been read.
+
+The change
+----------
+
+flow/clock_split.tcl gives each load of a core_clk leaf parent net the
+channel between the SRAMs to its left and right at its height. Where two or
+more loads lie in a channel other than the driver's, with their centre at
+least 30 um from the driver, they get a buffer of their own (the leaf
+buffers' cell, BUFx24 SLVT) at their centre, driven from the net, so that
+one buffer pin sits behind the long wire. flow/post_cts.tcl runs it after
+the SRAM clock buffers are hung and before repair, then legalizes. It
+placed 14 buffers on core_clk (FLW-0923), two of them on clknet_6_62__leaf::
+
+   [INFO FLW-0923] Clock split: 5 loads of clknet_6_62__leaf_clknet_root_core_clk in channel 349.5:366.1 on clkbuf_split_1 at (354.4, 166.8), 104.8 um from its driver.
+   [INFO FLW-0923] Clock split: 10 loads of clknet_6_62__leaf_clknet_root_core_clk in channel 299.4:316.0 on clkbuf_split_2 at (306.6, 149.7), 44.7 um from its driver.
+
+Each split adds one buffer level to the leaves below it; the tree builder
+had balanced the tree without it.
+
+Tree stage
+----------
+
+The stage took 20 min 43 s (peak 5.1 GB). Setup repair met every endpoint;
+hold repair inserted 5,002 buffers on 6,418 endpoints (r019: 3,821 on
+7,090) and left -20.4 ps on one scan input, u_fifo2.tag_mem[51][1]/SI
+(RSZ-0064; r019: -31.1 ps); the shift hold step put 315 delay cells on 306
+register pins, 19 of them without setup budget (r019: 376 cells, 417 pins,
+71 without budget)::
+
+   [INFO FLW-0933] Shift hold: 315 delay cells on 306 register pins, 19 pins without setup budget.
+
+The project's clock report on the tree-stage database with placement
+parasitics (scripts/clock_report.tcl, BRX_CLOCK_SPEF=placement, func_10g),
+insertion / skew in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, r020
+     - core_clk, r019
+     - lane_clk_a / lane_clk_b, r020
+     - ring_clk, r020
+   * - SS
+     - 375.5 / 70.1 (fails insertion, limit 350)
+     - 403.8 / 98.4 (fails both)
+     - 410.4 / 64.9, 418.5 / 58.3
+     - 271.8 / 40.3
+   * - FF
+     - 270.2 / 58.8
+     - 308.2 / 96.8
+     - 294.8 / 60.0, 302.3 / 60.3
+     - 201.6 / 38.5
+
+core_clk registers span 305.4 to 375.5 ps at SS, the latest now
+u_mpcp3.tbl_rdata[118] (r019: the port 2 and 3 queue-state SRAMs at
+401.3 ps); the SRAM clocks arrive between 314.5 and 375.3 ps. The lane and
+ring trees are as in r019.
+
+At global route
+---------------
+
+The same study on r020's tree-stage database (global route, no repair; log
+kept in the build folder as r020_study_grt.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route estimate, before repair)
+     - r020
+     - before: the 426e304 tree (in brackets r019's tree, at FF, from its record)
+   * - clknet_6_62__leaf guides by layer
+     - M5 108 um, M6 95 um, under 3 um on M1 to M4
+     - M4 148, M5 233, M6 64 um
+   * - clknet_6_62__leaf wire capacitance
+     - 34.9 fF (4 loads)
+     - 117.2 fF (124.6 fF)
+   * - largest wire delay on that net
+     - 56.2 ps (to clkbuf_split_1)
+     - 356.6 ps (363.2 ps)
+   * - largest wire delay of any clock net
+     - 64.1 ps (clknet_3_3_0 of lane_clk_a, to an SRAM clock buffer)
+     - 356.6 ps
+   * - worst hold
+     - -55.7 ps (u_mpcp0.merge_values_q[102]/D -36.6, u_mpcp1.u_llid addr_in -34.3 in core_clk)
+     - (-265.3 ps, checker 3 schedule)
+   * - worst setup, SS, before design repair
+     - -483.8 ps
+     - not read (r019's stage read -374.0 ps after design repair)
+
+The leaf inputs behind clkbuf_split_2 arrive at 600 ps and those behind
+clkbuf_split_1 at 618 to 620 ps after global routing, against 807 to 875 ps
+on the 426e304 tree. Wire delays and arrivals in this section are the
+study's arrival_max_rise, the latest over the session's two corners (the
+study's log header for the ranking says fast corner, which the script did
+not select; corrected in the script). Worst hold and setup are
+report_worst_slack over both corners; the hold endpoints named are from the
+study's path list at FF. The worst hold before repair is now of the
+size that r008's global-route repair met with 855 buffers (runs/r008).
+
+What is not done
+----------------
+
+- ``make grt`` on r020's tree stage was started at the end of the session
+  and has no result in this record; detailed routing, the finishing stage,
+  the ECO rounds and the whole sign-off of the repaired RTL have not run.
+- core_clk insertion at the tree stage is 375.5 ps at SS, still above the
+  specification's 350 ps.
+- Why the global router took M4 around the SRAM columns (above) is not
+  read, and the splits are not compared with a tree built around the SRAMs.
+- The 19 shift hold pins without setup budget and the -20.4 ps scan input
+  at the tree stage are not repaired.
+- The mutant check on the repaired RTL with late_grant_cases (for the
+  survivor 104) was started in this session and has no result here.

@@ -33,8 +33,11 @@ faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_recei
 reached global routing with no overflow and setup at +16.1 ps, where hold at the SRAM inputs of one
 core_clk branch failed by up to 265 ps at FF: after global routing their shared parent clock net
 carries 363 ps of wire delay (124.6 fF against 75.2 fF in the placement estimate). The stage was
-stopped there; one attempt at the tree stage (SRAM clock buffers beside their leaves) made it worse
-and was taken back. The repaired RTL is not yet routed, closed or signed off.
+stopped there. Run r020 found the cause (the global router takes that net around the foot of two
+SRAM columns on M4) and gives each far channel of such a net a buffer of its own at the tree stage
+(flow/clock_split.tcl, 167ccfa): at global route the net's wire delay fell from 357 to 56 ps and
+the worst hold before repair from -265 to -55.7 ps (runs/r020_clock_split.rst). The repaired RTL is
+not yet routed, closed or signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -99,6 +102,7 @@ same database and netlist. Earlier figures name their run.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
 | Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught (new survivor 104 answered by a check in test=checker at bb90fd3, the mutant check not run again) | make ci-function at 96b275a |
 | Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
+| Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; not yet repaired at global route or routed | r020, flow of 167ccfa |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -139,7 +143,9 @@ answered by a test or an argument; the hand-off views of the final database, rea
 Open:
 - The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
   e8b1c0c) reached global routing and was stopped in its hold repair (SRAM inputs at -223 ps, see
-  above); the global route of the one core_clk leaf parent net behind it has not yet been read. The ECO rounds `make eco` to `make eco16` were written on
+  above); run r020 (flow of 167ccfa) mends the core_clk branch behind it at the tree stage and has
+  been judged at global route before repair only: the global-route stage with its repair, detailed
+  routing and the finishing stage have not run on it. The ECO rounds `make eco` to `make eco16` were written on
   r008's database and have not been run on r019's; `make signoff` from a clean checkout now
   builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
   or a successor is routed, closed and signed off, the final database r015 is of the RTL of
