@@ -47,8 +47,11 @@ u_checker1.next_guard_hit_q stuck at 1 in the pass over of the head grant,
 which no case with a late burst and a next grant outside its guard reached.
 The check late_grant_cases in test=checker (commit bb90fd3) fails on a copy
 of brx_checker with that term forced to 1 in every port (the burst counts
-EARLY against the next grant and the head MISSING, where LATE is expected);
-the mutant check has not been run again with it.
+EARLY against the next grant and the head MISSING, where LATE is expected).
+The mutant check run again at commit 167ccfa (testbench and RTL as at
+bb90fd3; signoff run --only lock,design,bench,mutants -j 4, 3,716 s for the
+mutants) catches mutant 104: 27 of 30 over all modules and 19 of 20 in
+control logic (90% and 95%), with survivors 12, 22, 23 and 97.
 
 No mutant is drawn in brx_rx8b10b. Yosys writes its byte packing as a
 part-select with a negative base, which Verilator reads as the whole byte, so

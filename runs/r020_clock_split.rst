@@ -149,5 +149,12 @@ What is not done
   read, and the splits are not compared with a tree built around the SRAMs.
 - The 19 shift hold pins without setup budget and the -20.4 ps scan input
   at the tree stage are not repaired.
-- The mutant check on the repaired RTL with late_grant_cases (for the
-  survivor 104) was started in this session and has no result here.
+
+Mutant check beside the run
+---------------------------
+
+The mutant check on the repaired RTL with late_grant_cases (commit
+bb90fd3), run from the checkout at 167ccfa beside this run (signoff run
+--only lock,design,bench,mutants -j 4; bench 19 of 19 in 1,617 s, mutants
+3,716 s), catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic; mutant 104 is caught, and 12, 22, 23 and 97 survive as before.

@@ -100,7 +100,7 @@ same database and netlist. Earlier figures name their run.
 | Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns on both pairs; lane back in at most 13 cycles | make mux-switch on the r015 netlist |
 | Four-state reset, routed netlist | no unknown control output | pass | make four-state on the r015 netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
-| Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught (new survivor 104 answered by a check in test=checker at bb90fd3, the mutant check not run again) | make ci-function at 96b275a |
+| Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught at 96b275a; with the check late_grant_cases of bb90fd3, 27 of 30 and 19 of 20 (survivor 104 caught; survivors 12, 22, 23, 97) | make ci-function at 96b275a; mutant check at 167ccfa |
 | Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
 | Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; not yet repaired at global route or routed | r020, flow of 167ccfa |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
