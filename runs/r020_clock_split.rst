@@ -137,12 +137,29 @@ report_worst_slack over both corners; the hold endpoints named are from the
 study's path list at FF. The worst hold before repair is now of the
 size that r008's global-route repair met with 855 buffers (runs/r008).
 
+The global-route stage with its repair (make grt)
+--------------------------------------------------
+
+``make grt`` on r020's tree stage, from its stage log while it ran: pin
+access 446 s; global routing 701 s, no overflow, 1,917,902 um (r019:
+1,955,679 um); design repair 1,286 s (r019: 1,564 s); setup repair (aiming
+50 ps above zero) took 1,392 violating endpoints to +22.3 ps, with 8
+endpoints inside the margin (RSZ-0062; r019: +16.1 ps, 36). Hold repair
+found 2,074 endpoints, the worst -65.3 ps at
+u_ring.u_bridge.mpcp_tbl_wdata[121]/D (r019: 3,243 endpoints, -261.9 ps),
+and its progress row at iteration 290 read::
+
+        290 |      12 |      48 |            0 |    +0.1% | -11.732 | -1892.872 | u_ring.u_bridge.mpcp_tbl_wdata[54]$_SDFFE_PP0P_/D
+
+where r019's stood at -223.3 ps at iteration 660. The stage had not ended
+when this was written.
+
 What is not done
 ----------------
 
-- ``make grt`` on r020's tree stage was started at the end of the session
-  and has no result in this record; detailed routing, the finishing stage,
-  the ECO rounds and the whole sign-off of the repaired RTL have not run.
+- The end of ``make grt`` on r020 (its hold repair was still running);
+  detailed routing, the finishing stage, the ECO rounds and the whole
+  sign-off of the repaired RTL have not run.
 - core_clk insertion at the tree stage is 375.5 ps at SS, still above the
   specification's 350 ps.
 - Why the global router took M4 around the SRAM columns (above) is not
