@@ -218,11 +218,11 @@ had whole sign-offs of their own; their figures are in their records.
      - not routed
    * - `r020 <r020_clock_split.rst>`_
      - flow of 167ccfa, RTL of f0f05a1
-     - tree stage again with core_clk leaf parent nets split at the SRAM columns; judged at global route before repair (study script); make grt: overflow 0, setup repair to +22.3, hold repair still running when recorded
+     - tree stage again with core_clk leaf parent nets split at the SRAM columns; judged at global route before repair (study script); make grt completed: overflow 0, setup repair to +22.3, hold repair to +15.0; not routed
      - as r019 at placement; 14 split buffers and 5,002 hold buffers at the tree stage
      - not read
      - -483.8 at global route before design repair; +22.3 after setup repair at global route
      - not read
-     - -20.4 after the tree stage (one scan input); -55.7 at global route before repair (r019's tree: -265.3), -65.3 at the start of the stage's hold repair and -11.7 at its iteration 290; tree stage core_clk skew 70.1 ps at SS, insertion 375.5 ps
+     - -20.4 after the tree stage (one scan input); -55.7 at global route before repair (r019's tree: -265.3), -65.3 at the start of the stage's hold repair, +15.0 at its end (1,143 buffers); tree stage core_clk skew 70.1 ps at SS, insertion 375.5 ps
      - 0 (global route)
      - not routed

@@ -151,15 +151,24 @@ and its progress row at iteration 290 read::
 
         290 |      12 |      48 |            0 |    +0.1% | -11.732 | -1892.872 | u_ring.u_bridge.mpcp_tbl_wdata[54]$_SDFFE_PP0P_/D
 
-where r019's stood at -223.3 ps at iteration 660. The stage had not ended
-when this was written.
+where r019's stood at -223.3 ps at iteration 660. The hold repair ended
+with every endpoint met (the run's final row)::
+
+      final |      43 |    1143 |            0 |    +0.6% |  15.003 |   0.000 | u_mpcp3.queue_held_q[86]$_DFFE_PP_/SI
+
+1,143 hold buffers (r008: 855), 182,391 cells after the stage's
+legalization with no placement failure. The stage took 1 h 32 min at a
+peak of 7.0 GB. No congestion report was written after the repairs'
+incremental routes (the flow writes one only where overflow remains);
+setup after the hold repair and the overflow figure after it were not
+read.
 
 What is not done
 ----------------
 
-- The end of ``make grt`` on r020 (its hold repair was still running);
-  detailed routing, the finishing stage, the ECO rounds and the whole
-  sign-off of the repaired RTL have not run.
+- Detailed routing, the finishing stage, the ECO rounds and the whole
+  sign-off of the repaired RTL have not run; the global-route database of
+  r020 is in the build folder only.
 - core_clk insertion at the tree stage is 375.5 ps at SS, still above the
   specification's 350 ps.
 - Why the global router took M4 around the SRAM columns (above) is not

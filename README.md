@@ -102,7 +102,7 @@ same database and netlist. Earlier figures name their run.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
 | Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught at 96b275a; with the check late_grant_cases of bb90fd3, 27 of 30 and 19 of 20 (survivor 104 caught; survivors 12, 22, 23, 97) | make ci-function at 96b275a; mutant check at 167ccfa |
 | Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
-| Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repair from -65.3 ps at -11.7 ps by iteration 290 (stage still running); not routed | r020, flow of 167ccfa |
+| Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repaired from -65.3 ps to +15.0 ps with 1,143 buffers; not routed | r020, flow of 167ccfa |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -144,9 +144,8 @@ Open:
 - The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
   e8b1c0c) reached global routing and was stopped in its hold repair (SRAM inputs at -223 ps, see
   above); run r020 (flow of 167ccfa) mends the core_clk branch behind it at the tree stage and has
-  reached the hold repair of the global-route stage (setup +22.3 ps, hold at -11.7 ps and
-  falling when last read); the end of that stage, detailed routing and the finishing stage have
-  not run on it. The ECO rounds `make eco` to `make eco16` were written on
+  completed the global-route stage with its repairs (setup +22.3 ps, hold +15.0 ps, no
+  overflow at global routing); detailed routing and the finishing stage have not run on it. The ECO rounds `make eco` to `make eco16` were written on
   r008's database and have not been run on r019's; `make signoff` from a clean checkout now
   builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
   or a successor is routed, closed and signed off, the final database r015 is of the RTL of
