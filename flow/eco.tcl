@@ -30,8 +30,31 @@ set estimate [expr {![info exists ::env(BRX_ECO_ESTIMATE)] || $::env(BRX_ECO_EST
 if {$estimate} {
   estimate_parasitics -placement
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+# With BRX_ECO_IR_ESTIMATE = 1, the nets on the clock buffers that the IR
+# step (flow/eco_ir.tcl) moved, whose wires it removed, take the placement
+# estimate: the extraction is read from a copy without them. Read from the
+# source's extraction, they keep their old wires, and on r011 a scan path
+# through two such buffers failed hold at sign-off (-12.9 ps at FF) where
+# the ECO had judged it met.
+set ::brx_ir_nets {}
+if {[info exists ::env(BRX_ECO_IR_ESTIMATE)] && $::env(BRX_ECO_IR_ESTIMATE)} {
+  set list $::env(RESULTS_DIR)/6_0_eco_ir_nets.txt
+  if {![file exists $list]} {
+    error "BRX_ECO_IR_ESTIMATE: $list not found (the IR step did not run)"
+  }
+  set channel [open $list r]
+  set ::brx_ir_nets [split [string trim [read $channel]] "\n"]
+  close $channel
+  set ir_spef $::env(RESULTS_DIR)/6_0_eco_ir_kept.spef
+  exec python3 $::env(BRX_FLOW)/spef_filter.py $source_dir/6_final.spef $list $ir_spef >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $ir_spef
+  }
+  utl::info FLW 1001 "ECO: [llength $::brx_ir_nets] nets of the IR step estimated."
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
 }
 
 proc eco_report {label} {
@@ -93,6 +116,11 @@ proc brx_reestimate {label} {
   set changed {}
   dict for {name pins} [brx_net_pins [ord::get_db_block]] {
     if {![dict exists $::brx_net_pins_before $name] || [dict get $::brx_net_pins_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  foreach name $::brx_ir_nets {
+    if {[lsearch -exact $changed $name] < 0} {
       lappend changed $name
     }
   }

@@ -166,4 +166,8 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 963 "IR: [llength $moved] clock buffers moved; wires of $rewired nets removed."
+# the nets whose wires were removed, for eco.tcl (BRX_ECO_IR_ESTIMATE)
+set channel [open $::env(RESULTS_DIR)/6_0_eco_ir_nets.txt w]
+puts -nonewline $channel [join [dict keys $nets] "\n"]
+close $channel
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_clock.odb

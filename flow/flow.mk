@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -796,6 +796,84 @@ $(FLOW_STAMPS)/eco16: $(FLOW_STAMPS)/eco15 $(FLOW_STAMPS)/eco16.sum
 	$(ORFS_HOLD) FLOW_VARIANT=eco16 do-gds
 	touch $@
 
+# One ECO round on the routed repaired RTL (run r020's route and finishing
+# stage). The finishing stage's IR report reads 2.33% on VDD (limit 2%), so
+# the round starts with the IR step of the third round (flow/eco_ir.tcl),
+# and the nets on the buffers that it moves take the placement estimate
+# (BRX_ECO_IR_ESTIMATE). Then slew, setup and hold repair on the finishing
+# stage's extraction, with every changed net estimated again
+# (BRX_ECO_REESTIMATE), shift hold in one session for each corner with the
+# clock gates' test enables held at 0 (BRX_ECO_SHIFT_GATES), shift hold
+# cells in front of an SRAM pin beside the pin (BRX_ECO_MACRO_PIN), then
+# the ECO route. The settings are the
+# sixteenth round's, with a setup margin of 10 ps as in the first rounds,
+# since this round repairs setup on a fresh route. Its result is the
+# database that sign-off reads.
+ECO_R20_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020
+ECO_R20_SETTINGS = FLOW_VARIANT=eco_r020 BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1 \
+  BRX_ECO_IR_ESTIMATE=1
+eco-r020: $(FLOW_STAMPS)/eco_r020
+$(FLOW_STAMPS)/eco_r020.sum: flow/eco_ir.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_droute.tcl \
+  flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl
+$(FLOW_STAMPS)/eco_r020.sum: SUM_SETTINGS = $(ECO_R20_SETTINGS)
+$(FLOW_STAMPS)/eco_r020: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco_r020.sum
+	rm -rf $(ECO_R20_RESULTS)
+	mkdir -p $(ECO_R20_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_R20_RESULTS)/
+	$(ORFS_HOLD) $(ECO_R20_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_ir.tcl RUN_LOG_NAME_STEM=6_0_eco_ir run
+	test -f $(ECO_R20_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R20_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_R20_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO_R20_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO_R20_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO_R20_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO_R20_RESULTS)/6_0_eco.odb
+	rm -f $(ECO_R20_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R20_SETTINGS),$(ECO_R20_RESULTS),$(FLOW_RESULTS),eco_r020,eco_r020)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020 do-gds
+	mkdir -p build/brx
+	cp $(ECO_R20_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(ECO_R20_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(ECO_R20_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(ECO_R20_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
+# A second round on the routed and extracted result of the first, as the
+# tenth round did on the ninth's: hold, slew and shift hold repair on the
+# fresh extraction, with no setup margin and no IR step. On r020 the first
+# round's repair ended at -35.2 ps of hold on its estimate of the changed
+# nets and its shift hold step at -8.8 ps at FF, with 62 register pins
+# without setup budget.
+ECO_R20B_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_2
+ECO_R20B_SETTINGS = FLOW_VARIANT=eco_r020_2 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_R20_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=0 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1
+eco-r020-2: $(FLOW_STAMPS)/eco_r020_2
+$(FLOW_STAMPS)/eco_r020_2.sum: flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_droute.tcl \
+  flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl
+$(FLOW_STAMPS)/eco_r020_2.sum: SUM_SETTINGS = $(ECO_R20B_SETTINGS)
+$(FLOW_STAMPS)/eco_r020_2: $(FLOW_STAMPS)/eco_r020 $(FLOW_STAMPS)/eco_r020_2.sum
+	rm -rf $(ECO_R20B_RESULTS)
+	mkdir -p $(ECO_R20B_RESULTS)
+	cp $(ECO_R20_RESULTS)/1_2_yosys.v $(ECO_R20B_RESULTS)/
+	cp $(ECO_R20_RESULTS)/6_final.odb $(ECO_R20B_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R20B_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_R20B_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO_R20B_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO_R20B_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO_R20B_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO_R20B_RESULTS)/6_0_eco.odb
+	rm -f $(ECO_R20B_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R20B_SETTINGS),$(ECO_R20B_RESULTS),$(ECO_R20_RESULTS),eco_r020_2,eco_r020_2)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_2 do-gds
+	touch $@
+
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -811,14 +889,15 @@ check-floorplan-bad: $(FLOW_STAMPS)/place
 	grep -q "FAIL pins: pb_credit" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "FAIL m7" $(FLOW_BUILD)/floorplan_bad.log
 
-# the same check once the chains are stitched, and its bad input, which must
-# also show a chain that leaves its clock tree
-check-floorplan-cts: $(FLOW_STAMPS)/cts
-	openroad -no_init -exit -db $(FLOW_RESULTS)/4_cts.odb scripts/check_floorplan.tcl
+# the same check once the chains are stitched, on the global-route stage's
+# database (the tree stage's with the global-route repair), and its bad
+# input, which must also show a chain that leaves its clock tree
+check-floorplan-cts: $(FLOW_STAMPS)/grt
+	openroad -no_init -exit -db $(FLOW_RESULTS)/5_1_grt.odb scripts/check_floorplan.tcl
 
-check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
+check-floorplan-cts-bad: $(FLOW_STAMPS)/grt
 	BRX_BAD_ODB=$(FLOW_BUILD)/floorplan_cts_bad.odb \
-	  openroad -no_init -exit -db $(FLOW_RESULTS)/4_cts.odb tests/cases/floorplan_bad.tcl
+	  openroad -no_init -exit -db $(FLOW_RESULTS)/5_1_grt.odb tests/cases/floorplan_bad.tcl
 	! openroad -no_init -exit -db $(FLOW_BUILD)/floorplan_cts_bad.odb scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/floorplan_cts_bad.log
 	grep -q "FAIL chains: chain .* spans the clock trees" $(FLOW_BUILD)/floorplan_cts_bad.log
@@ -829,19 +908,19 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/cts
 # reach without the clock gates (the report lifts the case on scan_en in
 # shift only where it reaches no other cell)
 # (CLOCK_ROUND names the ECO round to read, the final one by default)
-CLOCK_ROUND ?= eco10
+CLOCK_ROUND ?= eco_r020
 CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_ROUND)
 clock-report: $(FLOW_STAMPS)/$(CLOCK_ROUND)
 	set -o pipefail; BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt
 
-clock-report-bad: $(FLOW_STAMPS)/eco10
+clock-report-bad: $(FLOW_STAMPS)/$(CLOCK_ROUND)
 	! BRX_CLOCK_LIMITS="skew 20" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=func_10g \
-	  BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log
 	grep -q "FAIL skew" $(FLOW_BUILD)/clock_report_bad.log
 	! BRX_CLOCK_SCAN_EN_CELLS="SDFH* BUF*" BRX_CLOCK_CORNERS=FF BRX_CLOCK_MODES=shift \
-	  BRX_CLOCK_ODB=$(ECO10_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(ECO10_RESULTS)/6_final.spef \
+	  BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad_scan.log
 	grep -q "FAIL scan_en" $(FLOW_BUILD)/clock_report_bad_scan.log
 
