@@ -657,12 +657,15 @@ SCAN_BALANCE = BRX_SCAN_SKEW=80 BRX_SCAN_KEEP=u_core_clk_mux.u_mux BRX_SCAN_CELL
 
 # one ECO round's route, compare and finishing report: $(1) settings,
 # $(2) results, $(3) source results, $(4) variant, $(5) stamp name
+# (a recipe expands $(call) once, so the shell's $pass is written $$pass;
+# with $$$$pass the shell read its own process id, and the first pass
+# looked for a database of a later pass)
 define ECO_ROUTE_ROUND
 	for pass in 1 2 3; do \
-	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$$$pass run || exit 1; \
-	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$pass run || exit 1; \
+	  $(ORFS_HOLD) $(1) BRX_ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_droute_$$pass run || exit 1; \
 	  test -f $(2)/6_1_fill.odb && break; \
 	done
 	test -f $(2)/6_1_fill.odb

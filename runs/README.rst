@@ -217,12 +217,12 @@ had whole sign-offs of their own; their figures are in their records.
      - 0 (global route)
      - not routed
    * - `r020 <r020_clock_split.rst>`_
-     - flow of 167ccfa, RTL of f0f05a1
-     - tree stage again with core_clk leaf parent nets split at the SRAM columns; judged at global route before repair (study script); make grt completed: overflow 0, setup repair to +22.3, hold repair to +15.0; not routed
+     - flow of 167ccfa to the finishing stage, ECO rounds of 9d1f5d3; RTL of f0f05a1
+     - tree stage again with core_clk leaf parent nets split at the SRAM columns; global route (overflow 0), detailed routing (0 violations, 1,590,482 um), finishing stage, whole sign-off of the finished database; first ECO round (IR step, repair, shift hold, ECO route); second round run, not read
      - as r019 at placement; 14 split buffers and 5,002 hold buffers at the tree stage
      - not read
-     - -483.8 at global route before design repair; +22.3 after setup repair at global route
+     - sign-off of the finished database: -68.1 at SS (67 endpoints); first ECO round on its extraction: -91.8
      - not read
-     - -20.4 after the tree stage (one scan input); -55.7 at global route before repair (r019's tree: -265.3), -65.3 at the start of the stage's hold repair, +15.0 at its end (1,143 buffers); tree stage core_clk skew 70.1 ps at SS, insertion 375.5 ps
+     - sign-off of the finished database: -10.1 at FF functional, -48.7 at FF shift; first ECO round on its extraction: -85.9 (u_fifo0 SRAM data inputs)
      - 0 (global route)
-     - not routed
+     - 0 router violations (route and ECO route)

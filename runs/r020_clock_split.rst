@@ -163,12 +163,140 @@ incremental routes (the flow writes one only where overflow remains);
 setup after the hold repair and the overflow figure after it were not
 read.
 
+Detailed routing and the finishing stage
+----------------------------------------
+
+The tree and global-route stages ran with flow/clock_split.tcl as at
+167ccfa; commit 58b0bc0 changed only its header comment. The content stamp
+of the tree stage was written again for the committed file without running
+the stage again, on that reading (git diff 167ccfa 58b0bc0 --
+flow/clock_split.tcl shows comment lines only). A first ``make route`` in
+this session, started before that, began the tree stage again and was
+stopped after one minute; its clean step removed the tree stage's
+databases (4_1_cts.odb, 4_cts.odb, 4_cts.sdc) from the build folder, so the
+floorplan check with stitched chains now reads the global-route database
+(flow/flow.mk, check-floorplan-cts).
+
+``make route`` (detailed routing on 8 threads, nothing else running):
+1 h 52 min for the stage, 1 h 43 min of it in the detailed router, peak
+47.7 GB in the router with up to 12 GB of the swap file in use. Violations
+after each iteration::
+
+   59,212 / 8,141 / 5,516 / 186 / 17 / 3 / 3 / 1 ... 0 after iteration 21
+
+1,590,482 um of wire (r008: 1,514,114 um on the RTL of 1b47e42), 2,009,425
+vias. Fill took 20 s. ``make finish`` took 7 min; its IR report (static,
+slow corner, the flow's own power estimate) reads VDD 2.33% (14.7 mV) and
+VSS 2.22% (14.0 mV), against the specification's 2%.
+
+First ECO round (make eco-r020)
+-------------------------------
+
+The round (flow/flow.mk, commit 9d1f5d3) starts with the IR step of the
+third round: 23 clock buffers lay more than 3 um from a VDD strap, 22 moved
+beside one (clkbuf_6_58__f stayed 3.82 um away), and the wires of 34 nets
+were removed. Those nets take the placement estimate in the repair session
+(BRX_ECO_IR_ESTIMATE, new in flow/eco.tcl); the rest is the finishing
+stage's extraction. The repair session's figures (FLW-0940), both corners::
+
+   before repair:                      setup -100.1 ps, TNS -3732.4 ps, hold -37.6 ps, 10 slew pins
+   after design and setup repair,
+     127 changed nets estimated:       setup  +11.6 ps, TNS 0.0 ps,     hold -37.6 ps, 0 slew pins
+   after the hold repair, 749 changed
+     nets estimated:                   setup  +11.6 ps,                 hold -44.8 ps
+   after the second hold repair,
+     763 changed nets estimated:       setup  +11.6 ps,                 hold -35.2 ps
+
+Each hold repair ended with its own view at +10.0 ps or better (the first
+stopped at +4.0 ps, RSZ-0064); the estimate of the changed nets read again
+after it moves hold back by 45 ps. The cause of that swing has not been
+read. Before repair the worst hold endpoints were scan inputs of core_clk
+registers (u_mpcp3.tbl_rdata[118]/SI -37.6 ps, u_mpcp0.queue_held_q[56]/SI
+-35.0 ps) and one lane_clk_a synchronizer (-24.2 ps).
+
+The shift hold step, fast corner: -70.0 ps before repair, 245 delay cells on
+264 register pins and 17 on 50 pins from the inputs, 62 pins without setup
+budget (u_alloc.pin_data_q and u_alloc.rpt_ready_q among them), -8.8 ps
+after repair; slow corner 22.5 ps with nothing to repair. In all 659 cells
+new, resized or moved and the wires of 709 nets removed for the ECO route.
+
+The round's route stopped at once in its first run: the shared route
+recipe (ECO_ROUTE_ROUND in flow/flow.mk) wrote the pass counter as
+``$$$$pass``, which a recipe's single expansion of ``$(call)`` leaves as the
+shell's process id, so pass 1 looked for the database of a later pass
+(read_db, signal 6). The recipe now writes ``$$pass``; the route, compare,
+finishing report, GDS and copy of this round ran from there with the same
+commands (make -n eco-r020 from the route on), without running the repair
+sessions again.
+
+Whole sign-off of the finished database
+---------------------------------------
+
+``signoff run signoff/brx.toml -j 6`` on the finishing stage's database,
+GDS and netlist (copied into a clone of 6b7632d, before any ECO round), run
+beside the first ECO round. Its checks so far (the rest are added where the
+run ends before this record lands)::
+
+   PASS  size 2 of 2, design 14 of 14, structure 6 of 6, grid 7 of 7, equiv 6 of 6
+   PASS  lvs 7 of 7, coverage 9 of 9, rtl 7 of 7, bench 19 of 19, parasitics 3 of 3, corners 14 of 14,
+         placement 4 of 4, crossings 25 of 25
+   FAIL  electrical 16 of 19: slew at SS in func_10g, func_1g and shift, 10 pins over;
+         worst hold16524/Y 421.7 ps (at most 320)
+   FAIL  slack 62 of 72:
+         setup/func_10g/SS  -68.1 ps, u_alloc.last_port_q[0] to u_alloc.alc_rpt_queue[22]; 67 of 54,095 endpoints
+         hold/func_10g/TT    -1.3 ps, alc_gnt_data[51] to u_alloc.pin_data_q[51]; 1 endpoint
+         hold/func_10g/FF   -10.1 ps, u_fifo3.wr_ptr[0] to u_fifo3.u_sram.u_mem/waddr_in[0]; 16 endpoints
+         (func_1g the same)
+         hold/shift/SS, TT, FF  -47.6, -47.6, -48.7 ps, alc_gnt_data[51] to u_alloc.pin_data_q[51]; 13, 20, 77 endpoints
+         output_hold/shift/FF  -11.2 ps, u_ring.ring_out_data[15] to ring_out_data[15]; 12 of 398
+
+The layout checks that need no ECO pass on the routed repaired RTL; what
+fails is what the ECO rounds repaired on r008 (setup at the allocator's
+report registers, hold at the SRAM inputs and the alc_* inputs, shift hold
+and the slew at hold buffers).
+
+What the first round did to the lane_clk_a tree
+-----------------------------------------------
+
+The second round (make eco-r020-2, below) reads the first round's routed
+extraction: setup -91.8 ps (u_checker1.head_early_q[29]), TNS -2,835.6 ps,
+hold -85.9 ps at u_fifo0.u_sram.u_mem/wdata_in[26], [22] and [24], four
+slew pins. The IR step had moved clkbuf_sram_0 and clkbuf_sram_4 by 5.6 um
+(4.41 to about 1.2 um from a strap), and so the wires of their input net,
+clknet_3_3_0_clknet_root_lane_clk_a_regs, were removed; the repair session
+timed that net on the placement estimate, and the ECO route laid it again.
+That net was already the slowest clock net at global route (64.1 ps, above).
+On the extraction after the ECO route it breaks the slew limit, and
+u_fifo0's SRAM clock arrives late enough to fail hold on its data inputs by
+86 ps. The finishing stage's IR report still reads 2.33% on VDD after the
+moves (2.23% on VSS), so the IR step did not reach the worst point either.
+The second round's slew step put a buffer on that clock net (flow/eco.tcl
+splits every remaining slew pin from its wire, clock nets included), and
+its repair session then read hold +3.8 ps.
+
+Second ECO round (make eco-r020-2)
+----------------------------------
+
+Repair on the first round's extraction, settings of the tenth round with
+the shift gates held (flow/flow.mk). Repair session: setup -91.8 to +0.8 ps,
+hold -85.9 to +5.6 ps on its estimate of 45 changed nets. Its shift hold
+step, route and sign-off are in the build folder only, where they ran as
+this record landed, and are not read here.
+
 What is not done
 ----------------
 
-- Detailed routing, the finishing stage, the ECO rounds and the whole
-  sign-off of the repaired RTL have not run; the global-route database of
-  r020 is in the build folder only.
+- The repaired RTL is not closed: the finished database fails setup, hold
+  and shift hold at sign-off, the first ECO round made setup and hold worse
+  through the IR step's moves of two SRAM clock buffers, and the second
+  round is not read or signed off. A round without the IR step (or one
+  that keeps the SRAM clock buffers and their parent nets as they are) on
+  the finished database is the next attempt. The databases are in the build
+  folder only; the content stamps rebuild them from committed files.
+- The IR step did not lower the flow's IR figure (2.33% on VDD before and
+  after); the worst point was not located.
+- The repair session's estimate of changed nets moved hold by 45 ps after
+  each hold repair of the first round; the cause was not read.
 - core_clk insertion at the tree stage is 375.5 ps at SS, still above the
   specification's 350 ps.
 - Why the global router took M4 around the SRAM columns (above) is not

@@ -36,8 +36,16 @@ carries 363 ps of wire delay (124.6 fF against 75.2 fF in the placement estimate
 stopped there. Run r020 found the cause (the global router takes that net around the foot of two
 SRAM columns on M4) and gives each far channel of such a net a buffer of its own at the tree stage
 (flow/clock_split.tcl, 167ccfa): at global route the net's wire delay fell from 357 to 56 ps and
-the worst hold before repair from -265 to -55.7 ps (runs/r020_clock_split.rst). The repaired RTL is
-not yet routed, closed or signed off.
+the worst hold before repair from -265 to -55.7 ps (runs/r020_clock_split.rst). Run r020 then
+routed the repaired RTL (detailed routing with 0 violations, 1,590,482 um of wire) and finished it.
+The whole sign-off on that finished database, before any ECO, fails only on timing and slew:
+setup -68.1 ps at SS (67 endpoints), hold -10.1 ps at FF in func_10g and func_1g (16 endpoints)
+and -48.7 ps in shift (alc_gnt_data[51] into u_alloc.pin_data_q[51]), and slew at 10 hold
+buffer outputs at SS; LVS, equivalence, rtl, coverage, bench, crossings, placement, grid and structure
+pass on it (the rest of that run is in the r020 record). The first ECO round on it (`make eco-r020`) made timing worse, not better. The
+clock buffers that its IR step moved were rerouted, and the next round's reading of its
+extraction is setup -91.8 ps and hold -85.9 ps at the u_fifo0 SRAM data inputs. The repaired RTL is not yet closed or
+signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -56,6 +64,11 @@ to 72.5 ps (runs/r015_clock_tail.rst); setup stays at +9.0 ps at SS.
 The picture is the final routed database (run r015), drawn by flow/route_image.tcl with the signal
 wiring on M2 to M4: SRAM columns along the north edge, the central channel for the egress and the
 allocator interface, and the lane logic in the south band.
+
+![routed layout of the repaired RTL](doc/images/brx_route_r020.png)
+
+The second picture is the repaired RTL after routing and the first ECO round (run r020,
+`make eco-r020` at 9d1f5d3, not signed off), drawn the same way by flow/route_image.tcl.
 
 ## Targets and measured results
 
@@ -103,6 +116,8 @@ same database and netlist. Earlier figures name their run.
 | Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught at 96b275a; with the check late_grant_cases of bb90fd3, 27 of 30 and 19 of 20 (survivor 104 caught; survivors 12, 22, 23, 97) | make ci-function at 96b275a; mutant check at 167ccfa |
 | Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
 | Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repaired from -65.3 ps to +15.0 ps with 1,143 buffers; not routed | r020, flow of 167ccfa |
+| Repaired RTL routed and finished, before ECO (not the final database) | detailed routing 0 violations; whole sign-off | 0 violations after 21 iterations (1 h 43 min on 8 threads, peak 47.7 GB), 1,590,482 um; whole sign-off: setup -68.1 ps at SS (67 of 54,095 endpoints), hold -10.1 ps at FF (16), shift hold -48.7 ps at FF (77), slew at SS 10 pins; LVS 7 of 7, equiv 6 of 6, rtl 7 of 7, coverage 9 of 9, crossings 25 of 25, placement, grid, structure, corners pass; flow IR report 2.33% VDD | r020, flow of 9d1f5d3 (route as 167ccfa) |
+| Repaired RTL, first ECO round (not the final database) | timing met | repair session: setup +11.6 ps, hold -35.2 ps on its estimate; on its routed extraction (read by the second round): setup -91.8 ps, hold -85.9 ps at u_fifo0's SRAM data inputs; 1,370 nets touched (0.74%), 0 router violations | r020, `make eco-r020`, 9d1f5d3 |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -141,15 +156,20 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The repaired RTL of f0f05a1 is not laid out to the end: run r019 (from synthesis, flow of
-  e8b1c0c) reached global routing and was stopped in its hold repair (SRAM inputs at -223 ps, see
-  above); run r020 (flow of 167ccfa) mends the core_clk branch behind it at the tree stage and has
-  completed the global-route stage with its repairs (setup +22.3 ps, hold +15.0 ps, no
-  overflow at global routing); detailed routing and the finishing stage have not run on it. The ECO rounds `make eco` to `make eco16` were written on
-  r008's database and have not been run on r019's; `make signoff` from a clean checkout now
-  builds the repaired RTL and then runs those rounds on it, which has not been tried. Until r019
-  or a successor is routed, closed and signed off, the final database r015 is of the RTL of
-  1b47e42, with the six faults that the checks of doc/verification.rst find in it.
+- The repaired RTL of f0f05a1 is routed but not closed: run r020 (flow of 167ccfa to the finishing
+  stage) routed it with 0 violations, and the whole sign-off of that finished database fails on
+  setup (-68.1 ps at SS), hold (-10.1 ps at FF; -48.7 ps in shift) and slew at 10 pins at SS
+  (runs/r020_clock_split.rst). The first ECO round on it (`make eco-r020`, 9d1f5d3) starts with
+  the IR step, whose moves of 22 clock buffers (two SRAM clock buffers among them) were timed on the
+  placement estimate and then rerouted; on its extraction the second round reads setup -91.8 ps
+  and hold -85.9 ps at u_fifo0's SRAM data inputs, worse than the finished database. Its repair
+  session also read hold 45 ps worse each time it estimated the changed nets again after a hold
+  repair that had met +10 ps (cause not read). The second round (`make eco-r020-2`) ran beside this
+  record and is not read or signed off. The next step is a round without the IR step on the
+  finished database, or one that keeps the SRAM clock buffers in place. The older rounds `make eco`
+  to `make eco16` were written on r008's database; `make signoff` now builds the repaired RTL and
+  `make eco-r020`. Until the repaired RTL is closed and signed off, the final database r015 is of
+  the RTL of 1b47e42, with the six faults that the checks of doc/verification.rst find in it.
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
   at FF against 80 on the final database r015. scan_clk reaches the registers through the root cell
   of each functional tree, and below each root the tree keeps its functional skew; the spread is
