@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -875,6 +875,37 @@ $(FLOW_STAMPS)/eco_r020_2: $(FLOW_STAMPS)/eco_r020 $(FLOW_STAMPS)/eco_r020_2.sum
 	rm -f $(ECO_R20B_RESULTS)/6_0_eco_kept.spef
 	$(call ECO_ROUTE_ROUND,$(ECO_R20B_SETTINGS),$(ECO_R20B_RESULTS),$(ECO_R20_RESULTS),eco_r020_2,eco_r020_2)
 	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_2 do-gds
+	touch $@
+
+# The first round again without the IR step, from the finishing stage: on
+# r020 the IR step moved clkbuf_sram_0 and clkbuf_sram_4 and so rerouted
+# their lane_clk_a parent net, whose extraction then failed slew and made
+# u_fifo0's SRAM clock late (hold -85.9 ps), and it did not lower the
+# flow's IR figure. Every clock net keeps its wires here.
+ECO_R20K_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_keep
+ECO_R20K_SETTINGS = FLOW_VARIANT=eco_r020_keep BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1
+eco-r020-keep: $(FLOW_STAMPS)/eco_r020_keep
+$(FLOW_STAMPS)/eco_r020_keep.sum: flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_droute.tcl \
+  flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl
+$(FLOW_STAMPS)/eco_r020_keep.sum: SUM_SETTINGS = $(ECO_R20K_SETTINGS)
+$(FLOW_STAMPS)/eco_r020_keep: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco_r020_keep.sum
+	rm -rf $(ECO_R20K_RESULTS)
+	mkdir -p $(ECO_R20K_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_R20K_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_R20K_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R20K_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_R20K_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO_R20K_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO_R20K_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO_R20K_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO_R20K_RESULTS)/6_0_eco.odb
+	rm -f $(ECO_R20K_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R20K_SETTINGS),$(ECO_R20K_RESULTS),$(FLOW_RESULTS),eco_r020_keep,eco_r020_keep)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_keep do-gds
 	touch $@
 
 # floorplan and scan targets on the placed database
