@@ -234,8 +234,9 @@ Whole sign-off of the finished database
 
 ``signoff run signoff/brx.toml -j 6`` on the finishing stage's database,
 GDS and netlist (copied into a clone of 6b7632d, before any ECO round), run
-beside the first ECO round. Its checks so far (the rest are added where the
-run ends before this record lands)::
+beside the first ECO round; it took 2 h 32 min and ended
+``SIGNOFF FAIL brx (not signed off): 25 passed; failed: slack, clocks,
+electrical, record``::
 
    PASS  size 2 of 2, design 14 of 14, structure 6 of 6, grid 7 of 7, equiv 6 of 6
    PASS  lvs 7 of 7, coverage 9 of 9, rtl 7 of 7, bench 19 of 19, parasitics 3 of 3, corners 14 of 14,
@@ -249,6 +250,12 @@ run ends before this record lands)::
          (func_1g the same)
          hold/shift/SS, TT, FF  -47.6, -47.6, -48.7 ps, alc_gnt_data[51] to u_alloc.pin_data_q[51]; 13, 20, 77 endpoints
          output_hold/shift/FF  -11.2 ps, u_ring.ring_out_data[15] to ring_out_data[15]; 12 of 398
+   FAIL  clocks 24 of 33: core_clk port skew 87.1 / 76.9 / 71.3 ps at SS / TT / FF (at most 50;
+         u_alloc.alc_rpt_queue[76], 60 of 326 port registers over at SS); clock pin slew
+         136.3 ps at TT at u_ring.cfg_ebd[34]/CLK (at most 60; 7 pins)
+   FAIL  record 10 of 17 (the figures differ from r015's row in runs/signoff.csv)
+   PASS  gatesim, power, drc 3 of 3, ir 2 of 2, macros 23 of 23, mutants 3 of 3, constrained 26 of 26,
+         exceptions 3 of 3, sdc 33 of 33, routing 6 of 6, goals 3 of 3
 
 The layout checks that need no ECO pass on the routed repaired RTL; what
 fails is what the ECO rounds repaired on r008 (setup at the allocator's
@@ -279,9 +286,20 @@ Second ECO round (make eco-r020-2)
 
 Repair on the first round's extraction, settings of the tenth round with
 the shift gates held (flow/flow.mk). Repair session: setup -91.8 to +0.8 ps,
-hold -85.9 to +5.6 ps on its estimate of 45 changed nets. Its shift hold
-step, route and sign-off are in the build folder only, where they ran as
-this record landed, and are not read here.
+hold -85.9 to +5.6 ps on its estimate of 45 changed nets. The shift hold
+step at the fast corner read -14.0 ps before and after: 10 delay cells on
+32 register pins, 22 pins without setup budget, and from the inputs 39
+pins without setup budget and no cell placed; the slow corner read
++22.5 ps. 38 cells new, resized or moved; the ECO route's first pass ended
+with 0 violations (200, 12, 11 ... 0), 80 nets touched (0.04%), 0 held
+nets changed. The flow's IR report is unchanged (2.33% VDD, 2.22% VSS).
+``signoff run --only slack,electrical,clocks -j 4`` on the second round's
+database (a partial run, which is no sign-off): electrical 19 of 19 pass;
+slack 69 of 72, failing setup -2.6 ps at SS in func_10g and func_1g (one
+endpoint, u_ring.cfg_guard[5] to u_checker1.head_early_q[29]) and shift
+hold -13.8 ps at FF (9 endpoints, alc_rpt_ready to u_alloc.rpt_ready_q),
+the input paths without setup budget named above. Its clocks check had not
+reported when this record landed.
 
 What is not done
 ----------------
