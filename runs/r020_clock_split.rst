@@ -298,8 +298,10 @@ database (a partial run, which is no sign-off): electrical 19 of 19 pass;
 slack 69 of 72, failing setup -2.6 ps at SS in func_10g and func_1g (one
 endpoint, u_ring.cfg_guard[5] to u_checker1.head_early_q[29]) and shift
 hold -13.8 ps at FF (9 endpoints, alc_rpt_ready to u_alloc.rpt_ready_q),
-the input paths without setup budget named above. Its clocks check had not
-reported when this record landed.
+the input paths without setup budget named above. clocks 28 of 33: core_clk
+port skew 54.9 ps at SS (at most 50; u_alloc.alc_rpt_link[6], 43 of 326
+port registers over) and clock pin slew 136.3 ps at TT at
+u_ring.cfg_ebd[34]/CLK (7 pins, as on the finished database).
 
 What is not done
 ----------------

@@ -49,7 +49,8 @@ slack, clocks, electrical, record`. The first ECO round on it (`make eco-r020`) 
 clock buffers that its IR step moved were rerouted, and the next round's reading of its
 extraction is setup -91.8 ps and hold -85.9 ps at the u_fifo0 SRAM data inputs. A second round (`make eco-r020-2`) on that extraction
 leaves, in a partial sign-off (slack, electrical, clocks), setup -2.6 ps at one endpoint and shift
-hold -13.8 ps at FF on 9 endpoints behind the alc_rpt_ready input, with electrical passing. The
+hold -13.8 ps at FF on 9 endpoints behind the alc_rpt_ready input, core_clk port skew 54.9 ps and
+clock slew 136.3 ps at TT, with electrical passing. The
 repaired RTL is not yet closed or signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
@@ -123,7 +124,7 @@ same database and netlist. Earlier figures name their run.
 | Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repaired from -65.3 ps to +15.0 ps with 1,143 buffers; not routed | r020, flow of 167ccfa |
 | Repaired RTL routed and finished, before ECO (not the final database) | detailed routing 0 violations; whole sign-off | 0 violations after 21 iterations (1 h 43 min on 8 threads, peak 47.7 GB), 1,590,482 um; SIGNOFF FAIL, 25 passed: setup -68.1 ps at SS (67 of 54,095 endpoints), hold -10.1 ps at FF (16), shift hold -48.7 ps at FF (77), slew at SS 10 pins, core_clk port skew 87.1 ps at SS, clock slew 136.3 ps at TT (7 pins); LVS, DRC, IR, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; flow IR report 2.33% VDD, sign-off IR passes | r020, flow of 9d1f5d3 (route as 167ccfa) |
 | Repaired RTL, first ECO round (not the final database) | timing met | repair session: setup +11.6 ps, hold -35.2 ps on its estimate; on its routed extraction (read by the second round): setup -91.8 ps, hold -85.9 ps at u_fifo0's SRAM data inputs; 1,370 nets touched (0.74%), 0 router violations | r020, `make eco-r020`, 9d1f5d3 |
-| Repaired RTL, second ECO round (not the final database) | timing met | partial sign-off: electrical 19 of 19; setup -2.6 ps at SS (1 endpoint), shift hold -13.8 ps at FF (9 endpoints, alc_rpt_ready into u_alloc.rpt_ready_q); clocks not read; 80 nets touched, 0 router violations | r020, `make eco-r020-2`, 6ec42d0 |
+| Repaired RTL, second ECO round (not the final database) | timing met | partial sign-off: electrical 19 of 19; setup -2.6 ps at SS (1 endpoint), shift hold -13.8 ps at FF (9 endpoints, alc_rpt_ready into u_alloc.rpt_ready_q); clocks 28 of 33: core_clk port skew 54.9 ps at SS, clock slew 136.3 ps at TT (7 pins); 80 nets touched, 0 router violations | r020, `make eco-r020-2`, 6ec42d0 |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -173,9 +174,9 @@ Open:
   repair that had met +10 ps (cause not read). The second round (`make eco-r020-2`) repairs on
   that extraction (its session: setup +0.8 ps, hold +5.6 ps, shift hold -14.0 ps at FF with 22
   pins without setup budget); a partial sign-off of its result fails setup by 2.6 ps at one
-  endpoint and shift hold by 13.8 ps at FF behind the alc_rpt_ready input, and its clocks check
-  was not read. On the finished database, core_clk port skew (87.1 ps) and clock slew at TT
-  (136.3 ps) fail too. `make eco-r020-keep` (6ec42d0)
+  endpoint and shift hold by 13.8 ps at FF behind the alc_rpt_ready input, and clocks on core_clk
+  port skew (54.9 ps at SS; 87.1 ps on the finished database) and clock pin slew at TT (136.3 ps at
+  u_ring.cfg_ebd[34]/CLK and 6 more pins, unchanged since the finished database). `make eco-r020-keep` (6ec42d0)
   defines the first round again without the IR step, so that every clock net keeps its wires; it
   has not been judged. The older rounds `make eco`
   to `make eco16` were written on r008's database; `make signoff` now builds the repaired RTL and
