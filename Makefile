@@ -66,7 +66,7 @@ floorplan-known: $(GP_LEGAL_ODB)
 # written in an OpenROAD session of its own. VIEWS_AFTER and the VIEWS_*
 # files may name another routed database, with VIEWS_AFTER left empty.
 VIEWS ?= build/views
-VIEWS_AFTER ?= $(FLOW_STAMPS)/eco_r020
+VIEWS_AFTER ?= $(FLOW_STAMPS)/eco_r020_3
 VIEWS_ODB ?= build/brx/final.odb
 VIEWS_GDS ?= build/brx/final.gds
 VIEWS_NETLIST ?= build/brx/final.v
@@ -102,7 +102,7 @@ OWN_CHECKS = check-floorplan-cts check-floorplan-cts-bad clock-report clock-repo
   scan-shift scan-shift-bad four-state four-state-bad mux-switch mux-switch-bad \
   report-bound report-bound-bad
 
-signoff: $(FLOW_STAMPS)/eco_r020
+signoff: $(FLOW_STAMPS)/eco_r020_3
 	failed=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx || failed=1; \
 	for check in $(OWN_CHECKS); do \

@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -810,8 +810,8 @@ $(FLOW_STAMPS)/eco16: $(FLOW_STAMPS)/eco15 $(FLOW_STAMPS)/eco16.sum
 # cells in front of an SRAM pin beside the pin (BRX_ECO_MACRO_PIN), then
 # the ECO route. The settings are the
 # sixteenth round's, with a setup margin of 10 ps as in the first rounds,
-# since this round repairs setup on a fresh route. Its result is the
-# database that sign-off reads.
+# since this round repairs setup on a fresh route. The third round's
+# result (make eco-r020-3) is the database that sign-off reads.
 ECO_R20_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020
 ECO_R20_SETTINGS = FLOW_VARIANT=eco_r020 BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
   BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
@@ -908,6 +908,63 @@ $(FLOW_STAMPS)/eco_r020_keep: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco_r020_keep
 	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_keep do-gds
 	touch $@
 
+# A third round on the routed and extracted result of the second, for what
+# its partial sign-off left: clock slew at TT (136.3 ps against 60 at
+# u_ring.cfg_ebd[34]/CLK), core_clk port skew at SS (54.9 ps against 50, at
+# the allocator's report registers), shift hold from the allocator's inputs
+# at FF (-13.8 ps at u_alloc.rpt_ready_q, no budget for an HB4) and setup at
+# one endpoint (-2.6 ps). First the clock net step (flow/eco_clock_net.tcl):
+# clock nets with a clock pin over 80 ps of slew at SS are split, and so is
+# clknet_split_6, whose fourteen loads made its leaves 32 to 44 ps late;
+# four leaf buffers behind clknet_split_7, _8 and _9 hang one level higher.
+# The nets that it opens take the placement estimate in the repair
+# (BRX_ECO_IR_ESTIMATE reads its list). Then the repair and shift steps of
+# the second round with a setup margin of 5 ps, and the shift hold step
+# with small delay cells (flow/eco_shift_fine.tcl) for the pins that the
+# shift step leaves. Its result is the database that sign-off reads.
+ECO_R20C_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_3
+ECO_R20C_REHANG = clkbuf_leaf_115_clknet_root_core_clk clkbuf_leaf_125_clknet_root_core_clk \
+  clkbuf_leaf_249_clknet_root_core_clk clkbuf_leaf_251_clknet_root_core_clk
+ECO_R20C_SETTINGS = FLOW_VARIANT=eco_r020_3 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_R20B_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=5 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1 \
+  BRX_ECO_IR_ESTIMATE=1 BRX_SPLIT_SLEW=80 BRX_SPLIT_NETS=clknet_split_6 BRX_REHANG="$(ECO_R20C_REHANG)" \
+  BRX_FINE_HOLD_MARGIN=10 BRX_FINE_INPUT_MARGIN=20 BRX_FINE_SETUP_MARGIN=10
+eco-r020-3: $(FLOW_STAMPS)/eco_r020_3
+$(FLOW_STAMPS)/eco_r020_3.sum: flow/eco_clock_net.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_shift_fine.tcl \
+  flow/eco_route.tcl flow/eco_droute.tcl flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl
+$(FLOW_STAMPS)/eco_r020_3.sum: SUM_SETTINGS = $(ECO_R20C_SETTINGS)
+$(FLOW_STAMPS)/eco_r020_3: $(FLOW_STAMPS)/eco_r020_2 $(FLOW_STAMPS)/eco_r020_3.sum
+	rm -rf $(ECO_R20C_RESULTS)
+	mkdir -p $(ECO_R20C_RESULTS)
+	cp $(ECO_R20B_RESULTS)/1_2_yosys.v $(ECO_R20C_RESULTS)/
+	cp $(ECO_R20B_RESULTS)/6_final.odb $(ECO_R20C_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_clock_net.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_clock_net run
+	test -f $(ECO_R20C_RESULTS)/6_0_eco_ir_nets.txt
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_R20C_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO_R20C_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO_R20C_RESULTS)/6_0_eco.odb
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) CORNERS=slow BRX_FINE_STEP=budget RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_budget run
+	test -f $(ECO_R20C_RESULTS)/6_0_eco_fine_budgets.tcl
+	$(ORFS_HOLD) $(ECO_R20C_SETTINGS) CORNERS=fast BRX_FINE_STEP=fix RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_fix run
+	rm -f $(ECO_R20C_RESULTS)/6_0_eco_kept.spef $(ECO_R20C_RESULTS)/6_0_eco_ir_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R20C_SETTINGS),$(ECO_R20C_RESULTS),$(ECO_R20B_RESULTS),eco_r020_3,eco_r020_3)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_3 do-gds
+	mkdir -p build/brx
+	cp $(ECO_R20C_RESULTS)/1_2_yosys.v build/brx/synth.v
+	cp $(ECO_R20C_RESULTS)/6_final.odb build/brx/final.odb
+	cp $(ECO_R20C_RESULTS)/6_final.gds build/brx/final.gds
+	cp $(ECO_R20C_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -no_init -exit -db $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan.tcl
@@ -942,7 +999,7 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/grt
 # reach without the clock gates (the report lifts the case on scan_en in
 # shift only where it reaches no other cell)
 # (CLOCK_ROUND names the ECO round to read, the final one by default)
-CLOCK_ROUND ?= eco_r020
+CLOCK_ROUND ?= eco_r020_3
 CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_ROUND)
 clock-report: $(FLOW_STAMPS)/$(CLOCK_ROUND)
 	set -o pipefail; BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
