@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-4 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -963,6 +963,53 @@ $(FLOW_STAMPS)/eco_r020_3: $(FLOW_STAMPS)/eco_r020_2 $(FLOW_STAMPS)/eco_r020_3.s
 	cp $(ECO_R20C_RESULTS)/6_final.odb build/brx/final.odb
 	cp $(ECO_R20C_RESULTS)/6_final.gds build/brx/final.gds
 	cp $(ECO_R20C_RESULTS)/6_final.v build/brx/final.v
+	touch $@
+
+# A fourth round on the routed and extracted result of the third. On that
+# extraction (SS, the functional 10G constraints), six crossing paths from
+# the ring's guard registers into the checkers miss their maximum delay by
+# up to 8.7 ps (u_ring.cfg_guard[2] to u_checker0.next_early_q[31]; its
+# register drives 19.9 fF at 257 ps of slew), where the third round's
+# session read +12.3 ps. Repair and shift steps as in the third round,
+# without the clock net step, with a setup margin of 10 ps on the fresh
+# extraction. The result goes to FINAL_DIR (build/brx unless set), so that
+# a sign-off that reads build/brx can go on while the round runs.
+FINAL_DIR ?= build/brx
+ECO_R20D_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_4
+ECO_R20D_SETTINGS = FLOW_VARIANT=eco_r020_4 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_R20C_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1 \
+  BRX_FINE_HOLD_MARGIN=10 BRX_FINE_INPUT_MARGIN=20 BRX_FINE_SETUP_MARGIN=10
+eco-r020-4: $(FLOW_STAMPS)/eco_r020_4
+$(FLOW_STAMPS)/eco_r020_4.sum: flow/eco.tcl flow/eco_shift.tcl flow/eco_shift_fine.tcl \
+  flow/eco_route.tcl flow/eco_droute.tcl flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl
+$(FLOW_STAMPS)/eco_r020_4.sum: SUM_SETTINGS = $(ECO_R20D_SETTINGS)
+$(FLOW_STAMPS)/eco_r020_4: $(FLOW_STAMPS)/eco_r020_3 $(FLOW_STAMPS)/eco_r020_4.sum
+	rm -rf $(ECO_R20D_RESULTS)
+	mkdir -p $(ECO_R20D_RESULTS)
+	cp $(ECO_R20C_RESULTS)/1_2_yosys.v $(ECO_R20D_RESULTS)/
+	cp $(ECO_R20C_RESULTS)/6_final.odb $(ECO_R20D_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R20D_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_R20D_RESULTS)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(ECO_R20D_SETTINGS) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(ECO_R20D_RESULTS)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(ECO_R20D_SETTINGS) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(ECO_R20D_RESULTS)/6_0_eco.odb
+	$(ORFS_HOLD) $(ECO_R20D_SETTINGS) CORNERS=slow BRX_FINE_STEP=budget RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_budget run
+	test -f $(ECO_R20D_RESULTS)/6_0_eco_fine_budgets.tcl
+	$(ORFS_HOLD) $(ECO_R20D_SETTINGS) CORNERS=fast BRX_FINE_STEP=fix RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_fix run
+	rm -f $(ECO_R20D_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R20D_SETTINGS),$(ECO_R20D_RESULTS),$(ECO_R20C_RESULTS),eco_r020_4,eco_r020_4)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_4 do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_R20D_RESULTS)/1_2_yosys.v $(FINAL_DIR)/synth.v
+	cp $(ECO_R20D_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
+	cp $(ECO_R20D_RESULTS)/6_final.gds $(FINAL_DIR)/final.gds
+	cp $(ECO_R20D_RESULTS)/6_final.v $(FINAL_DIR)/final.v
 	touch $@
 
 # floorplan and scan targets on the placed database
