@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-4 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-4 eco-r020-5 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -1010,6 +1010,41 @@ $(FLOW_STAMPS)/eco_r020_4: $(FLOW_STAMPS)/eco_r020_3 $(FLOW_STAMPS)/eco_r020_4.s
 	cp $(ECO_R20D_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
 	cp $(ECO_R20D_RESULTS)/6_final.gds $(FINAL_DIR)/final.gds
 	cp $(ECO_R20D_RESULTS)/6_final.v $(FINAL_DIR)/final.v
+	touch $@
+
+# A fifth round on the fourth's extraction, which changes no wire. The
+# functional constraints read u_alloc.pin_data_q[21] behind the input
+# alc_gnt_data[21] at -3.1 ps of setup at SS, after the fourth round's fine
+# step put an HB3 in front of it on a budget of 142.2 ps read from the
+# flow's written constraints (their input reference pin is not the one at
+# the mean clock arrival of this database, which the functional modes
+# take). That cell goes from RVT to LVT: setup +17.3 ps at SS on that
+# extraction, and about 4.5 ps less delay at FF for the pin's shift hold,
+# which the shift step read at +28.0 ps with the cell. The swap is checked
+# against the LEF and written by the apply step of flow/eco_vt.tcl.
+ECO_R20E_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_5
+ECO_R20E_SWAPS = brx_eco_fine_018941 HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L
+ECO_R20E_SETTINGS = FLOW_VARIANT=eco_r020_5 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_R20D_RESULTS)
+eco-r020-5: $(FLOW_STAMPS)/eco_r020_5
+$(FLOW_STAMPS)/eco_r020_5.sum: flow/eco_vt.tcl
+$(FLOW_STAMPS)/eco_r020_5.sum: SUM_SETTINGS = $(ECO_R20E_SETTINGS) $(ECO_R20E_SWAPS)
+$(FLOW_STAMPS)/eco_r020_5: $(FLOW_STAMPS)/eco_r020_4 $(FLOW_STAMPS)/eco_r020_5.sum
+	rm -rf $(ECO_R20E_RESULTS)
+	mkdir -p $(ECO_R20E_RESULTS)
+	cp $(ECO_R20D_RESULTS)/1_2_yosys.v $(ECO_R20E_RESULTS)/
+	cp $(ECO_R20D_RESULTS)/6_final.sdc $(ECO_R20E_RESULTS)/6_1_fill.sdc
+	cp $(ECO_R20D_RESULTS)/6_final.sdc $(ECO_R20E_RESULTS)/5_route.sdc
+	echo "$(ECO_R20E_SWAPS)" > $(ECO_R20E_RESULTS)/6_0_eco_vt_swaps.txt
+	$(ORFS_HOLD) $(ECO_R20E_SETTINGS) BRX_ECO_VT_STEP=apply RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_vt_apply run
+	test -f $(ECO_R20E_RESULTS)/6_1_fill.odb
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_5 do-6_final.sdc do-6_report
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r020_5 do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ECO_R20E_RESULTS)/1_2_yosys.v $(FINAL_DIR)/synth.v
+	cp $(ECO_R20E_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb
+	cp $(ECO_R20E_RESULTS)/6_final.gds $(FINAL_DIR)/final.gds
+	cp $(ECO_R20E_RESULTS)/6_final.v $(FINAL_DIR)/final.v
 	touch $@
 
 # floorplan and scan targets on the placed database
