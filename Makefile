@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/brx.toml
 JOBS ?= 8
 
-.PHONY: all model bench mutants ci-function fifo-flush early floorplan-known views views-check signoff clean
+.PHONY: all model bench mutants ci-function fifo-flush fifo-powerup early floorplan-known views views-check signoff clean
 
 all: place
 
@@ -51,6 +51,39 @@ fifo-flush:
 -include flow/scan.mk
 -include flow/netsim.mk
 
+
+# Power-up of a lane FIFO in gates. Every flop starts unknown and the lane
+# clock starts only after the core reset, as in the four-state run. The FIFO is
+# mapped to simple gates first, because the RTL's if statements take an unknown
+# condition as false and hide what the netlist keeps. This check fails on the
+# RTL of f0f05a1 (doc/verification.rst, listed misses).
+FIFO_POWERUP_BUILD ?= build/unit/fifo_powerup
+FIFO_POWERUP_STARTS = 82 88 95.4 110 150 260 400
+FIFO_POWERUP_PHASES = 0.3 0.55 0.8
+
+fifo-powerup:
+	mkdir -p $(FIFO_POWERUP_BUILD)
+	yosys -q -l $(FIFO_POWERUP_BUILD)/synth.log -p "read_slang rtl/brx_sync.sv rtl/brx_cdc_fifo.sv \
+	  tests/fifo_powerup/brx_sram_fifo_box.sv --top brx_cdc_fifo; synth -top brx_cdc_fifo -flatten; \
+	  dfflegalize -cell \$$_DFF_P_ x; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
+	  write_verilog -noattr $(FIFO_POWERUP_BUILD)/fifo_gates.v"
+	iverilog -g2012 -s brx_fifo_powerup_tb -o $(FIFO_POWERUP_BUILD)/sim.vvp \
+	  tests/fifo_powerup/brx_fifo_powerup_tb.sv $(FIFO_POWERUP_BUILD)/fifo_gates.v rtl/brx_sram_fifo.sv \
+	  rtl/macros/fakeregfile_64x64.v $$(yosys-config --datdir)/simcells.v
+	failed=0; \
+	for rate in 10g 1g; do \
+	  for start in $(FIFO_POWERUP_STARTS); do \
+	    for phase in $(FIFO_POWERUP_PHASES); do \
+	      log=$(FIFO_POWERUP_BUILD)/$${rate}_$${start}_$${phase}.log; \
+	      timeout 60 vvp -n $(FIFO_POWERUP_BUILD)/sim.vvp +wr_start=$$start +core_phase=$$phase \
+	        $$([ $$rate = 1g ] && echo +1g) > $$log 2>&1; \
+	      grep -q '^FIFO_POWERUP PASS$$' $$log || { echo "FAIL $$rate start $$start phase $$phase ($$log)"; failed=1; }; \
+	    done; \
+	  done; \
+	done; \
+	[ $$failed = 0 ] && echo "fifo-powerup: pass"; \
+	exit $$failed
+
 # constraints and taps on the global placement
 early: $(FLOW_STAMPS)/global-place
 	signoff run $(CONFIG) --early $(GP_ODB) -j $(JOBS) --out build/signoff/early
@@ -66,7 +99,7 @@ floorplan-known: $(GP_LEGAL_ODB)
 # written in an OpenROAD session of its own. VIEWS_AFTER and the VIEWS_*
 # files may name another routed database, with VIEWS_AFTER left empty.
 VIEWS ?= build/views
-VIEWS_AFTER ?= $(FLOW_STAMPS)/eco_r020_3
+VIEWS_AFTER ?= $(FLOW_STAMPS)/eco_r020_5
 VIEWS_ODB ?= build/brx/final.odb
 VIEWS_GDS ?= build/brx/final.gds
 VIEWS_NETLIST ?= build/brx/final.v
@@ -102,7 +135,7 @@ OWN_CHECKS = check-floorplan-cts check-floorplan-cts-bad clock-report clock-repo
   scan-shift scan-shift-bad four-state four-state-bad mux-switch mux-switch-bad \
   report-bound report-bound-bad
 
-signoff: $(FLOW_STAMPS)/eco_r020_3
+signoff: $(FLOW_STAMPS)/eco_r020_5
 	failed=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx || failed=1; \
 	for check in $(OWN_CHECKS); do \

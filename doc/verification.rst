@@ -586,6 +586,50 @@ The test has these limits:
 - A core reset is applied only with the lane idle.
 - Resumption after a reset is held only to a loose limit of 200 lane cycles.
 
+Lane FIFO power-up in gates
+===========================
+
+The four-state reset run (``make four-state``) fails on every netlist of
+the RTL of f0f05a1: alc_rpt_valid is unknown from 347.3 ns and the pb_*
+outputs from 349.3 ns, on the synthesized, finished and ECO netlists of
+run r020. It passed on the RTL of 1b47e42. The RTL bench does not show it,
+because an if statement in the RTL takes an unknown condition as false.
+
+The unknown comes from the flush handshake of ``brx_cdc_fifo``. At power-up
+the pair's clock mux holds the lane clock until the ring and pair resets
+have let it restart, so the write side's flush flops (wr_flush_req,
+wr_flush_ack, wr_cleared, which have no reset) stay unknown while the core
+side leaves reset. The read side's clear of rd_flush_req is built from
+them, and the loop between rd_flush_req and wr_flush_ack keeps both
+unknown after the lane clock starts. Since f0f05a1 the pointers are
+cleared only by the flush, not by their own side's reset, so rd_valid and
+then ingress, the store, egress and the allocator go unknown once the
+table initialization ends. The old RTL had the same loop, but its reset
+held rd_valid at 0.
+
+In silicon the handshake settles for either start value of rd_flush_req
+within about 15 to 30 ns of the lane clock starting, long before ingress
+first reads at 337.8 ns, so the four-state failure is simulation
+pessimism for the specified power-up with all resets released together.
+By reasoning only (not simulated), a core reset released more than about
+256 core cycles before both the ring and the pair reset can let the read
+side finish its flush on power-up values and read unwritten entries; the
+LLID table is then all invalid, so no frame or REPORT is expected to
+leave, but counters and a burst event can be disturbed.
+
+``make fifo-powerup`` (tests/fifo_powerup/) maps ``brx_cdc_fifo`` to simple
+gates, starts every flop unknown, releases the core side first and starts
+the lane clock later (7 start times, 3 core clock phases, both rates). It
+requires known, idle outputs 60 ns after the lane clock starts and then 8
+entries through the FIFO. It fails in 42 of 42 cases on the current RTL and
+is a listed miss; CI does not run it. A change of two lines (the write
+side's clear counted only after its reset, and the read side's request
+also ended by the write side's own flush request) passed 42 of 42 cases
+and the FIFO flush unit test in a copy of the tree. It is not in the RTL,
+because the RTL change needs a new layout of the block, and the block
+would resume 4 lane cycles after a pair reset instead of 3 (the
+specification allows 4).
+
 Faults found and fixed
 ======================
 
@@ -608,6 +652,9 @@ each after a bench check that fails on the frozen RTL (see Directed checks).
 
 Known weaknesses
 ================
+
+- The four-state reset run and ``make fifo-powerup`` fail on the RTL of
+  f0f05a1 (see Lane FIFO power-up in gates).
 
 - With a random start, Verilator applies no asynchronous reset whose input
   is low from time 0 without an edge, so RTL assertions fire before the lane

@@ -921,7 +921,8 @@ $(FLOW_STAMPS)/eco_r020_keep: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco_r020_keep
 # (BRX_ECO_IR_ESTIMATE reads its list). Then the repair and shift steps of
 # the second round with a setup margin of 5 ps, and the shift hold step
 # with small delay cells (flow/eco_shift_fine.tcl) for the pins that the
-# shift step leaves. Its result is the database that sign-off reads.
+# shift step leaves. The fifth round (make eco-r020-5) gives the database
+# that sign-off reads.
 ECO_R20C_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r020_3
 ECO_R20C_REHANG = clkbuf_leaf_115_clknet_root_core_clk clkbuf_leaf_125_clknet_root_core_clk \
   clkbuf_leaf_249_clknet_root_core_clk clkbuf_leaf_251_clknet_root_core_clk
@@ -1081,7 +1082,7 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/grt
 # reach without the clock gates (the report lifts the case on scan_en in
 # shift only where it reaches no other cell)
 # (CLOCK_ROUND names the ECO round to read, the final one by default)
-CLOCK_ROUND ?= eco_r020_3
+CLOCK_ROUND ?= eco_r020_5
 CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_ROUND)
 clock-report: $(FLOW_STAMPS)/$(CLOCK_ROUND)
 	set -o pipefail; BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \

@@ -303,26 +303,157 @@ port skew 54.9 ps at SS (at most 50; u_alloc.alc_rpt_link[6], 43 of 326
 port registers over) and clock pin slew 136.3 ps at TT at
 u_ring.cfg_ebd[34]/CLK (7 pins, as on the finished database).
 
+Third ECO round (make eco-r020-3)
+---------------------------------
+
+Made for what the second round's partial sign-off left (commit 0cc8cea).
+
+Clock net step (flow/eco_clock_net.tcl), on the second round's extraction
+at SS: three clock tree nets had a clock pin over 80 ps of slew
+(clknet_2_0_0_clk_ring 134.6 ps at u_ring.cfg_ebd[34]/CLK, the wire
+resistance of one BUFx24 net over the ring's ten leaves; two core_clk leaf
+nets at 134.2 and 110.9 ps at their farthest registers). Each is split in
+two: the loads fall into two groups by place, and the far group moves to a
+copy of the driver at its centre, on a VDD strap. clknet_split_6, whose
+BUFx24 drove twelve leaves and two SRAM clock buffers (37 ps of output
+slew), is split the same way, and the leaf buffers 115, 125, 249 and 251,
+which carried the latest core_clk port registers behind clkbuf_split_7, _8
+and _9, hang one level higher. Four buffers added, 18 nets opened. On the
+placement estimate of those nets, the core_clk port registers lay within
+36 ps of their mean at SS (48.6 ps on the second round's extraction); the
+eco.tcl repair read them on the same estimate (BRX_ECO_IR_ESTIMATE).
+
+Repair (eco.tcl, setup margin 5 ps): setup -25.1 to +7.2 ps. Hold read
+-27.2 ps before and -47.9 ps after the two hold repairs on the estimate of
+the changed nets, where the repair's own last iteration read +10.0 ps: the
+endpoint is u_checker1.next_early_q[1], from u_ring.cfg_guard[1], a ring to
+core path that the flow's constraints time under scan_clk (the clock split
+made the ring's leaves earlier). The shift step at the fast corner read
+-51.7 ps and put 242 delay cells on 254 register pins; 25 pins and 31 input
+pins had no budget for an HB4. The new fine step (flow/eco_shift_fine.tcl:
+HB1 up to HB4 within each pin's setup budget at SS, read in a session of
+its own) took the remaining 34 pins from -15.0 ps to their margin (10 ps,
+20 ps behind the inputs) with 34 cells: u_alloc.rpt_ready_q +17.6 to +30.0
+ps with one HB1, u_checker0.next_early_q[1] -15.0 to +12.1 ps with one HB3.
+The ECO route: pass 1 ended with 14 violations on 25 nets, pass 2 with 0;
+741 nets touched (0.40%), 378 rerouted, 363 new, 13 held nets changed (the
+nets of pass 1's violations). The flow's IR report stays at 2.33% on VDD.
+
+On its extraction (the flow's, SS, func_10g constraints): core_clk port
+registers within 39.2 ps of their mean (37.4 ps late, 39.2 ps early),
+clock-pin slews on the split nets 17 to 38 ps; setup -8.7 ps on six
+crossing paths from u_ring.cfg_guard into the checkers (maximum delay;
+u_ring.cfg_guard[2] drives 19.9 fF at 257 ps of slew), where the repair
+session read +12.3 ps; hold +7.0 ps at FF, shift hold +2.3 ps at FF
+(cwb_out_start). These are the flow's readings, not sign-off's.
+
+The whole sign-off of the third round was started (`signoff run -j 6`,
+own folder) and stopped after 1 h 19 min for the fourth round's, with
+lock, size, structure, design, equiv (6 of 6), bench (19 of 19), grid (7
+of 7), coverage (9 of 9) and placement (4 of 4) passed. Nothing failed in
+that part. The project's own checks ran in full on the third round's
+netlist and database: the floorplan check and its bad input, the scan
+shift simulation, the mux switching run and the REPORT bound pass with
+their bad inputs; the clock report fails (below); the four-state reset
+simulation fails (below).
+
+Fourth ECO round (make eco-r020-4)
+----------------------------------
+
+Repair on the third round's extraction with a setup margin of 10 ps, then
+the shift step and the fine step (commit d19f69a). Repair session: setup
+-13.9 to +6.2 ps, hold +10.0 ps on the estimate of 23 changed nets. Shift
+at the fast corner -0.9 ps before, one HB4 cell; the fine step took 12
+pins from -6.3 ps to their margin with 12 cells. ECO route: 0 violations
+in the first pass, 63 nets touched (0.03%), no held net changed.
+
+On its extraction (the flow's, SS and FF, the functional 10G and shift
+constraints), setup is -3.1 ps at one endpoint, u_alloc.pin_data_q[21]
+behind the input alc_gnt_data[21] (+11.6 ps on the third round's), with
+the ring-to-checker crossings at +6.0 ps or more. Hold is +10.0 ps at FF,
+and shift hold +2.8 ps at FF (cwb_out_start).
+The fine step put an HB3 in front of pin_data_q[21] against a budget of
+142.2 ps that it read from the flow's written constraints
+(6_final.sdc). Those time the allocator inputs from a fixed reference pin
+(u_mpcp1.tbl_rdata[99]/CLK), the one at the mean clock arrival when they
+were written. Sign-off and the functional constraints take the register at
+the mean of this database, which gives that input path 11.6 ps. The fine
+step's budget session should read the functional modes' own constraints
+(not changed here, since the third and fourth rounds are built with it). The same pin misses shift hold by 0.9 ps without a cell, so
+the window is about 12 ps at SS for a delay that is about 2.3 times
+smaller at FF. A Vt swap of the pin's input buffer would fit it, but an
+HB cell does not.
+
+Own checks on the repaired RTL
+------------------------------
+
+Run on the third round's netlist and database (make targets of the
+signoff target's list, one after the other):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-floorplan-cts, and its bad input
+     - pass, pass
+   * - clock-report, and its bad inputs
+     - fails; the bad inputs fail as they must
+   * - scan-shift, and its bad input
+     - pass, pass
+   * - four-state, and its bad input
+     - fails; the bad input fails as it must
+   * - mux-switch, and its bad input
+     - pass, pass
+   * - report-bound, and its bad input
+     - pass, pass
+
+The clock report reads core_clk skew 132.2 ps and insertion 424.6 ps at SS
+(limits 80 and 350 ps), 113.8 ps of skew at FF, lane_clk_b 83.8 ps of skew
+and 426.0 ps of insertion at SS (limits 80 and 420 ps) and 80.2 ps at FF,
+and scan_clk 300.4 ps of skew in shift at SS. On r015 core_clk skew was
+73.3 ps. The clock split of this run's tree stage and the ECO rounds'
+moves leave the core_clk leaves 292 to 425 ps after the source; the tree
+has not been rebuilt.
+
+The four-state reset simulation reports alc_rpt_valid unknown from
+347.3 ns and pb_valid, pb_sof, pb_eof and the pb_* data from 349.3 ns, in
+182 of 1106 samples. It fails the same way on the finished database's
+netlist before any ECO and on the second round's, so it comes with the
+repaired RTL, not with the layout or the ECO rounds: the synthesized
+netlist fails the same way. It passed on r015 (RTL of 1b47e42). The cause
+is the lane FIFO's flush handshake at power-up, which stays unknown in
+gates while the RTL's if statements hide it (doc/verification.rst, Lane
+FIFO power-up in gates); ``make fifo-powerup`` shows it on the FIFO alone
+(42 of 42 cases fail) and a two-line RTL change passes it, not applied.
+
 What is not done
 ----------------
 
-- The repaired RTL is not closed: the finished database fails setup, hold
-  and shift hold at sign-off, the first ECO round made setup and hold worse
-  through the IR step's moves of two SRAM clock buffers, and the second
-  round is not read or signed off. A round without the IR step (or one
-  that keeps the SRAM clock buffers and their parent nets as they are) on
-  the finished database is the next attempt. The databases are in the build
-  folder only; the content stamps rebuild them from committed files.
-- The IR step did not lower the flow's IR figure (2.33% on VDD before and
-  after); the worst point was not located.
-- The repair session's estimate of changed nets moved hold by 45 ps after
-  each hold repair of the first round; the cause was not read.
-- core_clk insertion at the tree stage is 375.5 ps at SS, still above the
+- The repaired RTL is not closed or signed off. The fourth round's whole
+  sign-off is recorded below (or in the runs table); on the flow's
+  extraction it misses setup by 3.1 ps at u_alloc.pin_data_q[21], where a
+  Vt swap of the input buffer, not an HB cell, fits the window between
+  setup and shift hold.
+- The four-state reset simulation fails on the repaired RTL's netlists.
+  The RTL change that mends its cause needs a new layout and is not made.
+- The clock report fails on core_clk and lane_clk_b skew and insertion;
+  the tree is not rebuilt.
+- The fine step reads its budgets from the flow's written constraints
+  (above).
+- The eco.tcl repair session's hold after its hold repair differs by up
+  to 58 ps from its own reading after the changed nets are estimated
+  again (third round: +10.0 against -47.9 ps on a ring-to-core path that
+  only the flow's constraints time under scan_clk); the cause is not read.
+- The IR step did not lower the flow's IR figure (2.33% on VDD); the worst
+  point was not located.
+- core_clk insertion at the tree stage is 375.5 ps at SS, above the
   specification's 350 ps.
-- Why the global router took M4 around the SRAM columns (above) is not
-  read, and the splits are not compared with a tree built around the SRAMs.
-- The 19 shift hold pins without setup budget and the -20.4 ps scan input
-  at the tree stage are not repaired.
+- Why the global router took M4 around the SRAM columns is not read.
+- The third round's content stamp was written again after the round: the
+  fine step was corrected three times (an instance name that insert_buffer
+  changes, fillers, the estimate's order) while the round ran, before the
+  round reached it, so the round ran the committed file.
 
 Mutant check beside the run
 ---------------------------
