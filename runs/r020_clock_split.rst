@@ -384,6 +384,54 @@ the window is about 12 ps at SS for a delay that is about 2.3 times
 smaller at FF. A Vt swap of the pin's input buffer would fit it, but an
 HB cell does not.
 
+Whole sign-off of the fourth round
+----------------------------------
+
+``signoff run signoff/brx.toml -j 10 --record`` from a checkout of d19f69a
+with the fourth round's database (2 h 13 min):
+``SIGNOFF FAIL brx (not signed off): 26 passed; failed: slack, clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second round (partial)
+     - Fourth round
+   * - setup at SS
+     - -2.6 ps (1 endpoint)
+     - -2.3 ps (1 of 54,095, alc_gnt_data[21] into u_alloc.pin_data_q[21])
+   * - hold at FF, functional and shift
+     - +5.2 ps; shift -13.8 ps
+     - +10.1 ps in every mode
+   * - core_clk port skew at SS / TT / FF
+     - 54.9 / 47.9 / 44.0 ps
+     - 42.4 / 37.3 / 34.4 ps
+   * - clock pin slew at TT
+     - 136.3 ps (7 pins)
+     - 61.7 ps (2 pins, u_mpcp0.out_entry_q[1][110])
+   * - IR drop VDD / VSS
+     - not run
+     - 1.43% / 1.58%
+
+Every other check passes (LVS, DRC, equiv, rtl, gatesim, bench, coverage,
+mutants, crossings, power, routing, electrical, macros, sdc, constrained).
+The record figures were written in that checkout only and are not
+committed. The fifth round mends the setup miss (below); the slew at the
+2 pins needs a clock net repair in a further round.
+
+Fifth ECO round (make eco-r020-5)
+---------------------------------
+
+brx_eco_fine_018941, the HB3 in front of u_alloc.pin_data_q[21], goes from
+RVT to LVT through the apply step of flow/eco_vt.tcl (checked against the
+LEF, no wire changed). On the fourth round's extraction: setup +17.3 ps at
+that pin under the functional 10G constraints, worst setup +6.0 ps. Its
+whole sign-off (checkout of 01b9294, ``-j 8 --record``, beside the fourth
+round's) passed slack 72 of 72, electrical 19 of 19, gatesim, LVS, DRC,
+crossings, rtl, mutants and power before this record was written; the
+clocks check was still running, and it cannot pass clock slew, since the
+2 pins of the fourth round keep their wires.
+
 Own checks on the repaired RTL
 ------------------------------
 
@@ -430,11 +478,9 @@ FIFO power-up in gates); ``make fifo-powerup`` shows it on the FIFO alone
 What is not done
 ----------------
 
-- The repaired RTL is not closed or signed off. The fourth round's whole
-  sign-off is recorded below (or in the runs table); on the flow's
-  extraction it misses setup by 3.1 ps at u_alloc.pin_data_q[21], where a
-  Vt swap of the input buffer, not an HB cell, fits the window between
-  setup and shift hold.
+- The repaired RTL is not closed or signed off: the fourth round fails
+  setup by 2.3 ps and clock slew by 1.7 ps at 2 pins at TT; the fifth
+  mends the setup and leaves the slew.
 - The four-state reset simulation fails on the repaired RTL's netlists.
   The RTL change that mends its cause needs a new layout and is not made.
 - The clock report fails on core_clk and lane_clk_b skew and insertion;

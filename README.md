@@ -47,11 +47,23 @@ the constraint checks; clocks fails on core_clk port skew (87.1 ps at SS against
 slew at TT (136.3 ps against 60 at 7 pins): `SIGNOFF FAIL brx (not signed off): 25 passed; failed:
 slack, clocks, electrical, record`. The first ECO round on it (`make eco-r020`) made timing worse, not better. The
 clock buffers that its IR step moved were rerouted, and the next round's reading of its
-extraction is setup -91.8 ps and hold -85.9 ps at the u_fifo0 SRAM data inputs. A second round (`make eco-r020-2`) on that extraction
-leaves, in a partial sign-off (slack, electrical, clocks), setup -2.6 ps at one endpoint and shift
-hold -13.8 ps at FF on 9 endpoints behind the alc_rpt_ready input, core_clk port skew 54.9 ps and
-clock slew 136.3 ps at TT, with electrical passing. The
-repaired RTL is not yet closed or signed off.
+extraction is setup -91.8 ps and hold -85.9 ps at the u_fifo0 SRAM data inputs. A second round (`make eco-r020-2`) left setup -2.6 ps, shift hold -13.8 ps, core_clk port skew 54.9 ps
+and clock slew 136.3 ps in a partial sign-off. Three more rounds followed (commits 0cc8cea, d19f69a,
+01b9294): the third splits the clock nets whose clock pins passed 80 ps of slew and the branch net
+that made the allocator's port registers late, hangs four leaf buffers one level higher, and adds
+a shift hold step with small delay cells (flow/eco_clock_net.tcl, flow/eco_shift_fine.tcl); the fourth
+repairs setup on the third's extraction; the fifth swaps one delay cell from RVT to LVT, with no
+wire changed. The whole sign-off of the fourth round (run r020, checkout of d19f69a) gives
+`SIGNOFF FAIL brx (not signed off): 26 passed; failed: slack, clocks`: setup -2.3 ps at SS at one
+endpoint (alc_gnt_data[21] into u_alloc.pin_data_q[21]) and clock pin slew 61.7 ps at TT at 2 pins
+(u_mpcp0.out_entry_q[1][110]); core_clk port skew now passes (42.4 ps at SS), as do hold (+10.1 ps
+at FF in every mode), electrical, IR (1.43% VDD), LVS, DRC and every function check. The fifth
+round's whole sign-off (checkout of 01b9294) passes slack 72 of 72; its remaining checks are listed
+in runs/r020_clock_split.rst, and the clock slew at those 2 pins, which no wire change of the fifth
+round touches, remains to be repaired. The project's four-state reset run fails on every netlist of
+the repaired RTL: the lane FIFO's flush handshake stays unknown at power-up in gates
+(doc/verification.rst; `make fifo-powerup` shows it on the FIFO alone, and a two-line RTL change
+that mends it waits for the next layout). The repaired RTL is not yet closed or signed off.
 
 The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
 routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
@@ -73,8 +85,9 @@ allocator interface, and the lane logic in the south band.
 
 ![routed layout of the repaired RTL](doc/images/brx_route_r020.png)
 
-The second picture is the repaired RTL after routing and the first ECO round (run r020,
-`make eco-r020` at 9d1f5d3, not signed off), drawn the same way by flow/route_image.tcl.
+The second picture is the repaired RTL after routing and the fourth ECO round (run r020,
+`make eco-r020-4` at d19f69a, not signed off; the fifth round changes one cell's Vt and no wire),
+drawn the same way by flow/route_image.tcl.
 
 ## Targets and measured results
 
@@ -125,6 +138,11 @@ same database and netlist. Earlier figures name their run.
 | Repaired RTL routed and finished, before ECO (not the final database) | detailed routing 0 violations; whole sign-off | 0 violations after 21 iterations (1 h 43 min on 8 threads, peak 47.7 GB), 1,590,482 um; SIGNOFF FAIL, 25 passed: setup -68.1 ps at SS (67 of 54,095 endpoints), hold -10.1 ps at FF (16), shift hold -48.7 ps at FF (77), slew at SS 10 pins, core_clk port skew 87.1 ps at SS, clock slew 136.3 ps at TT (7 pins); LVS, DRC, IR, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; flow IR report 2.33% VDD, sign-off IR passes | r020, flow of 9d1f5d3 (route as 167ccfa) |
 | Repaired RTL, first ECO round (not the final database) | timing met | repair session: setup +11.6 ps, hold -35.2 ps on its estimate; on its routed extraction (read by the second round): setup -91.8 ps, hold -85.9 ps at u_fifo0's SRAM data inputs; 1,370 nets touched (0.74%), 0 router violations | r020, `make eco-r020`, 9d1f5d3 |
 | Repaired RTL, second ECO round (not the final database) | timing met | partial sign-off: electrical 19 of 19; setup -2.6 ps at SS (1 endpoint), shift hold -13.8 ps at FF (9 endpoints, alc_rpt_ready into u_alloc.rpt_ready_q); clocks 28 of 33: core_clk port skew 54.9 ps at SS, clock slew 136.3 ps at TT (7 pins); 80 nets touched, 0 router violations | r020, `make eco-r020-2`, 6ec42d0 |
+| Repaired RTL, third ECO round (not the final database) | timing met; clocks | clock nets split (3 by slew, 1 for port skew) and 4 leaf buffers hung higher; on the flow's extraction port registers within 39.2 ps of their mean at SS (48.6 before), setup -8.7 ps on six ring-to-checker crossings; 741 nets touched (0.40%), 0 router violations; whole sign-off started and stopped for the fourth round's (lock to placement passed, nothing failed) | r020, `make eco-r020-3`, 0cc8cea |
+| Repaired RTL, fourth ECO round (not the final database) | whole sign-off | SIGNOFF FAIL, 26 passed: setup -2.3 ps at SS (1 of 54,095 endpoints, alc_gnt_data[21] into u_alloc.pin_data_q[21]); clock slew 61.7 ps at TT at 2 pins; core_clk port skew 42.4 / 37.3 / 34.4 ps at SS / TT / FF; hold +10.1 ps at FF; IR 1.43% VDD, 1.58% VSS; LVS, DRC, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; 63 nets touched | r020 sign-off of d19f69a |
+| Repaired RTL, fifth ECO round (not the final database) | whole sign-off | one HB3 to LVT, no wire changed; slack 72 of 72 pass (setup and hold in every mode and corner), electrical, gatesim, LVS, DRC, crossings, rtl, mutants, power pass; the clock slew of the fourth round's 2 pins is unchanged by it; the rest of the run is in the run record | r020 sign-off of 01b9294 |
+| Own checks on the repaired RTL (third round's netlist) | pass | floorplan, scan shift, mux switching and REPORT bound pass with their bad inputs; four-state reset fails (pb_* and alc_rpt_valid unknown from 347 ns, also on the synthesized netlist); clock report fails: core_clk skew 132.2 ps and insertion 424.6 ps at SS, lane_clk_b 83.8 / 426.0 ps, scan_clk skew 300.4 ps in shift | r020, make targets at 0cc8cea |
+| Lane FIFO power-up in gates (`make fifo-powerup`) | pass | fails 42 of 42 cases on the RTL of f0f05a1 (listed miss); a two-line RTL change passes 42 of 42 in a copy, not applied | 76b8cf9 |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -163,25 +181,16 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The repaired RTL of f0f05a1 is routed but not closed: run r020 (flow of 167ccfa to the finishing
-  stage) routed it with 0 violations, and the whole sign-off of that finished database fails on
-  setup (-68.1 ps at SS), hold (-10.1 ps at FF; -48.7 ps in shift) and slew at 10 pins at SS
-  (runs/r020_clock_split.rst). The first ECO round on it (`make eco-r020`, 9d1f5d3) starts with
-  the IR step, whose moves of 22 clock buffers (two SRAM clock buffers among them) were timed on the
-  placement estimate and then rerouted; on its extraction the second round reads setup -91.8 ps
-  and hold -85.9 ps at u_fifo0's SRAM data inputs, worse than the finished database. Its repair
-  session also read hold 45 ps worse each time it estimated the changed nets again after a hold
-  repair that had met +10 ps (cause not read). The second round (`make eco-r020-2`) repairs on
-  that extraction (its session: setup +0.8 ps, hold +5.6 ps, shift hold -14.0 ps at FF with 22
-  pins without setup budget); a partial sign-off of its result fails setup by 2.6 ps at one
-  endpoint and shift hold by 13.8 ps at FF behind the alc_rpt_ready input, and clocks on core_clk
-  port skew (54.9 ps at SS; 87.1 ps on the finished database) and clock pin slew at TT (136.3 ps at
-  u_ring.cfg_ebd[34]/CLK and 6 more pins, unchanged since the finished database). `make eco-r020-keep` (6ec42d0)
-  defines the first round again without the IR step, so that every clock net keeps its wires; it
-  has not been judged. The older rounds `make eco`
-  to `make eco16` were written on r008's database; `make signoff` now builds the repaired RTL and
-  `make eco-r020`. Until the repaired RTL is closed and signed off, the final database r015 is of
-  the RTL of 1b47e42, with the six faults that the checks of doc/verification.rst find in it.
+- The repaired RTL of f0f05a1 is routed but not closed or signed off (runs/r020_clock_split.rst).
+  The fourth ECO round's whole sign-off fails setup by 2.3 ps at one input path and clock pin slew
+  by 1.7 ps at 2 pins at TT; the fifth round mends the setup miss (slack 72 of 72) and leaves the
+  slew. The four-state reset run fails on the repaired RTL (the lane FIFO's flush handshake, cause
+  found, RTL change not made, `make fifo-powerup` listed), and the clock report fails on the r020
+  tree (core_clk skew 132.2 ps and insertion 424.6 ps at SS). The shift steps' budgets come from
+  the flow's written constraints, whose input reference pin is not the database's mean register
+  (the cause of the fourth round's setup miss). Until the repaired RTL is closed and signed off,
+  the final database r015 is of the RTL of 1b47e42, with the six faults that the checks of
+  doc/verification.rst find in it.
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
   at FF against 80 on the final database r015. scan_clk reaches the registers through the root cell
   of each functional tree, and below each root the tree keeps its functional skew; the spread is
@@ -284,6 +293,8 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco10` | the tenth round on the ninth one's extraction: slew, hold and shift hold repair (setup margin 0); its database is the final one (run r015) |
 | `make eco11` to `make eco15` | the scan_clk balance rounds of run r017 on r015 (lane_clk_b tail, chains on scan_clk's branches, trim, Vt, hold repair); not the final database |
 | `make eco16` | shift hold repair on the fifteenth round with the registers behind the lane clock gates timed (not yet run) |
+| `make eco-r020`, `make eco-r020-2` to `make eco-r020-5` | the ECO rounds on the repaired RTL (run r020); the fifth gives the database that `make signoff` reads |
+| `make fifo-powerup` | the lane FIFO's power-up from unknown in gates (fails on the current RTL, listed) |
 | `make eco8-bad` | the eighth round's LEF check, seen to stop on a swap between two drive strengths |
 | `make eco-layers` | the layer trial on the fourth round: long nets of the same paths on M4-M7 only; it stops in the detailed router (DRT-0255) |
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
