@@ -65,7 +65,7 @@ fifo-powerup:
 	mkdir -p $(FIFO_POWERUP_BUILD)
 	yosys -q -l $(FIFO_POWERUP_BUILD)/synth.log -p "read_slang rtl/brx_sync.sv rtl/brx_cdc_fifo.sv \
 	  tests/fifo_powerup/brx_sram_fifo_box.sv --top brx_cdc_fifo; synth -top brx_cdc_fifo -flatten; \
-	  dfflegalize -cell \$$_DFF_P_ x; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
+	  dfflegalize -cell \$$_DFF_P_ x -cell \$$_DFF_PP0_ x -cell \$$_DFF_PP1_ x; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
 	  write_verilog -noattr $(FIFO_POWERUP_BUILD)/fifo_gates.v"
 	iverilog -g2012 -s brx_fifo_powerup_tb -o $(FIFO_POWERUP_BUILD)/sim.vvp \
 	  tests/fifo_powerup/brx_fifo_powerup_tb.sv $(FIFO_POWERUP_BUILD)/fifo_gates.v rtl/brx_sram_fifo.sv \

@@ -404,7 +404,8 @@ recent).
 A start block inside a frame ends that frame as errored and starts the next
 frame, and an idle block inside a frame ends it as errored. Any other block
 type, or an invalid sync header (00 or 11), inside a frame is a code violation
-and marks the frame errored.
+and marks the frame errored. A 0x33 start block followed by another start block
+is dropped without a count, and the second start block opens its frame.
 
 The preamble is P0 = start, P1 = 0x55, P2 = 0xD5, P3 = 0x55, P4 = 0x55,
 P5 = LLID[15:8], P6 = LLID[7:0] and P7 = the CRC-8 of the preamble, which is not
@@ -830,7 +831,7 @@ asserted together), so a ring reset alone leaves them as they are.
 
 Bits outside the listed fields read as 0, and writes to them are ignored.
 TBL_CMD and TBL_STATUS.error are reset by the ring reset, and TBL_DATA0 to
-TBL_DATA3 only by the power-up reset. Patterns are sent with bit 0
+TBL_DATA3 only by the ring reset together with the core reset, as at power-up. Patterns are sent with bit 0
 first on the line, and a pattern or threshold is changed only while the lanes
 that use it are disabled. The rate of a pair is changed only while both of its
 lanes are disabled, by the procedure in the brx block specification. GUARD and

@@ -140,6 +140,14 @@ each burst start as on time, early, late or unexpected, counts grants that pass
 without a burst as missing, and ends a burst whose window has passed by the
 programmed margin.
 
+The window end carries the 3-bit tag that the lane gave the burst timed against
+the grant, and the lane ends only its current burst, and only when the tags
+match. The checker drops a pending window end when a later burst is timed
+against no grant, and when the read side of the lane's FIFO sees a flush
+request of the write side, because a pair reset restarts the lane's tags. A
+burst whose start was latched before such a flush is timed without a window
+end.
+
 Units
 -----
 
@@ -468,7 +476,10 @@ A reset of either side starts a four-phase handshake through two-flop
 synchronizers:
 
 1. The side in reset raises its flush request, which it holds until its reset
-   has been released and the acknowledge has arrived. Its pointers keep their
+   has been released and the acknowledge has arrived. The write side's
+   request is set, and its clear flag and acknowledge are cleared,
+   asynchronously by the pair reset, so while the lane clock is stopped the
+   read side sees a request and no acknowledge, whatever the flops held. Its pointers keep their
    values until the acknowledge, or a flush request of the other side, has
    arrived. The pointers and the request cross in separate synchronizers, and
    only the acknowledge or that request shows that the other side is blocked.
@@ -493,6 +504,10 @@ its own cycles after the request falls.
   at 1G.
   Both fall inside the 256 cycles of table initialization, during which the
   core does not read the FIFO.
+- At power-up the write side runs only once the pair's mux has restarted. The
+  read side stays blocked with its request raised until the write side's
+  acknowledge, which comes after the lane reset's release, and the lane
+  accepts entries at most 8 lane cycles after that release (64 ns at 1G).
 
 Memories
 ========
@@ -705,9 +720,11 @@ asynchronous and active low. Each is asserted asynchronously and released
 through a two-flop reset synchronizer (``brx_rst_sync``) in its domain, whose
 output is the active-high synchronous reset of that domain. Every other register
 uses synchronous reset, because no ASAP7 scan flop has an asynchronous one,
-except the valid and end registers of the two codeword ports. The pair reset
-clears those four asynchronously from its synchronizer output, because the lane
-clock is stopped while the muxes are held at power-up. A
+except the valid and end registers of the two codeword ports and the flush
+request, clear flag and acknowledge of each FIFO's write side. The pair reset
+sets and clears those sixteen asynchronously from its synchronizer output,
+because the lane clock is stopped while the muxes are held at power-up. They
+are left out of the scan chains. A
 reset synchronizer holds its output from the assertion of its input until the
 second edge of its clock after the release, so every register of a domain whose
 clock runs sees at least two edges in reset.
@@ -715,7 +732,8 @@ clock runs sees at least two edges in reset.
 Two further synchronizers combine inputs. The reset synchronizers of the
 glitch-free muxes see the pair reset only together with ring_rst_n. The
 configuration registers are reset by a ring_clk synchronizer of ring_rst_n,
-lane_a_rst_n and lane_b_rst_n together, and by nothing else.
+lane_a_rst_n and lane_b_rst_n together, and by nothing else. The ring bridge
+also takes the core reset through a two-flop synchronizer on ring_clk.
 
 No port accepts a transfer while the logic behind it is in reset: the codeword
 inputs, the ring input and the grant input are held by their reset pin
@@ -745,11 +763,16 @@ they keep their ports closed until they have completed.
    * - ring_rst_n
      - 20 ns
      - 4 ring_clk cycles. Every ring register that the reset clears is
-       cleared by the second edge. The request toggle and command fields of
-       the bridge are kept, so an access in flight needs no part of the reset.
-       Together with both pair resets the ring reset clears the request
-       toggle, and a core reset at the same time returns it as the
-       acknowledge. 2 of 4 cycles are needed.
+       cleared by the second edge. The request toggle, the command fields and
+       TBL_DATA0 to TBL_DATA3 of the bridge are cleared only while the core
+       reset, seen through its ring_clk synchronizer, is asserted as well,
+       with or without the pair resets, and the core's acknowledge then
+       follows the cleared toggle. With the core running they are kept, with
+       or without the pair resets, so an access in flight needs no part of the
+       reset. 2 of 4 cycles are needed. When the core reset is released less
+       than 2 ring_clk and 3 core_clk cycles after the toggle was cleared, the
+       core runs one counter read whose result is discarded, and busy is 1
+       until it has returned.
    * - lane_a_rst_n, lane_b_rst_n
      - 80 ns
      - 10 pcs1_clk cycles (25 pcs10_clk cycles). With the lane clock running,
@@ -803,8 +826,9 @@ ring_out_valid is low. After the release the node waits for one idle ring cycle
 before it takes a header, so it never starts inside a packet.
 
 The bridge keeps its request toggle, its command fields and TBL_DATA0 to
-TBL_DATA3, so a table or counter access already passed to the bridge runs to
-completion in the core. A table write still takes effect, and the result is
+TBL_DATA3, also when the pair resets are asserted with the ring reset, so a
+table or counter access already passed to the bridge runs to completion in the
+core. A table write still takes effect, and the result is
 discarded on the ring side. TBL_STATUS.busy is 1 until the acknowledge of that
 access has returned, so a TBL_CMD written meanwhile is refused with
 TBL_STATUS.error set, and a counter read waits. A core reset at the same time

@@ -589,46 +589,24 @@ The test has these limits:
 Lane FIFO power-up in gates
 ===========================
 
-The four-state reset run (``make four-state``) fails on every netlist of
-the RTL of f0f05a1: alc_rpt_valid is unknown from 347.3 ns and the pb_*
-outputs from 349.3 ns, on the synthesized, finished and ECO netlists of
-run r020. It passed on the RTL of 1b47e42. The RTL bench does not show it,
-because an if statement in the RTL takes an unknown condition as false.
-
-The unknown comes from the flush handshake of ``brx_cdc_fifo``. At power-up
-the pair's clock mux holds the lane clock until the ring and pair resets
-have let it restart, so the write side's flush flops (wr_flush_req,
-wr_flush_ack, wr_cleared, which have no reset) stay unknown while the core
-side leaves reset. The read side's clear of rd_flush_req is built from
-them, and the loop between rd_flush_req and wr_flush_ack keeps both
-unknown after the lane clock starts. Since f0f05a1 the pointers are
-cleared only by the flush, not by their own side's reset, so rd_valid and
-then ingress, the store, egress and the allocator go unknown once the
-table initialization ends. The old RTL had the same loop, but its reset
-held rd_valid at 0.
-
-In silicon the handshake settles for either start value of rd_flush_req
-within about 15 to 30 ns of the lane clock starting, long before ingress
-first reads at 337.8 ns, so the four-state failure is simulation
-pessimism for the specified power-up with all resets released together.
-By reasoning only (not simulated), a core reset released more than about
-256 core cycles before both the ring and the pair reset can let the read
-side finish its flush on power-up values and read unwritten entries; the
-LLID table is then all invalid, so no frame or REPORT is expected to
-leave, but counters and a burst event can be disturbed.
+At power-up the pair's clock mux holds the lane clock until the ring and pair
+resets have let it restart, so the write side of each ``brx_cdc_fifo`` cannot
+clock its reset in while the core side leaves reset. Its flush request, clear
+flag and acknowledge are therefore set and cleared asynchronously by the pair
+reset (brx block specification, section Flush handshake), and the read side
+keeps its own flush request until an acknowledge that the write side gave after
+its release.
 
 ``make fifo-powerup`` (tests/fifo_powerup/) maps ``brx_cdc_fifo`` to simple
-gates, starts every flop unknown, releases the core side first and starts
-the lane clock later (7 start times, 3 core clock phases, both rates). It
-requires known, idle outputs 60 ns after the lane clock starts and then 8
-entries through the FIFO. It fails in 42 of 42 cases on the current RTL and
-is a listed miss; CI does not run it. A change of two lines (the write
-side's clear counted only after its reset, and the read side's request
-also ended by the write side's own flush request) passed 42 of 42 cases
-and the FIFO flush unit test in a copy of the tree. It is not in the RTL,
-because the RTL change needs a new layout of the block, and the block
-would resume 4 lane cycles after a pair reset instead of 3 (the
-specification allows 4).
+gates with Yosys, so that an unknown condition is not taken as false as in the
+RTL, starts every flop unknown, asserts the pair reset as an edge, releases the
+core side first and starts the lane clock later (7 start times, 3 core clock
+phases, both rates). From 60 ns after the lane clock starts, rd_valid must be a
+known 0 and wr_ready known. From 8 lane cycles after the pair reset's release,
+the specification's bound at power-up, the FIFO must be idle and ready, and 8
+entries must then pass through it in order. It passes 42 of 42 cases on the
+current RTL and fails 42 of 42 on the RTL of f0f05a1, whose write-side flush
+flops had no reset. CI does not run it.
 
 Faults found and fixed
 ======================
@@ -653,9 +631,17 @@ each after a bench check that fails on the frozen RTL (see Directed checks).
 Known weaknesses
 ================
 
-- The four-state reset run and ``make fifo-powerup`` fail on the RTL of
-  f0f05a1 (see Lane FIFO power-up in gates).
-
+- The four-state reset run (``make four-state``) fails on the synthesized
+  netlist of the current RTL (run r021): alc_rpt_valid is unknown from
+  347.3 ns and the pb_* outputs from 349.3 ns. The flush handshakes of all
+  four FIFOs now settle to known values, but the write pointer of u_fifo3
+  keeps the unknown start value of wr_ptr[1]: synthesis merged its clear into
+  a selection between two terms of the flop's own output, both 1 while
+  wr_clear is 1, which a four-state simulator evaluates as unknown. When
+  wr_ready rises, the unknown reaches wr_gray, the read side's empty compare
+  and, after the table initialization, ingress of port 3. In silicon the
+  selection gives 0. The RTL bench and ``make fifo-powerup`` do not show it.
+  It is a listed miss.
 - With a random start, Verilator applies no asynchronous reset whose input
   is low from time 0 without an edge, so RTL assertions fire before the lane
   reset acts in 19 of 200 seeds. Silicon holds such a reset, so this is a
@@ -688,9 +674,6 @@ Known weaknesses
   section Grants). That margin is counted from the RTL, about 10 core cycles
   from the pins to the next-grant register of the checker, and has not been
   measured on the layout.
-- The 3-bit burst tag of a lane restarts at a pair reset, while the checker
-  keeps its current grant. A window end of a grant that was timed before the
-  reset can therefore end the burst after the reset that reuses its tag.
 - Ingress marks a latched delimiter time as pending with one flag
   (bd_pending), not a count. When a second BD of a lane arrives before the
   first burst's BURST entry has been read, the checker stops holding back the
@@ -698,10 +681,10 @@ Known weaknesses
   burst can be counted as missing before that burst is timed.
 - Window ends of one port are spaced 32 core cycles apart, so a window end
   can leave the checker up to 32 core cycles late.
-- When ring_rst_n and both pair resets are asserted without core_rst_n, the
-  request toggle on the ring side is reset to 0 while the acknowledge of the
-  core may be 1. The core then runs one counter read of index 0, whose result
-  is dropped, and TBL_STATUS.busy is 1 until it ends.
+- When the core reset is released less than 2 ring_clk and 3 core_clk cycles
+  after the ring side has cleared the bridge's request toggle, the core runs
+  one counter read of index 0, whose result is dropped, and TBL_STATUS.busy is
+  1 until it ends. No run of the bench makes this overlap.
 - TBL_CMD reads 0 after a ring reset, also while TBL_STATUS.busy is held by
   the access that was in flight, so software cannot read which access that
   is.

@@ -487,6 +487,7 @@ module brx
   logic [1:0]  fifo_rd_tag [4];
   logic [63:0] fifo_rd_data [4];
   logic        fifo_rd_pop [4];
+  logic        fifo_writer_reset [4];
 
   brx_cdc_fifo u_fifo0 (
     .wr_clk   (lane_clk[0]),
@@ -500,7 +501,8 @@ module brx
     .rd_valid (fifo_rd_valid[0]),
     .rd_tag   (fifo_rd_tag[0]),
     .rd_data  (fifo_rd_data[0]),
-    .rd_pop   (fifo_rd_pop[0])
+    .rd_pop   (fifo_rd_pop[0]),
+    .rd_writer_reset (fifo_writer_reset[0])
   );
 
   brx_cdc_fifo u_fifo1 (
@@ -515,7 +517,8 @@ module brx
     .rd_valid (fifo_rd_valid[1]),
     .rd_tag   (fifo_rd_tag[1]),
     .rd_data  (fifo_rd_data[1]),
-    .rd_pop   (fifo_rd_pop[1])
+    .rd_pop   (fifo_rd_pop[1]),
+    .rd_writer_reset (fifo_writer_reset[1])
   );
 
   brx_cdc_fifo u_fifo2 (
@@ -530,7 +533,8 @@ module brx
     .rd_valid (fifo_rd_valid[2]),
     .rd_tag   (fifo_rd_tag[2]),
     .rd_data  (fifo_rd_data[2]),
-    .rd_pop   (fifo_rd_pop[2])
+    .rd_pop   (fifo_rd_pop[2]),
+    .rd_writer_reset (fifo_writer_reset[2])
   );
 
   brx_cdc_fifo u_fifo3 (
@@ -545,7 +549,8 @@ module brx
     .rd_valid (fifo_rd_valid[3]),
     .rd_tag   (fifo_rd_tag[3]),
     .rd_data  (fifo_rd_data[3]),
-    .rd_pop   (fifo_rd_pop[3])
+    .rd_pop   (fifo_rd_pop[3]),
+    .rd_writer_reset (fifo_writer_reset[3])
   );
 
   // ingress
@@ -1026,6 +1031,7 @@ module brx
     .burst_evt         (burst_evt[0]),
     .bd_time           (bd_time[0]),
     .burst_tag         (burst_tag[0]),
+    .lane_reset        (fifo_writer_reset[0]),
     .bd_pending        (bd_pending[0]),
     .bd_next           (bd_next[0]),
     .event_busy        (event_busy[0]),
@@ -1054,6 +1060,7 @@ module brx
     .burst_evt         (burst_evt[1]),
     .bd_time           (bd_time[1]),
     .burst_tag         (burst_tag[1]),
+    .lane_reset        (fifo_writer_reset[1]),
     .bd_pending        (bd_pending[1]),
     .bd_next           (bd_next[1]),
     .event_busy        (event_busy[1]),
@@ -1082,6 +1089,7 @@ module brx
     .burst_evt         (burst_evt[2]),
     .bd_time           (bd_time[2]),
     .burst_tag         (burst_tag[2]),
+    .lane_reset        (fifo_writer_reset[2]),
     .bd_pending        (bd_pending[2]),
     .bd_next           (bd_next[2]),
     .event_busy        (event_busy[2]),
@@ -1110,6 +1118,7 @@ module brx
     .burst_evt         (burst_evt[3]),
     .bd_time           (bd_time[3]),
     .burst_tag         (burst_tag[3]),
+    .lane_reset        (fifo_writer_reset[3]),
     .bd_pending        (bd_pending[3]),
     .bd_next           (bd_next[3]),
     .event_busy        (event_busy[3]),

@@ -10,7 +10,8 @@ module brx_cdc_fifo (
   output logic        rd_valid,
   output logic [1:0]  rd_tag,
   output logic [63:0] rd_data,
-  input  logic        rd_pop
+  input  logic        rd_pop,
+  output logic        rd_writer_reset
 );
 
   // write side state
@@ -121,7 +122,11 @@ module brx_cdc_fifo (
   // cross in separate synchronizers with nothing to bound the skew between them.
   assign wr_clear = rd_flush_req_wsync || (wr_flush_req && rd_flush_ack_wsync);
 
-  always_ff @(posedge wr_clk) begin
+  // The lane clock is stopped while the mux is held at power-up, so the request, the clear and
+  // the acknowledge are set and cleared asynchronously by the pair reset. The read side then
+  // sees a request and no acknowledge until the write side runs, whatever the flops held.
+  // They are not scanned, because no ASAP7 scan flop has an asynchronous reset.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_flush_req <= 1'b1;
     end else if (rd_flush_ack_wsync && wr_cleared) begin
@@ -130,9 +135,14 @@ module brx_cdc_fifo (
   end
 
   // the acknowledge and the fall of the request follow the pointer clear by a cycle or more
-  always_ff @(posedge wr_clk) begin
-    wr_cleared <= wr_clear;
-    wr_flush_ack <= rd_flush_req_wsync && wr_cleared;
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_cleared <= 1'b0;
+      wr_flush_ack <= 1'b0;
+    end else begin
+      wr_cleared <= wr_clear;
+      wr_flush_ack <= rd_flush_req_wsync && wr_cleared;
+    end
   end
 
   // write pointer and ready
@@ -159,6 +169,7 @@ module brx_cdc_fifo (
 
   // read side flush handshake
   assign rd_block = rd_rst || rd_flush_req || rd_flush_ack || wr_flush_req_rsync;
+  assign rd_writer_reset = wr_flush_req_rsync;
 
   // cleared once the write side is blocked, as on the write side
   assign rd_clear = wr_flush_req_rsync || (rd_flush_req && wr_flush_ack_rsync);

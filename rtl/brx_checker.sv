@@ -7,6 +7,7 @@ module brx_checker
   input  logic        burst_evt,
   input  logic [31:0] bd_time,
   input  logic [BURST_TAG_BITS-1:0] burst_tag,
+  input  logic        lane_reset,
   input  logic        bd_pending,
   input  logic [31:0] bd_next,
   output logic        event_busy,
@@ -303,6 +304,19 @@ module brx_checker
   logic [BURST_TAG_BITS-1:0] current_tag_q;
   logic                      closed_q;
   logic [4:0]                window_wait_q;
+  logic                      event_stale_q;
+
+  // A pair reset restarts the lane's burst tags, so a window end is never kept across it,
+  // and a burst latched before it is timed without a window end.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_stale_q <= 1'b0;
+    end else if (lane_reset) begin
+      event_stale_q <= 1'b1;
+    end else if (burst_evt) begin
+      event_stale_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,8 +332,11 @@ module brx_checker
       if (window_wait_q != 5'd0) begin
         window_wait_q <= window_wait_q - 5'd1;
       end
-      if (classified) begin
-        current_valid_q <= 1'b1;
+      // at 10G a later burst is timed only after the earlier one has ended
+      if (lane_reset || unexpected) begin
+        current_valid_q <= 1'b0;
+      end else if (classified) begin
+        current_valid_q <= !event_stale_q;
       end else if (closed_q && current_valid_q && !current_new_q && (window_wait_q == 5'd0)) begin
         current_valid_q <= 1'b0;
         window_end_toggle <= ~window_end_toggle;

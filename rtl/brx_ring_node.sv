@@ -257,14 +257,22 @@ module brx_ring_node
   logic [127:0] br_rdata;
   logic         bridge_free;
   logic         bridge_done;
-  logic         power_up;
+  logic         core_rst_seen;
+  logic         bridge_clear;
 
   assign bridge_free = pending == PEND_NONE && br_ack == br_req;
   assign bridge_done = pending != PEND_NONE && br_ack == br_req;
 
-  // The power-up reset is taken as cfg_rst together with rst, because cfg_rst outlasts the
-  // ring reset while the lane resets are held, and the request sequencing already runs then.
-  assign power_up = rst && cfg_rst;
+  // The request toggle and its fields are cleared only while the core is in reset too, because
+  // the core's acknowledge then follows the request. Any other reset keeps them, so an access
+  // in flight still completes in the core and keeps busy set on this side.
+  brx_sync #(.WIDTH(1)) u_core_rst_sync (
+    .clk (clk),
+    .d   (core_rst),
+    .q   (core_rst_seen)
+  );
+
+  assign bridge_clear = rst && core_rst_seen;
 
   assign cmd_write = state == ST_EXECUTE && req_write && req_addr == ADDR_TBL_CMD;
   assign cmd_valid = req_wdata[1:0] != 2'd3 && !(req_wdata[1:0] == 2'd2 && req_wdata[31]);
@@ -276,11 +284,9 @@ module brx_ring_node
     .q   (br_ack)
   );
 
-  // A ring reset alone clears pending but keeps the request toggle and the command fields,
-  // because the core may still be working on the last request. Busy then holds until its
-  // acknowledge returns, and the result is dropped.
+  // busy holds until the acknowledge of a kept request returns, and its result is dropped
   always_ff @(posedge clk) begin
-    if (power_up) begin
+    if (bridge_clear) begin
       br_req <= 1'b0;
       br_table <= 1'b0;
       br_write <= 1'b0;
@@ -312,9 +318,9 @@ module brx_ring_node
   end
 
   // table registers
-  // TBL_DATA carries the write data of that request, so a ring reset alone keeps it too.
+  // TBL_DATA carries the write data of a kept request, so it is cleared with the toggle
   always_ff @(posedge clk) begin
-    if (power_up) begin
+    if (bridge_clear) begin
       for (int i = 0; i < 4; i++) begin
         tbl_data[i] <= '0;
       end

@@ -171,11 +171,13 @@ module brx_rx66
   logic header_bad;
   logic closing;
 
+  // A start block right after a lone 0x33 opens its own frame, and the 0x33 is dropped
+  // without an entry, because no byte of that frame has been written yet.
   assign decode = s1_block && s1_primed;
-  assign open_start0 = decode && !after_start4 && s1_control && s1_start0;
-  assign open_start4 = decode && !after_start4 && s1_control && s1_start4;
+  assign open_start0 = decode && s1_control && s1_start0;
+  assign open_start4 = decode && s1_control && s1_start4;
   assign second_data = decode && after_start4 && s1_data;
-  assign second_bad = after_start4 && ((decode && !s1_data) || s1_end);
+  assign second_bad = after_start4 && ((decode && !s1_data && !open_start0 && !open_start4) || s1_end);
   assign frame_data = decode && in_frame && s1_data;
   assign frame_term = decode && in_frame && s1_control && s1_term;
   assign frame_stop = in_frame && ((decode && s1_control && !s1_term) || s1_end);
@@ -335,6 +337,7 @@ module brx_rx66
     end else begin
       if (open_start0) begin
         in_frame <= 1'b1;
+        after_start4 <= 1'b0;
         frame_dropped <= !start_ok;
         frame_error <= s1_fail;
         frame_bytes <= 11'd0;

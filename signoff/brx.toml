@@ -104,7 +104,13 @@ scheme = "qualified"
 from = ["u_ring.br_table", "u_ring.br_write", "u_ring.br_sel", "u_ring.br_port", "u_ring.br_index", "u_ring.tbl_data"]
 to = ["u_ring.u_bridge.state", "u_ring.u_bridge.sched", "u_ring.u_bridge.port_select", "u_ring.u_bridge.counter_select", "u_ring.u_bridge.mpcp_tbl_write", "u_ring.u_bridge.mpcp_tbl_sel", "u_ring.u_bridge.mpcp_tbl_index", "u_ring.u_bridge.mpcp_tbl_wdata"]
 gated_by = ["u_ring.br_req"]
-reason = "the command fields and TBL_DATA words are held from before the request toggle until the acknowledge returns, because TBL_STATUS.busy is 1 while the toggle differs from the synchronized acknowledge, TBL_CMD and TBL_DATA writes are not taken while busy is 1, and a ring reset alone clears neither the toggle nor these fields. The core takes them only when its synchronized request differs from its acknowledge (the brx interface specification, section Table access; the brx block specification, section Ring reset alone)"
+reason = "the command fields and TBL_DATA words are held from before the request toggle until the acknowledge returns, because TBL_STATUS.busy is 1 while the toggle differs from the synchronized acknowledge, TBL_CMD and TBL_DATA writes are not taken while busy is 1, and a ring reset, with or without the pair resets, clears the toggle and these fields only while the core reset is asserted as well, when the core's acknowledge follows the toggle. The core takes them only when its synchronized request differs from its acknowledge (the brx interface specification, section Table access; the brx block specification, sections Minimum lengths and Ring reset alone)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.rst"]
+to = ["u_ring.u_core_rst_sync.meta"]
+reason = "the ring bridge takes the core reset through a two-flop synchronizer on ring_clk and clears its request toggle only while it is asserted, when the core's acknowledge follows the toggle (the brx block specification, section Minimum lengths)"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,14 +3,16 @@
 // Power-up of one lane FIFO: every flop starts unknown, the core side leaves
 // reset first, and the lane clock starts only later, when the pair's clock mux
 // has restarted, with the lane reset held for three of its edges. From 60 ns
-// after the lane clock has started the FIFO must be idle with known outputs,
-// and afterwards it must carry entries.
+// after the lane clock has started the FIFO must have known outputs and read
+// nothing. From 8 lane cycles after the lane reset's release, the bound of the
+// flush handshake at power-up, it must be idle and ready, and afterwards it
+// must carry entries.
 module brx_fifo_powerup_tb;
 
   logic rd_clk = 0;
   logic wr_clk = 0;
   logic rd_rst = 1;
-  logic wr_rst = 1;
+  logic wr_rst;
   logic wr_valid = 0;
   logic [1:0] wr_tag = '0;
   logic [63:0] wr_data = '0;
@@ -19,6 +21,7 @@ module brx_fifo_powerup_tb;
   wire rd_valid;
   wire [1:0] rd_tag;
   wire [63:0] rd_data;
+  wire rd_writer_reset;
 
   real core_release_ns = 81.5;
   real wr_start_ns = 95.4;
@@ -53,6 +56,11 @@ module brx_fifo_powerup_tb;
     #(core_release_ns) rd_rst = 0;
   end
 
+  // the pair reset is asserted as an edge, which sets the asynchronous flops
+  initial begin
+    #0.01 wr_rst = 1;
+  end
+
   initial begin
     #(wr_start_ns);
     repeat (3) @(posedge wr_clk);
@@ -61,9 +69,21 @@ module brx_fifo_powerup_tb;
 
   int bad = 0;
   int got = 0;
+  bit known_check = 0;
   bit idle_check = 0;
+  bit ready_bound = 0;
+
+  initial begin
+    wait (wr_rst === 1'b0);
+    repeat (8) @(posedge wr_clk);
+    #0.2 ready_bound = 1;
+  end
 
   always @(negedge rd_clk) begin
+    if (known_check && (rd_valid !== 1'b0 || $isunknown(wr_ready))) begin
+      if (bad < 5) $display("%t: ERROR: rd_valid=%b wr_ready=%b", $realtime, rd_valid, wr_ready);
+      bad++;
+    end
     if (idle_check && (rd_valid !== 1'b0 || wr_ready !== 1'b1)) begin
       if (bad < 5) $display("%t: ERROR: rd_valid=%b wr_ready=%b", $realtime, rd_valid, wr_ready);
       bad++;
@@ -93,6 +113,9 @@ module brx_fifo_powerup_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     #(wr_start_ns + 60.0);
+    known_check = 1;
+    wait (ready_bound);
+    known_check = 0;
     idle_check = 1;
     #40;
     idle_check = 0;
