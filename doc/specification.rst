@@ -486,7 +486,8 @@ synchronizers:
 2. The other side sees the request, clears its own pointers, and raises its
    acknowledge one cycle later.
 3. The first side sees the acknowledge and clears its pointers. One cycle
-   later, once out of reset, it drops the request and resumes.
+   later, once out of reset, it drops the request and resumes. The read side
+   also waits until the synchronized write pointer reads 0.
 4. The other side sees the request fall, drops the acknowledge, and resumes.
 
 While a side takes part in the handshake it is blocked. A blocked write side

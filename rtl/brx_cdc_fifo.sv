@@ -174,10 +174,12 @@ module brx_cdc_fifo (
   // cleared once the write side is blocked, as on the write side
   assign rd_clear = wr_flush_req_rsync || (rd_flush_req && wr_flush_ack_rsync);
 
+  // The write pointer must also read 0, so that an acknowledge a simulator leaves at its start
+  // value, with no edge to apply the pair reset, cannot end the flush over stale entries.
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       rd_flush_req <= 1'b1;
-    end else if (wr_flush_ack_rsync && rd_cleared) begin
+    end else if (wr_flush_ack_rsync && rd_cleared && wr_gray_rsync == 7'd0) begin
       rd_flush_req <= 1'b0;
     end
   end
