@@ -101,7 +101,7 @@
       "+test=credit",
       "+test=ring_race",
       "+test=reset_alone",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+12",
       "+test=workload"
     ]
   },

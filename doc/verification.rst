@@ -254,6 +254,62 @@ lands outside the guard. The case at exactly S did not fail on the RTL of
 commit 1b47e42 at seed 1, because that fault depends on the phase of
 mpcp_time, so the check fails there only through the cases at S-1 to S-3.
 
+Checks of the lone 0x33, configuration reset, window end and power-up repairs
+------------------------------------------------------------------------------
+
+Four more checks went into existing runs for the repairs of commit 884ce5d
+and the pointer condition that follows it. Each fails on the RTL of commit
+f0f05a1 (signoff run --only lock,design,bench; the power-up check in direct
+Verilator builds of test=reset_all over random start seeds) and passes on the
+current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Check
+     - RTL of commit f0f05a1
+   * - test=errors
+     - On every 10G lane, BD, an idle block and a lone 0x33 start block,
+       then in the next block the start block of a good frame B (0x78 in one
+       burst, 0x33 in another). FRAMES_OK must rise by one, ERRORED must not
+       move, and B must reach the north port with its bytes.
+     - fails on all 8 bursts: frames_ok +0, errored +1, B never reaches the
+       north port
+   * - test=reset_alone
+     - A table write to LLID entry A waits for the table initialization
+       after a core reset, and ring_rst_n, lane_a_rst_n and lane_b_rst_n are
+       held low together for 80 ns with the core running, with the request
+       toggle at 0 and at 1. A read of entry B sent right after the release
+       must be refused, or return B's contents and never A's data, and A must
+       then read back as written.
+     - fails with the toggle at 0 before the write's TBL_CMD: the read
+       returns the data of the write to A
+   * - test=checker
+     - Lane 0: grant G (length 1300 TQ, GUARD 4, WIN_MARGIN 64), burst 0 on
+       time, bursts 1 to 7 with no grant, and burst 8 with no grant and 16
+       frames of 1400 to 1500 bytes across G's window end. Lane 2 at the
+       same time: pair resets before and during burst 0, and a burst of 20
+       frames with the same tag across G's window end. Every frame of the
+       long bursts must arrive.
+     - fails: burst 8 cut after 1,535 of 3,401 blocks (7 of 16 frames),
+       and lane 2's burst 15 of 20 frames
+   * - test=reset_all
+     - Six power-ups with every clock running, core_rst_n released 100 to
+       200 ns after the assertion and the other three 1.2 to 2.0 us later
+       within 10 ns, CTRL 0 and a quiet line. Every counter of the four ports
+       and GNT_OVERFLOW must read 0 about 1.3 us after the last release, and
+       traffic must be received normally afterwards.
+     - fails at Verilator start seeds 5, 11, 12, 25, 36, 55 and 58 of 1 to
+       60 (ERRORED 22 to 108 or UNEXPECTED 15 or 27, always at the first
+       power-up); the sign-off run uses start seed 12, at which the RTL of
+       f0f05a1 reads ERRORED 48 on port 3
+
+On the current RTL, test=reset_all passed at 91 of Verilator start seeds 1 to
+100 with 0 of 6 power-ups leaving a counter set. The other 9 stop at an RTL
+assertion within 16 ns, before any reset acts (see Known weaknesses).
+
 Seeds
 =====
 
@@ -261,7 +317,8 @@ The plusarg ``seed`` (default 1) reseeds the stimulus and the start phases of
 core_clk, pcs10_clk, pcs1_clk and ring_clk, which the test process draws after
 it reseeds. Every run was repeated with seeds 1 to 20 on the fixed RTL,
 outside the sign-off command, with the plusargs of its sign-off run, so
-test=reset_all keeps its random register start with Verilator seed 7.
+test=reset_all kept its random register start with Verilator seed 7, its
+sign-off seed at the time (it is 12 since the power-up check above).
 
 .. list-table:: Results by seed
    :header-rows: 1
@@ -595,7 +652,13 @@ clock its reset in while the core side leaves reset. Its flush request, clear
 flag and acknowledge are therefore set and cleared asynchronously by the pair
 reset (brx block specification, section Flush handshake), and the read side
 keeps its own flush request until an acknowledge that the write side gave after
-its release.
+its release, with the synchronized write pointer at 0. The pointer condition
+also holds where a simulator leaves the acknowledge at a random start value,
+because it applies an asynchronous reset only on an edge (Verilator, and the
+event-driven models of the cells).
+
+The four-state reset run (``make four-state``) passes on the synthesized
+netlist of run r021 (no unknown output in 1,106 samples of 26 outputs).
 
 ``make fifo-powerup`` (tests/fifo_powerup/) maps ``brx_cdc_fifo`` to simple
 gates with Yosys, so that an unknown condition is not taken as false as in the
@@ -631,17 +694,6 @@ each after a bench check that fails on the frozen RTL (see Directed checks).
 Known weaknesses
 ================
 
-- The four-state reset run (``make four-state``) fails on the synthesized
-  netlist of the current RTL (run r021): alc_rpt_valid is unknown from
-  347.3 ns and the pb_* outputs from 349.3 ns. The flush handshakes of all
-  four FIFOs now settle to known values, but the write pointer of u_fifo3
-  keeps the unknown start value of wr_ptr[1]: synthesis merged its clear into
-  a selection between two terms of the flop's own output, both 1 while
-  wr_clear is 1, which a four-state simulator evaluates as unknown. When
-  wr_ready rises, the unknown reaches wr_gray, the read side's empty compare
-  and, after the table initialization, ingress of port 3. In silicon the
-  selection gives 0. The RTL bench and ``make fifo-powerup`` do not show it.
-  It is a listed miss.
 - With a random start, Verilator applies no asynchronous reset whose input
   is low from time 0 without an edge, so RTL assertions fire before the lane
   reset acts in 19 of 200 seeds. Silicon holds such a reset, so this is a

@@ -1332,10 +1332,10 @@ module brx_tb;
   // Grants of one port never overlap, as on any TDMA upstream, so a burst waits until the last
   // grant of its port has ended. A grant left by a burst lost in a reset then passes as missing
   // before the next burst starts, instead of taking that burst and ending it at its window end.
-  // The window end of the last grant ends the burst timed against it, and can also end a burst
-  // that is not timed against any grant (interface specification, Grants). No delimiter is sent
+  // The window end of the last grant ends only the burst timed against it (interface
+  // specification, Grants). The random traffic still keeps clear of it: no delimiter is sent
   // within the latency of its BURST entry before the window end, and a burst without a grant of
-  // its own waits for the window end.
+  // its own waits for the window end. The checker run tests bursts across a window end.
   function automatic bit burst_may_start(int port, real bd_tq, int grant_kind);
     real close;
     close = real'(grant_close[port]);
@@ -2443,6 +2443,29 @@ module brx_tb;
             counted_burst(b, null);
           end
 
+          // A lone 0x33 start block, whose preamble the next block cuts, is dropped without a
+          // count, and the start block in that next block opens frame B (interface
+          // specification, Line format at 10G).
+          for (int kind = 0; kind < 2; kind++) begin
+            brx_frame g;
+            logic [63:0] payload;
+            b = new_burst10(port);
+            b.add_idle(1);
+            payload = '0;
+            payload[7:0] = 8'h33;
+            payload[47:40] = 8'h55;
+            payload[55:48] = 8'hD5;
+            payload[63:56] = 8'h55;
+            b.add_block(ctrl_block(payload), -1);
+            g = any_frame(port, 2, $urandom_range(64, 400));
+            g.start4 = kind[0];
+            b.add_frame(g);
+            b.add_idle(2);
+            burst_what[b.id] = $sformatf("frame of %0d bytes started by 0x%h in the block after a lone 0x33",
+                                         g.length(), g.start4 ? 8'h33 : 8'h78);
+            counted_burst(b, null);
+          end
+
           // the lane must be whole again
           traffic10g(port, 1);
           active--;
@@ -3016,6 +3039,118 @@ module brx_tb;
         last_grant_two = placed_start[lane];
   endtask
 
+  // A burst timed against no grant is not ended by any window end (interface specification,
+  // Grants). G of 1300 TQ times burst 0 at its start S, bursts 1 to 7 follow 1.5 us apart with no
+  // grant, and burst 8, 12 us after burst 0 and with no grant either, runs across G's window end
+  // at S + 1364. In the second form a pair reset falls in burst 0, and the first burst after it
+  // runs across that window end.
+  localparam int LONG_GRANT_TQ = 1300;
+
+  function automatic string ungranted_text(bit pair_reset, brx_burst10g b);
+    if (pair_reset)
+      return $sformatf("burst %0d (%0d blocks), the first after a pair reset in burst 0", b.id, b.blocks.size());
+    return $sformatf("burst 8 (%0d blocks)", b.blocks.size());
+  endfunction
+
+  task automatic ungranted_burst_case(int lane, bit pair_reset);
+    brx_burst10g b;
+    brx_burst10g last;
+    real line_tq;
+    real first_ns;
+    longint t;
+    logic [31:0] v;
+    int frames_ok;
+    int count;
+
+    // A pair reset first restarts the lane's burst tags, so that burst 0 and the first burst
+    // after the second reset carry the same tag.
+    if (pair_reset) begin
+      lane_reset(lane / 2, 80.0);
+      #300;
+    end
+
+    // burst 0, on time in G
+    b = new_burst10(lane);
+    b.add_idle(2);
+    b.add_frame(any_frame(lane, 0, $urandom_range(64, 200)));
+    b.add_idle(pair_reset ? 120 : 2);
+    b.decoder_latency = 5;
+    placed_wait(lane, b.sp_count, real'(grant_close[lane]) + 3.0, 0.5, line_tq);
+    t = longint'($floor(line_tq + placed_latency(lane)));
+    send_grant(lane, t, LONG_GRANT_TQ, 0);
+    void'(model.burst_event(lane, t));
+    placed_line[b.id] = line_tq;
+    queue_burst10(b);
+    while (!burst_line_tq.exists(b.id))
+      @(negedge pcs10_clk);
+    first_ns = $realtime;
+
+    if (pair_reset) begin
+      #450;
+      lane_reset(lane / 2, 100.0);
+    end else begin
+      for (int k = 1; k <= 7; k++) begin
+        b = new_burst10(lane);
+        b.add_idle(2);
+        b.add_frame(any_frame(lane, k % 2, $urandom_range(64, 120)));
+        b.add_idle(2);
+        b.decoder_latency = 5;
+        while ($realtime < first_ns + 1500.0 * k - 6.4 * (b.sp_count + 1))
+          @(negedge pcs10_clk);
+        void'(model.burst_event(lane, mpcp_count));
+        queue_burst10(b);
+      end
+      while (!line_idle(lane))
+        @(negedge pcs10_clk);
+      port_settle(lane);
+    end
+
+    // the long burst with no grant
+    last = new_burst10(lane);
+    last.add_idle(2);
+    count = pair_reset ? 20 : 16;
+    for (int i = 0; i < count; i++) begin
+      brx_frame f;
+      f = any_frame(lane, i % 2, $urandom_range(1400, 1500));
+      f.start4 = $urandom_range(0, 1);
+      last.add_frame(f);
+      last.add_idle(1);
+    end
+    last.decoder_latency = 5;
+    last.finish({$urandom(), 26'($urandom())}, $urandom());
+    ring_read(counter_addr(lane, CNT_FRAMES_OK), v);
+    frames_ok = v[15:0];
+    if (!pair_reset)
+      while ($realtime < first_ns + 12000.0 - 6.4 * (last.sp_count + 1))
+        @(negedge pcs10_clk);
+    void'(model.burst_event(lane, mpcp_count));
+    queue_burst10(last);
+    while (!line_idle(lane))
+      @(negedge pcs10_clk);
+    port_settle(lane);
+
+    if (real'(grant_close[lane]) < burst_line_tq[last.id] + 8.0 ||
+        real'(grant_close[lane]) > burst_line_tq[last.id] + real'(last.blocks.size()) * 0.4 - 8.0)
+      fail($sformatf("bench: port %0d %s does not run across the window end of its lane's grant", lane,
+                     ungranted_text(pair_reset, last)));
+    note($sformatf("port %0d %s: delimiter at S+%0.1f, window end of G at S+%0d, end at S+%0.1f", lane,
+                   ungranted_text(pair_reset, last), burst_line_tq[last.id] - real'(t), LONG_GRANT_TQ + WIN_MARGIN_TQ,
+                   burst_line_tq[last.id] - real'(t) + real'(last.blocks.size()) * 0.4));
+    ring_read(counter_addr(lane, CNT_FRAMES_OK), v);
+    if (int'(v[15:0]) - frames_ok != count)
+      fail($sformatf("port %0d %s across the window end of a grant it was not timed against: frames_ok +%0d, expected +%0d",
+                     lane, ungranted_text(pair_reset, last), int'(v[15:0]) - frames_ok, count));
+    for (int i = model.north[lane].size() - 1; i >= 0; i--)
+      if (model.north[lane][i].burst == last.id) begin
+        fail($sformatf("port %0d %s: frame %0d of %0d bytes, starting at block %0d, never reached the north port",
+                       lane, ungranted_text(pair_reset, last), model.north[lane][i].id, model.north[lane][i].length(),
+                       model.north[lane][i].first_block));
+        model.north[lane].delete(i);
+        north_lost++;
+        north_lost_port[lane]++;
+      end
+  endtask
+
   task automatic test_checker();
     brx_burst10g b;
     configure(0, 0, 4'b1111);
@@ -3131,6 +3266,23 @@ module brx_tb;
       fail("alc_gnt_ready[1] never fell with 150 grants pending for port 1");
     grant_queue[1].delete();
     check_schedule(1, 16);
+    check_counters();
+
+    // last, because the pair reset leaves the counters of lanes 2 and 3 known only loosely
+    note("window end of a grant against bursts timed against no grant");
+    active = 0;
+    for (int k = 0; k < 2; k++) begin
+      automatic int bound_lane = 2 * k;
+      active++;
+      fork
+        begin
+          ungranted_burst_case(bound_lane, bound_lane == 2);
+          active--;
+        end
+      join_none
+    end
+    wait (active == 0);
+    drain();
     check_counters();
   endtask
 
@@ -3853,6 +4005,10 @@ module brx_tb;
     note("ring reset while a table access waits in the core");
     ring_reset_in_table_access(0);
     ring_reset_in_table_access(1);
+
+    note("configuration reset while a table write waits in the core");
+    config_reset_in_table_write(0);
+    config_reset_in_table_write(1);
   endtask
 
   // After a core reset in the middle of a 1G frame the lane writes the rest of the frame, which
@@ -3996,8 +4152,196 @@ module brx_tb;
                    refused ? "refused" : "started"));
   endtask
 
+  // ring_rst_n with both pair resets and core_rst_n held high, which returns CTRL to its default
+  task automatic config_reset(real length_ns);
+    ring_rst_n = 0;
+    lane_a_rst_n = 0;
+    lane_b_rst_n = 0;
+    dec_flush[0] = 1;
+    dec_flush[1] = 1;
+    for (int l = 0; l < 4; l++)
+      lane_on[l] = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+    lane_a_rst_n = 1;
+    lane_b_rst_n = 1;
+    dec_flush[0] = 1;
+    dec_flush[1] = 1;
+    pair_1g[0] = 0;
+    pair_1g[1] = 0;
+  endtask
+
+  // The configuration reset while a table write waits in the core for the table initialization
+  // after a core reset. The core completes the write, and a TBL_CMD written before it has done so
+  // is refused with TBL_STATUS.error or reads its own entry, never the value of the write in
+  // flight (interface specification, Ordering and conflicts).
+  // The power-up reset clears the bridge request toggle (block specification, Minimum lengths),
+  // and each counter read flips it, so a power-up reset and the given number of counter reads
+  // set its value before the write.
+  task automatic config_reset_in_table_write(int toggle);
+    logic [31:0] status;
+    logic [31:0] v;
+    logic [31:0] entry;
+    logic [127:0] e;
+    logic [7:0] index_a;
+    logic [7:0] index_b;
+    int port;
+    int polls;
+    real released;
+    real command_time;
+    bit refused;
+    string which;
+    port = 1;
+    index_a = 8'h41;
+    index_b = 8'h42;
+    entry = brx_ref::llid_entry(16'h0700 | 16'(index_a), 8'd79, 16'h9ABC);
+    which = $sformatf("request toggle %0d", toggle);
+
+    // toggle value
+    core_rst_n = 0;
+    config_reset(80.0);
+    core_rst_n = 1;
+    model.reset_core();
+    repeat (40) @(negedge ring_clk);
+    for (int i = 0; i < toggle; i++)
+      ring_read(counter_addr(0, CNT_FRAMES_OK), v);
+
+    // write of entry A in flight
+    ring_write(REG_TBL_DATA0, entry);
+    core_reset(20.0);
+    released = $realtime;
+    ring_write(REG_TBL_CMD, table_cmd(1, TBL_LLID, port, index_a));
+    #($urandom_range(0, 50) / 10.0);
+    config_reset(80.0);
+    model.llid_write(port, index_a, entry);
+
+    // read of entry B once the node has left its reset
+    repeat (3) @(negedge ring_clk);
+    while ($realtime - released < 150.0 * core_period)
+      @(negedge ring_clk);
+    command_time = ($realtime - released) / core_period;
+    ring_write(REG_TBL_CMD, table_cmd(0, TBL_LLID, port, index_b));
+
+    refused = 0;
+    polls = 0;
+    do begin
+      ring_read(REG_TBL_STATUS, status);
+      refused |= status[1];
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail($sformatf("%s: table access stays busy after a configuration reset", which));
+    ring_read(REG_TBL_DATA0, v);
+    if (!refused && v === entry)
+      fail($sformatf("%s: read of LLID entry %h returns %h, the value of the write of entry %h in flight",
+                     which, index_b, v, index_a));
+    else if (!refused && v !== 32'd0)
+      fail($sformatf("%s: read of LLID entry %h returns %h, the entry is 0", which, index_b, v));
+
+    table_read(TBL_LLID, port, index_a, e);
+    if (e[31:0] !== entry)
+      fail($sformatf("%s: LLID entry %h reads %h after its write across a configuration reset, expected %h",
+                     which, index_a, e[31:0], entry));
+    note($sformatf("%s: read of LLID entry %h sent %0.0f core cycles after the core reset, %s, TBL_DATA0 %h",
+                   which, index_b, command_time, refused ? "refused" : "started", v));
+  endtask
+
+  // The power-up reset with core_rst_n released 100 to 200 ns after the assertion and the other
+  // three 1.2 to 2.0 us after it, in any order (integration notes, Reset sequence). With CTRL at
+  // its default and a quiet line, every counter must read 0. The first power-up of the run starts
+  // from the random register values, and each later one from the state the one before left.
+  localparam int APART_POWER_UPS = 6;
+
+  task automatic power_up_apart(int round, output bit clean);
+    real core_ns;
+    real rest_ns;
+    real release_ns[3];
+    real last_ns;
+    logic [31:0] v;
+    string counts;
+
+    // all four together, with every clock running
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    lane_a_rst_n = 0;
+    lane_b_rst_n = 0;
+    dec_flush[0] = 1;
+    dec_flush[1] = 1;
+    for (int l = 0; l < 4; l++)
+      lane_on[l] = 0;
+    pair_1g[0] = 0;
+    pair_1g[1] = 0;
+    core_ns = real'($urandom_range(1000, 2000)) / 10.0;
+    rest_ns = real'($urandom_range(1200, 2000));
+    #(core_ns);
+    core_rst_n = 1;
+    model.reset_core();
+    for (int p = 0; p < 4; p++) begin
+      grant_queue[p].delete();
+      grant_log[p].delete();
+      grant_end[p] = 0;
+      grant_close[p] = 0;
+      north_delivered[p] = 0;
+      port_loose[p] = 0;
+      for (int i = 0; i < 256; i++) begin
+        rpt_known[p][i] = 8'hFF;
+        last_report[p][i] = null;
+      end
+    end
+
+    // ring and pair resets within 10 ns of one another
+    for (int i = 0; i < 3; i++)
+      release_ns[i] = rest_ns + real'($urandom_range(0, 100)) / 10.0;
+    last_ns = 0.0;
+    for (int i = 0; i < 3; i++)
+      if (release_ns[i] > last_ns)
+        last_ns = release_ns[i];
+    fork
+      #(release_ns[0]) ring_rst_n = 1;
+      #(release_ns[1]) lane_a_rst_n = 1;
+      #(release_ns[2]) lane_b_rst_n = 1;
+    join
+    dec_flush[0] = 1;
+    dec_flush[1] = 1;
+
+    // outputs are judged once the pair resets have acted, as after power_up
+    repeat (4) @(negedge ring_clk);
+    armed = 1;
+
+    #1300;
+    counts = "";
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 12; c++) begin
+        ring_read(counter_addr(p, c), v);
+        if (v[15:0] != 0)
+          counts = {counts, $sformatf(" port %0d %s %0d", p, (c < CNT_NUM) ? counter_name(c) : "rpt_drops", v[15:0])};
+      end
+    ring_read(REG_GNT_OVERFLOW, v);
+    if (v[15:0] != 0)
+      counts = {counts, $sformatf(" gnt_overflow %0d", v[15:0])};
+    clean = counts == "";
+    if (!clean)
+      fail($sformatf("power-up %0d, core reset released %0.1f ns after the assertion and the others %0.1f ns later:%s",
+                     round, core_ns, last_ns, counts));
+    else
+      note($sformatf("power-up %0d, core reset released %0.1f ns after the assertion and the others %0.1f ns later: counters 0",
+                     round, core_ns, last_ns));
+  endtask
+
   task automatic test_reset_all();
     logic [31:0] v;
+    int failed;
+    bit clean;
+
+    note("power-up reset with the core reset released first");
+    failed = 0;
+    for (int round = 0; round < APART_POWER_UPS; round++) begin
+      power_up_apart(round, clean);
+      failed += int'(!clean);
+    end
+    note($sformatf("%0d of %0d power-ups with the core reset released first left a counter set", failed,
+                   APART_POWER_UPS));
+
     configure(0, 0, 4'b1111);
     program_population(2);
     start_traffic(4'b1111);
@@ -4301,7 +4645,9 @@ module brx_tb;
     phases_drawn = 1;
     model = new();
     note($sformatf("test %s seed %0d", test_name, seed));
-    power_up();
+    // test=reset_all makes its own power-ups from the random start
+    if (test_name != "reset_all")
+      power_up();
     case (test_name)
       "first_frame": test_first_frame();
       "lanes10g": test_lanes10g();
