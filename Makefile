@@ -99,7 +99,7 @@ floorplan-known: $(GP_LEGAL_ODB)
 # written in an OpenROAD session of its own. VIEWS_AFTER and the VIEWS_*
 # files may name another routed database, with VIEWS_AFTER left empty.
 VIEWS ?= build/views
-VIEWS_AFTER ?= $(FLOW_STAMPS)/eco_r020_5
+VIEWS_AFTER ?= $(FLOW_STAMPS)/finish
 VIEWS_ODB ?= build/brx/final.odb
 VIEWS_GDS ?= build/brx/final.gds
 VIEWS_NETLIST ?= build/brx/final.v
@@ -130,12 +130,15 @@ views-check:
 	exit $$failed
 
 # The whole sign-off on the routed block, then the project's own checks on
-# it. Every part runs, and the target fails if any of them failed.
+# it. Every part runs, and the target fails if any of them failed. The ECO
+# rounds of run r020 (eco-r020 to eco-r020-5) are of the RTL of f0f05a1 and
+# name its nets and cells; they run at commit 01b9294 and are not part of
+# this target.
 OWN_CHECKS = check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad \
   scan-shift scan-shift-bad four-state four-state-bad mux-switch mux-switch-bad \
   report-bound report-bound-bad
 
-signoff: $(FLOW_STAMPS)/eco_r020_5
+signoff: $(FLOW_STAMPS)/finish
 	failed=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/brx || failed=1; \
 	for check in $(OWN_CHECKS); do \

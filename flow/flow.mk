@@ -1081,9 +1081,11 @@ check-floorplan-cts-bad: $(FLOW_STAMPS)/grt
 # limit that the tree cannot meet, and a list of the cells that scan_en may
 # reach without the clock gates (the report lifts the case on scan_en in
 # shift only where it reaches no other cell)
-# (CLOCK_ROUND names the ECO round to read, the final one by default)
-CLOCK_ROUND ?= eco_r020_5
-CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_ROUND)
+# (CLOCK_ROUND names the stage stamp to read, and CLOCK_VARIANT its results,
+# the finished block by default; an ECO round sets both to its name)
+CLOCK_ROUND ?= finish
+CLOCK_VARIANT ?= $(if $(filter finish,$(CLOCK_ROUND)),base,$(CLOCK_ROUND))
+CLOCK_RESULTS = $(FLOW_BUILD)/results/asap7/brx/$(CLOCK_VARIANT)
 clock-report: $(FLOW_STAMPS)/$(CLOCK_ROUND)
 	set -o pipefail; BRX_CLOCK_ODB=$(CLOCK_RESULTS)/6_final.odb BRX_CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	  openroad -no_init -exit -threads 4 scripts/clock_report.tcl | tee $(FLOW_BUILD)/clock_report.txt

@@ -218,7 +218,7 @@ had whole sign-offs of their own; their figures are in their records.
      - not routed
    * - `r020 <r020_clock_split.rst>`_
      - flow of 167ccfa to the finishing stage, ECO rounds of 9d1f5d3; RTL of f0f05a1
-     - tree stage again with core_clk leaf parent nets split at the SRAM columns; global route (overflow 0), detailed routing (0 violations, 1,590,482 um), finishing stage, whole sign-off of the finished database; first ECO round (IR step, repair, shift hold, ECO route); second round (partial sign-off); whole sign-off of the finished database SIGNOFF FAIL, 25 passed; third round (clock net splits, fine shift hold); fourth round whole sign-off SIGNOFF FAIL, 26 passed (setup -2.3 ps, clock slew 61.7 ps at 2 pins); fifth round (one Vt swap) slack 72 of 72
+     - tree stage again with core_clk leaf parent nets split at the SRAM columns; global route (overflow 0), detailed routing (0 violations, 1,590,482 um), finishing stage, whole sign-off of the finished database; first ECO round (IR step, repair, shift hold, ECO route); second round (partial sign-off); whole sign-off of the finished database SIGNOFF FAIL, 25 passed; third round (clock net splits, fine shift hold); fourth round whole sign-off SIGNOFF FAIL, 26 passed (setup -2.3 ps, clock slew 61.7 ps at 2 pins); fifth round (one Vt swap) whole sign-off SIGNOFF FAIL, 27 passed, failed: clocks (clock slew at the same 2 pins), setup +7.0 ps, hold +10.1 ps
      - as r019 at placement; 14 split buffers and 5,002 hold buffers at the tree stage
      - not read
      - sign-off of the finished database: -68.1 at SS (67 endpoints); first ECO round on its extraction: -91.8; second round (partial sign-off): -2.6 (1 endpoint)

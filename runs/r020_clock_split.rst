@@ -427,10 +427,15 @@ RVT to LVT through the apply step of flow/eco_vt.tcl (checked against the
 LEF, no wire changed). On the fourth round's extraction: setup +17.3 ps at
 that pin under the functional 10G constraints, worst setup +6.0 ps. Its
 whole sign-off (checkout of 01b9294, ``-j 8 --record``, beside the fourth
-round's) passed slack 72 of 72, electrical 19 of 19, gatesim, LVS, DRC,
-crossings, rtl, mutants and power before this record was written; the
-clocks check was still running, and it cannot pass clock slew, since the
-2 pins of the fourth round keep their wires.
+round's) ended::
+
+   SIGNOFF FAIL brx (not signed off): 27 passed; failed: clocks
+
+with setup +7.0 ps and hold +10.1 ps (slack 72 of 72), electrical 19 of 19,
+gatesim, LVS, DRC, crossings, rtl, mutants and power passing. clocks fails
+only on clock pin slew at TT at the same 2 pins as the fourth round (the
+fifth keeps their wires). This is the last finished layout of the RTL of
+f0f05a1; its record was not committed, because the run failed.
 
 Own checks on the repaired RTL
 ------------------------------
@@ -480,7 +485,7 @@ What is not done
 
 - The repaired RTL is not closed or signed off: the fourth round fails
   setup by 2.3 ps and clock slew by 1.7 ps at 2 pins at TT; the fifth
-  mends the setup and leaves the slew.
+  mends the setup and fails only on the slew (27 passed; failed: clocks).
 - The four-state reset simulation fails on the repaired RTL's netlists.
   The RTL change that mends its cause needs a new layout and is not made.
 - The clock report fails on core_clk and lane_clk_b skew and insertion;
