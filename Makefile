@@ -55,8 +55,8 @@ fifo-flush:
 # Power-up of a lane FIFO in gates. Every flop starts unknown and the lane
 # clock starts only after the core reset, as in the four-state run. The FIFO is
 # mapped to simple gates first, because the RTL's if statements take an unknown
-# condition as false and hide what the netlist keeps. This check fails on the
-# RTL of f0f05a1 (doc/verification.rst, listed misses).
+# condition as false and hide what the netlist keeps. The pair reset is
+# asserted as an edge, which sets the write side's asynchronous flush flops.
 FIFO_POWERUP_BUILD ?= build/unit/fifo_powerup
 FIFO_POWERUP_STARTS = 82 88 95.4 110 150 260 400
 FIFO_POWERUP_PHASES = 0.3 0.55 0.8

@@ -132,9 +132,21 @@ Directed checks and FIFO flush unit test):
   flush request, so a stale entry can reach ingress when the two
   synchronizers differ by two core cycles (make fifo-flush).
 
-The RTL of commit f0f05a1 repairs all six, and the documents of this
-checkout describe the repaired design. That RTL is not yet laid out to a
-routed database (run r019), so no release of it is made.
+A power-up with the core reset released well before the ring and pair
+resets can let a lane FIFO end its flush on the random state of its stopped
+write side, so that counters move with nothing on the line. test=reset_all
+at Verilator start seed 12 shows it on the RTL of f0f05a1; it was not run on
+the RTL of this release, whose FIFO flush flops have no reset either.
+
+The RTL of commit f0f05a1 repairs the six, and leaves three further faults
+of the same causes: a good 10G frame after a lone 0x33 start block is lost, a
+table command after ring_rst_n with both pair resets and the core running
+can complete with the earlier access's result, and a window end can end a
+burst timed against no grant after eight such bursts or after a pair reset.
+Its last layout, run r020's fifth ECO round, gives SIGNOFF FAIL (27 passed,
+failed: clocks). The RTL of commits 884ce5d and aa078dd mends all four, and
+the documents of this checkout describe it. Its layout, run r021, has not
+been routed, so no release of it is made.
 
 Listed misses
 =============

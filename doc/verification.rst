@@ -105,7 +105,7 @@ reasons in the table.
        LANE_STATUS must then show no lane in burst, and a further burst on
        each lane must reach the north port. With the change made by hand in
        any single lane, test=checker fails on that lane.
-   * - 12
+   * - 12 (14 in the draw of the current RTL)
      - The window-end synchronizer of lane 0 drives the inverse of its first
        stage.
      - The toggle and its delayed copy are both inverted, so window_end is
@@ -132,7 +132,7 @@ reasons in the table.
        either way. After a power-up reset, or a ring reset together with
        lane_b_rst_n, pair B leaves reset a few lane cycles earlier. The
        specification gives no bound on that time.
-   * - 97
+   * - 97 (98 in the draw of the current RTL)
      - The write enable of bank 1 of store 2 is always high.
      - Not proved. A read of bank 1 also writes the store's input word over
        the word being read. The macro reads before it writes, and the store
@@ -140,7 +140,15 @@ reasons in the table.
        word is never read.
 
 In all twelve runs the port outputs of mutants 12, 22 and 97 match the
-unmutated design cycle by cycle. Mutant 23 differs only in the codeword
+unmutated design cycle by cycle (checked on the RTL of 1b47e42, not repeated
+on the current draw).
+
+On the current RTL (aa078dd) with the bench of f516d98, ``make ci-function``
+passes: bench 19 of 19 items, coverage 99.60% of lines and 99.52% of
+branches, mutants 27 of 30 over all modules and 19 of 20 in control logic
+(90% and 95%). The survivors are mutants 14, 22, 23 and 98, the same changes
+as 12, 22, 23 and 97 above, numbered by the current draw; one further mutant
+is set aside by the command's rule and one proved equivalent. Mutant 23 differs only in the codeword
 outputs of pair B during the power-up reset, before any output is judged.
 
 Directed checks

@@ -226,3 +226,13 @@ had whole sign-offs of their own; their figures are in their records.
      - sign-off of the finished database: -10.1 at FF functional, -48.7 at FF shift; first ECO round on its extraction: -85.9 (u_fifo0 SRAM data inputs); second round (partial sign-off): -13.8 at FF in shift (9 endpoints)
      - 0 (global route)
      - 0 router violations (route and ECO route)
+   * - `r021 <r021_fifo_pointer.rst>`_
+     - flow of r020 (86cab5e); RTL of aa078dd
+     - synthesis, floorplan, placement, tree stage (clock split, hold and shift hold), global route with design and setup repair; hold repair did not converge and the stage was stopped; not routed
+     - 161,603 synthesized, 166,947 placed
+     - not read
+     - +0.153 at the tree stage; -189.2 at global route before repair, +49.9 after (margin 50, 2 endpoints inside it)
+     - not read
+     - tree stage -0.83 (one scan input); global route -83.5 before hold repair, -11.29 after 1,590 iterations (u_fifo0.rd_gray[0]/SI, TNS -34.9)
+     - 0 (global route, 1,924,412 um)
+     - not routed

@@ -7,75 +7,32 @@ frame's CRC-32 and LLID, and sends good frames north on one 64-bit port at 1 GHz
 consumed and their queue state goes to the grant allocator; a checker per port times every burst
 against its grant schedule. The block is written in SystemVerilog and implemented flat in ASAP7 at
 core_clk = 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl stages, with 24 SRAM macros
-and about 157,000 synthesized cells (the planned size is corrected to about 155,000 at
-CORR_OFFSETS = 8). The block is **not signed off**: the whole sign-off of the final database gives
-**SIGNOFF PASS** from the sign-off command (`SIGNOFF PASS brx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
-from a checkout of commit 199014a, run r015), but the project's own clock report fails on two
-figures (signoff/pending, below): core_clk insertion at SS (402.7 ps against 350), and scan_clk
-skew in shift (226.9 ps at SS, 191.8 ps at FF, against 80), which the report measures since
-commit 517b656; every functional domain's skew passes at SS and FF. `make signoff` from a clean checkout
-rebuilt the final database byte for byte, and one `make signoff` run there from start to end at
-commit 1f30629 (later commits add the r017 rounds, the sixteenth round's definition and
-documents, outside what `make signoff` builds and checks, and make the content stamps safe for two
-makes side by side, which changes no stamp's content) gave `SIGNOFF PASS brx: 28 passed` (record check 17 of 17,
-every figure below as stated) and passed every own check except that clock report, which fails on
-the same two figures (run r016). The release run on r015 (`signoff run --release`, from a checkout of
-0100fa6) gives `SIGNOFF PASS brx: 28 passed`, its record check 17 of 17 (runs/r016).
+and about 161,600 synthesized cells in run r021 (the plan's 50,000 is corrected to about 155,000
+at CORR_OFFSETS = 8). The block is **not signed off**.
 
-**The RTL has changed since that sign-off.** Commits c53be49, 14c9e08 and 7abd0a2 (merged at
-f0f05a1) repair six faults of the RTL of commit 1b47e42: a 10G frame lost after an unterminated
-one, short REPORTs counted as CRC errors, a table command lost after a ring reset, a burst timed
-against an unused grant, a window end that ended the next burst, and the order of the FIFO flush.
-Each has a check that fails on the RTL of 1b47e42 and passes on the repaired RTL
-(doc/verification.rst), and the function checks of the sign-off command pass on it. The final
-database r015 and every layout and sign-off figure below are of the RTL of 1b47e42, which has those
-faults. Run r019 lays the repaired RTL out again from synthesis (runs/r019_receive_repairs.rst). It
-reached global routing with no overflow and setup at +16.1 ps, where hold at the SRAM inputs of one
-core_clk branch failed by up to 265 ps at FF: after global routing their shared parent clock net
-carries 363 ps of wire delay (124.6 fF against 75.2 fF in the placement estimate). The stage was
-stopped there. Run r020 found the cause (the global router takes that net around the foot of two
-SRAM columns on M4) and gives each far channel of such a net a buffer of its own at the tree stage
-(flow/clock_split.tcl, 167ccfa): at global route the net's wire delay fell from 357 to 56 ps and
-the worst hold before repair from -265 to -55.7 ps (runs/r020_clock_split.rst). Run r020 then
-routed the repaired RTL (detailed routing with 0 violations, 1,590,482 um of wire) and finished it.
-The whole sign-off on that finished database, before any ECO, fails only on timing and slew:
-setup -68.1 ps at SS (67 endpoints), hold -10.1 ps at FF in func_10g and func_1g (16 endpoints)
-and -48.7 ps in shift (alc_gnt_data[51] into u_alloc.pin_data_q[51]), and slew at 10 hold
-buffer outputs at SS; LVS, equivalence, rtl, coverage, bench, crossings, placement, grid and structure
-pass on it, as do gatesim, power, DRC, IR (with the workload's power), macros, mutants, routing and
-the constraint checks; clocks fails on core_clk port skew (87.1 ps at SS against 50) and clock pin
-slew at TT (136.3 ps against 60 at 7 pins): `SIGNOFF FAIL brx (not signed off): 25 passed; failed:
-slack, clocks, electrical, record`. The first ECO round on it (`make eco-r020`) made timing worse, not better. The
-clock buffers that its IR step moved were rerouted, and the next round's reading of its
-extraction is setup -91.8 ps and hold -85.9 ps at the u_fifo0 SRAM data inputs. A second round (`make eco-r020-2`) left setup -2.6 ps, shift hold -13.8 ps, core_clk port skew 54.9 ps
-and clock slew 136.3 ps in a partial sign-off. Three more rounds followed (commits 0cc8cea, d19f69a,
-01b9294): the third splits the clock nets whose clock pins passed 80 ps of slew and the branch net
-that made the allocator's port registers late, hangs four leaf buffers one level higher, and adds
-a shift hold step with small delay cells (flow/eco_clock_net.tcl, flow/eco_shift_fine.tcl); the fourth
-repairs setup on the third's extraction; the fifth swaps one delay cell from RVT to LVT, with no
-wire changed. The whole sign-off of the fourth round (run r020, checkout of d19f69a) gives
-`SIGNOFF FAIL brx (not signed off): 26 passed; failed: slack, clocks`: setup -2.3 ps at SS at one
-endpoint (alc_gnt_data[21] into u_alloc.pin_data_q[21]) and clock pin slew 61.7 ps at TT at 2 pins
-(u_mpcp0.out_entry_q[1][110]); core_clk port skew now passes (42.4 ps at SS), as do hold (+10.1 ps
-at FF in every mode), electrical, IR (1.43% VDD), LVS, DRC and every function check. The fifth
-round's whole sign-off (checkout of 01b9294) passes slack 72 of 72; its remaining checks are listed
-in runs/r020_clock_split.rst, and the clock slew at those 2 pins, which no wire change of the fifth
-round touches, remains to be repaired. The project's four-state reset run fails on every netlist of
-the repaired RTL: the lane FIFO's flush handshake stays unknown at power-up in gates
-(doc/verification.rst; `make fifo-powerup` shows it on the FIFO alone, and a two-line RTL change
-that mends it waits for the next layout). The repaired RTL is not yet closed or signed off.
+The current RTL (commits 884ce5d and aa078dd) mends four faults of the RTL of f0f05a1: a good 10G
+frame lost after a lone 0x33 start block, a table command completed with an old access's result
+after ring_rst_n with both pair resets, a window end that ended a burst timed against no grant (after
+eight such bursts, or after a pair reset), and lane FIFOs read before they were written when the
+core reset is released first at power-up. Each has a bench check that fails on the RTL of f0f05a1
+and passes on the current RTL (doc/verification.rst), and the bench passes 19 of 19 items on it.
+The four-state reset run passes on its synthesized netlist. Its layout, run r021
+(runs/r021_fifo_pointer.rst, flow of 86cab5e), reached the global-route stage: no overflow and
+setup met after repair, but the hold repair stuck at -11.29 ps on one scan input and the stage was
+stopped, so it has not been routed, closed by ECO or signed off.
 
-The final database is run r015: the RTL of commit 1b47e42 routed in run r008, four ECO rounds on the
-routed block (r009 to r012; commits 75c3816, bb11424, f5c1b98 and cc23186) that move register clock
-pins for port skew and clock slew, move 32 clock tree buffers onto supply straps for IR drop, repair
-slew, setup and hold in all three modes and route only the changed nets around every unchanged wire,
-two rounds on r012's database (`make eco7` and `make eco8`, commit 847b318, run r014) that move eight
-repeaters of the setup-critical paths back onto their nets and swap 29 of their cells to SLVT, and
-two rounds on r014's (`make eco9` and `make eco10`, commits f0f4e47 and 199014a): the two clock
-tree branch buffers that fed the latest core_clk and lane_clk_b sinks from up to 66 and 136 um away
-move to the middle of their leaves (4 nets rerouted), and the hold that this moves is repaired
-(68 nets touched, 0.04%). core_clk skew went from 101.3 to 73.3 ps at SS and lane_clk_b's from 90.0
-to 72.5 ps (runs/r015_clock_tail.rst); setup stays at +9.0 ps at SS.
+The last finished layouts are of older RTL, with faults that the current RTL mends:
+
+- Run r020, fifth ECO round (RTL of f0f05a1; `make eco-r020` to `make eco-r020-5`, which run at
+  commit 01b9294): `SIGNOFF FAIL brx (not signed off): 27 passed; failed: clocks`, clock pin slew at
+  TT at 2 pins (u_mpcp0.out_entry_q[1][110]), setup +7.0 ps, hold +10.1 ps. Its RTL has the four
+  faults above (runs/r020_clock_split.rst).
+- Run r015, the final database (RTL of 1b47e42): `SIGNOFF PASS brx: 27 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults, record` from a checkout of 199014a; the release
+  run gives SIGNOFF PASS (28 passed) at 0100fa6, and `make signoff` rebuilt it byte for byte (run
+  r016). The project's own clock report fails on it: core_clk insertion 402.7 ps at SS against 350,
+  and scan_clk skew in shift 226.9 ps at SS and 191.8 ps at FF against 80. Its RTL has the six
+  faults repaired at f0f05a1 (runs/r019) and the four above.
 
 ![routed layout](doc/images/brx_route.png)
 
@@ -83,11 +40,17 @@ The picture is the final routed database (run r015), drawn by flow/route_image.t
 wiring on M2 to M4: SRAM columns along the north edge, the central channel for the egress and the
 allocator interface, and the lane logic in the south band.
 
-![routed layout of the repaired RTL](doc/images/brx_route_r020.png)
+![routed layout of the RTL of f0f05a1](doc/images/brx_route_r020.png)
 
-The second picture is the repaired RTL after routing and the fourth ECO round (run r020,
+The second picture is the RTL of f0f05a1 after routing and the fourth ECO round (run r020,
 `make eco-r020-4` at d19f69a, not signed off; the fifth round changes one cell's Vt and no wire),
 drawn the same way by flow/route_image.tcl.
+
+![placement of the current RTL](doc/images/brx_place_r021.png)
+
+The third picture is the current RTL after detailed placement (run r021, before the clock tree),
+drawn by flow/layout_image.tcl in `make place` and reduced to 1000 x 500 pixels and 64 colours
+with ImageMagick (`convert -resize 1000x500 -colors 64`).
 
 ## Targets and measured results
 
@@ -132,17 +95,21 @@ same database and netlist. Earlier figures name their run.
 | Mux switching, routed netlist | no pulse under 1.5515 ns, lane back within 16 cycles | shortest pulse 1.5515 ns on both pairs; lane back in at most 13 cycles | make mux-switch on the r015 netlist |
 | Four-state reset, routed netlist | no unknown control output | pass | make four-state on the r015 netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, read back | all written by `make views` from r015 and read back by `make views-check` (abstract, Liberty at SS, TT and FF, netlist, SPEF per corner with every driver annotated, GDS) | make views, make views-check on r015 |
-| Function checks on the repaired RTL (f0f05a1) | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught at 96b275a; with the check late_grant_cases of bb90fd3, 27 of 30 and 19 of 20 (survivor 104 caught; survivors 12, 22, 23, 97) | make ci-function at 96b275a; mutant check at 167ccfa |
-| Repaired RTL at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
-| Repaired RTL, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repaired from -65.3 ps to +15.0 ps with 1,143 buffers; not routed | r020, flow of 167ccfa |
-| Repaired RTL routed and finished, before ECO (not the final database) | detailed routing 0 violations; whole sign-off | 0 violations after 21 iterations (1 h 43 min on 8 threads, peak 47.7 GB), 1,590,482 um; SIGNOFF FAIL, 25 passed: setup -68.1 ps at SS (67 of 54,095 endpoints), hold -10.1 ps at FF (16), shift hold -48.7 ps at FF (77), slew at SS 10 pins, core_clk port skew 87.1 ps at SS, clock slew 136.3 ps at TT (7 pins); LVS, DRC, IR, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; flow IR report 2.33% VDD, sign-off IR passes | r020, flow of 9d1f5d3 (route as 167ccfa) |
-| Repaired RTL, first ECO round (not the final database) | timing met | repair session: setup +11.6 ps, hold -35.2 ps on its estimate; on its routed extraction (read by the second round): setup -91.8 ps, hold -85.9 ps at u_fifo0's SRAM data inputs; 1,370 nets touched (0.74%), 0 router violations | r020, `make eco-r020`, 9d1f5d3 |
-| Repaired RTL, second ECO round (not the final database) | timing met | partial sign-off: electrical 19 of 19; setup -2.6 ps at SS (1 endpoint), shift hold -13.8 ps at FF (9 endpoints, alc_rpt_ready into u_alloc.rpt_ready_q); clocks 28 of 33: core_clk port skew 54.9 ps at SS, clock slew 136.3 ps at TT (7 pins); 80 nets touched, 0 router violations | r020, `make eco-r020-2`, 6ec42d0 |
-| Repaired RTL, third ECO round (not the final database) | timing met; clocks | clock nets split (3 by slew, 1 for port skew) and 4 leaf buffers hung higher; on the flow's extraction port registers within 39.2 ps of their mean at SS (48.6 before), setup -8.7 ps on six ring-to-checker crossings; 741 nets touched (0.40%), 0 router violations; whole sign-off started and stopped for the fourth round's (lock to placement passed, nothing failed) | r020, `make eco-r020-3`, 0cc8cea |
-| Repaired RTL, fourth ECO round (not the final database) | whole sign-off | SIGNOFF FAIL, 26 passed: setup -2.3 ps at SS (1 of 54,095 endpoints, alc_gnt_data[21] into u_alloc.pin_data_q[21]); clock slew 61.7 ps at TT at 2 pins; core_clk port skew 42.4 / 37.3 / 34.4 ps at SS / TT / FF; hold +10.1 ps at FF; IR 1.43% VDD, 1.58% VSS; LVS, DRC, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; 63 nets touched | r020 sign-off of d19f69a |
-| Repaired RTL, fifth ECO round (not the final database) | whole sign-off | one HB3 to LVT, no wire changed; slack 72 of 72 pass (setup and hold in every mode and corner), electrical, gatesim, LVS, DRC, crossings, rtl, mutants, power pass; the clock slew of the fourth round's 2 pins is unchanged by it; the rest of the run is in the run record | r020 sign-off of 01b9294 |
-| Own checks on the repaired RTL (third round's netlist) | pass | floorplan, scan shift, mux switching and REPORT bound pass with their bad inputs; four-state reset fails (pb_* and alc_rpt_valid unknown from 347 ns, also on the synthesized netlist); clock report fails: core_clk skew 132.2 ps and insertion 424.6 ps at SS, lane_clk_b 83.8 / 426.0 ps, scan_clk skew 300.4 ps in shift | r020, make targets at 0cc8cea |
-| Lane FIFO power-up in gates (`make fifo-powerup`) | pass | fails 42 of 42 cases on the RTL of f0f05a1 (listed miss); a two-line RTL change passes 42 of 42 in a copy, not applied | 76b8cf9 |
+| Function checks on the RTL of f0f05a1 | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.39% lines and 99.40% branches, mutants 27 of 30 and 18 of 20 caught at 96b275a; with the check late_grant_cases of bb90fd3, 27 of 30 and 19 of 20 (survivor 104 caught; survivors 12, 22, 23, 97) | make ci-function at 96b275a; mutant check at 167ccfa |
+| RTL of f0f05a1 at global route (not the final database) | no overflow; timing nearly met before detailed routing | overflow 0, 1,955,679 um; setup +16.1 ps after repair; hold -223.3 ps at FF on SRAM inputs of one core_clk branch, not repaired (stage stopped); not routed | r019, flow of e8b1c0c |
+| RTL of f0f05a1, tree stage with the clock split (not the final database) | core_clk skew 80 ps, insertion 350 ps | 70.1 ps skew (r019: 98.4), 375.5 ps insertion at SS (fails), placement estimate; at global route before repair: worst clock wire delay 64.1 ps, worst hold -55.7 ps; make grt: overflow 0, 1,917,902 um, setup +22.3 ps after repair, hold repaired from -65.3 ps to +15.0 ps with 1,143 buffers; not routed | r020, flow of 167ccfa |
+| RTL of f0f05a1 routed and finished, before ECO (not the final database) | detailed routing 0 violations; whole sign-off | 0 violations after 21 iterations (1 h 43 min on 8 threads, peak 47.7 GB), 1,590,482 um; SIGNOFF FAIL, 25 passed: setup -68.1 ps at SS (67 of 54,095 endpoints), hold -10.1 ps at FF (16), shift hold -48.7 ps at FF (77), slew at SS 10 pins, core_clk port skew 87.1 ps at SS, clock slew 136.3 ps at TT (7 pins); LVS, DRC, IR, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; flow IR report 2.33% VDD, sign-off IR passes | r020, flow of 9d1f5d3 (route as 167ccfa) |
+| RTL of f0f05a1, first ECO round (not the final database) | timing met | repair session: setup +11.6 ps, hold -35.2 ps on its estimate; on its routed extraction (read by the second round): setup -91.8 ps, hold -85.9 ps at u_fifo0's SRAM data inputs; 1,370 nets touched (0.74%), 0 router violations | r020, `make eco-r020`, 9d1f5d3 |
+| RTL of f0f05a1, second ECO round (not the final database) | timing met | partial sign-off: electrical 19 of 19; setup -2.6 ps at SS (1 endpoint), shift hold -13.8 ps at FF (9 endpoints, alc_rpt_ready into u_alloc.rpt_ready_q); clocks 28 of 33: core_clk port skew 54.9 ps at SS, clock slew 136.3 ps at TT (7 pins); 80 nets touched, 0 router violations | r020, `make eco-r020-2`, 6ec42d0 |
+| RTL of f0f05a1, third ECO round (not the final database) | timing met; clocks | clock nets split (3 by slew, 1 for port skew) and 4 leaf buffers hung higher; on the flow's extraction port registers within 39.2 ps of their mean at SS (48.6 before), setup -8.7 ps on six ring-to-checker crossings; 741 nets touched (0.40%), 0 router violations; whole sign-off started and stopped for the fourth round's (lock to placement passed, nothing failed) | r020, `make eco-r020-3`, 0cc8cea |
+| RTL of f0f05a1, fourth ECO round (not the final database) | whole sign-off | SIGNOFF FAIL, 26 passed: setup -2.3 ps at SS (1 of 54,095 endpoints, alc_gnt_data[21] into u_alloc.pin_data_q[21]); clock slew 61.7 ps at TT at 2 pins; core_clk port skew 42.4 / 37.3 / 34.4 ps at SS / TT / FF; hold +10.1 ps at FF; IR 1.43% VDD, 1.58% VSS; LVS, DRC, equiv, rtl, gatesim, bench, coverage, mutants, crossings, power, routing pass; 63 nets touched | r020 sign-off of d19f69a |
+| RTL of f0f05a1, fifth ECO round (not the final database) | whole sign-off | SIGNOFF FAIL, 27 passed; failed: clocks (clock pin slew at TT at the fourth round's 2 pins, whose wires it keeps); one HB3 to LVT, no wire changed; setup +7.0 ps, hold +10.1 ps, slack 72 of 72; electrical, gatesim, LVS, DRC, crossings, rtl, mutants, power pass | r020 sign-off of 01b9294 |
+| Own checks on the RTL of f0f05a1 (r020 third round's netlist) | pass | floorplan, scan shift, mux switching and REPORT bound pass with their bad inputs; four-state reset fails (pb_* and alc_rpt_valid unknown from 347 ns, also on the synthesized netlist); clock report fails: core_clk skew 132.2 ps and insertion 424.6 ps at SS, lane_clk_b 83.8 / 426.0 ps, scan_clk skew 300.4 ps in shift | r020, make targets at 0cc8cea |
+| Lane FIFO power-up in gates (`make fifo-powerup`) | pass | pass, 42 of 42 cases on the current RTL; fails 42 of 42 on the RTL of f0f05a1 | aa078dd |
+| Four-state reset, current RTL | no unknown control output | pass on the synthesized netlist of r021 (0 of 1,106 samples of 26 outputs unknown); its bad input fails as it must; mux switching passes on the same netlist | make four-state, four-state-bad, mux-switch on r021's synthesis |
+| Function checks on the current RTL | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.60% lines and 99.52% branches, mutants 27 of 30 and 19 of 20 caught (survivors 14, 22, 23, 98, answered in doc/verification.rst); test=reset_all passes at 91 of Verilator start seeds 1 to 100 (the other 9 stop at the listed RTL assertion before reset) | make ci-function on the RTL of aa078dd and the bench of f516d98 |
+| Current RTL, tree stage (r021, not routed) | core_clk skew 80 ps, insertion 350 ps | placement estimate at SS: core_clk 62.3 / 372.6 ps (insertion fails), lane_clk_a 45.5 / 401.8, lane_clk_b 63.2 / 417.6, ring_clk 42.1 / 268.6 ps; setup +0.153 ps, hold -0.83 ps at one scan input after repair | r021, flow of 86cab5e |
+| Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -189.2 ps before repair, +49.9 after (margin 50); hold -83.5 ps before repair, stuck at -11.29 ps (u_fifo0.rd_gray[0]/SI, TNS -34.9 ps) after 1,590 iterations, stage stopped; with the fast corner alone the same path reads +23.0 ps before repair (likely a two-corner reading, not confirmed) | r021 |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -153,8 +120,9 @@ The RTL is frozen at commit 5c223ce (the REPORT latency fix; the documents follo
 frozen floorplan is the die of 385.02 x 192.51 um with a core of 380.70 x 188.19 um, 52% utilized
 at the floorplan and 53.4% after placement (run r007). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and the run records name it. The RTL changed
-twice since: at 1b47e42 (the aligner's drain end and the codeword outputs' reset) and at f0f05a1
-(the six repairs above, each named by a check that failed on 1b47e42; runs/r019).
+three times since: at 1b47e42 (the aligner's drain end and the codeword outputs' reset), at
+f0f05a1 (six repairs, each named by a check that failed on 1b47e42; runs/r019), and at 884ce5d
+and aa078dd (the four mends above, each named by a check that fails on f0f05a1; runs/r021).
 
 ## What is closed and what is open
 
@@ -181,16 +149,16 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The repaired RTL of f0f05a1 is routed but not closed or signed off (runs/r020_clock_split.rst).
-  The fourth ECO round's whole sign-off fails setup by 2.3 ps at one input path and clock pin slew
-  by 1.7 ps at 2 pins at TT; the fifth round mends the setup miss (slack 72 of 72) and leaves the
-  slew. The four-state reset run fails on the repaired RTL (the lane FIFO's flush handshake, cause
-  found, RTL change not made, `make fifo-powerup` listed), and the clock report fails on the r020
-  tree (core_clk skew 132.2 ps and insertion 424.6 ps at SS). The shift steps' budgets come from
+- The current RTL is not routed, closed or signed off. Run r021 laid it out from synthesis to the
+  global-route stage (overflow 0, setup met after repair), where the hold repair stopped improving
+  at -11.29 ps on one scan input and the stage was stopped (runs/r021_fifo_pointer.rst). It is to
+  be routed, closed by ECO rounds of its own and signed off with the project's own checks. The ECO rounds of r020 cannot be reused: they name nets and
+  cells of another netlist. Lessons from r020 for those rounds: the shift steps' budgets come from
   the flow's written constraints, whose input reference pin is not the database's mean register
-  (the cause of the fourth round's setup miss). Until the repaired RTL is closed and signed off,
-  the final database r015 is of the RTL of 1b47e42, with the six faults that the checks of
-  doc/verification.rst find in it.
+  (the cause of r020's fourth-round setup miss), and r020's clock report failed on core_clk skew
+  (132.2 ps) and insertion (424.6 ps) at SS after its clock splits. Until the current RTL is
+  signed off, the final database is r015, of the RTL of 1b47e42, with the faults that the checks
+  of doc/verification.rst find in it.
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
   at FF against 80 on the final database r015. scan_clk reaches the registers through the root cell
   of each functional tree, and below each root the tree keeps its functional skew; the spread is
@@ -273,7 +241,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the FIFO flush unit test, the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s; with the FIFO flush unit test, from a fresh clone of ff33d9a with an empty HOME beside a layout run, 7 passed in 2,404 s) |
+| `bash .ci/run` | the test command: sign-off function checks (bench, coverage, mutants), the FIFO flush and power-up unit tests, the flow through global placement, the early sign-off run on that database and the floorplan check on it legalized (1,277 s at c4039a4, 1,329 s at c54f476; CI passed at 0100fa6 in 1,237 s; from a fresh clone of 4a40ce9 with an empty HOME, 6 passed in 1,468 s; with the FIFO flush unit test, from a fresh clone of ff33d9a with an empty HOME beside a layout run, 7 passed in 2,404 s) |
 | `make bench` | `signoff run signoff/brx.toml --only lock,design,bench` |
 | `make fifo-flush` | the unit test of the lane FIFO flush with the flush synchronizers held behind the pointers (Icarus, about 1 s; in CI) |
 | `make model` | the Murphi models (outside CI) |
@@ -293,8 +261,8 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco10` | the tenth round on the ninth one's extraction: slew, hold and shift hold repair (setup margin 0); its database is the final one (run r015) |
 | `make eco11` to `make eco15` | the scan_clk balance rounds of run r017 on r015 (lane_clk_b tail, chains on scan_clk's branches, trim, Vt, hold repair); not the final database |
 | `make eco16` | shift hold repair on the fifteenth round with the registers behind the lane clock gates timed (not yet run) |
-| `make eco-r020`, `make eco-r020-2` to `make eco-r020-5` | the ECO rounds on the repaired RTL (run r020); the fifth gives the database that `make signoff` reads |
-| `make fifo-powerup` | the lane FIFO's power-up from unknown in gates (fails on the current RTL, listed) |
+| `make eco-r020`, `make eco-r020-2` to `make eco-r020-5` | the ECO rounds of run r020 on the RTL of f0f05a1; they name its nets and cells and run at commit 01b9294, not on the current RTL |
+| `make fifo-powerup` | the lane FIFO's power-up from unknown in gates (Icarus, about 10 s; in CI) |
 | `make eco8-bad` | the eighth round's LEF check, seen to stop on a swap between two drive strengths |
 | `make eco-layers` | the layer trial on the fourth round: long nets of the same paths on M4-M7 only; it stops in the detailed router (DRT-0255) |
 | `make check-floorplan-cts` | the same check with the scan chains, on the tree database |
@@ -302,7 +270,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make four-state`, `make mux-switch`, `make report-bound` | the netlist simulations (NETLIST=..., default the routed netlist) |
 | `make clock-report` | skew and insertion per domain, in both line modes and in shift, SS and FF, on the final database |
 | `make views`, `make views-check` | GDS, LEF, timing models and SPEF per corner, netlist and SDC of the final database, and their read-back |
-| `make signoff` | the whole sign-off run on the final database, then the project's own checks |
+| `make signoff` | the flow of the current RTL to the finishing stage, the whole sign-off run on it, then the project's own checks (no ECO round of the current RTL exists yet) |
 
 build/ is a scratch folder; every result rebuilds from the committed files. Each flow stage runs
 again when the content of its inputs or settings changes (build/flow/stamps/STAGE.sum), not
