@@ -175,17 +175,18 @@ functional modes and by scan_clk in shift. The stage was stopped there, so
 no global-route database of r021 was written; the tree stage's database
 (4_cts.odb) is the last one.
 
-A study session (scripts kept outside the repository) read the tree stage's
-database with only the fast corner loaded, ran the global router and read
-that path with the global-route estimate before any repair: +23.0 ps of hold
-under core_clk and +23.0 ps under scan_clk, above the repair's margin of
-15 ps. The stage's session loads the slow and the fast corner together, where
-the repair reads the same endpoint as failing; the sign-off command's notes on closing (signoff help closing)
-describe such a session giving a clock the slow corner's latency at the fast
-corner. That reading, not a true miss, is the likely cause of the stuck
-repair; it was not confirmed with both corners loaded. The same session's
-insert_buffer -load_pins of an HB2 on that scan input stopped OpenROAD with
-signal 8 in dpl::Opendp::pointOffMacro (legalizing the new buffer).
+Two study sessions (scripts kept outside the repository) read the tree
+stage's database, ran the global router and read that path with the
+global-route estimate before any repair. With only the fast corner loaded it
+reads +23.0 ps of hold under core_clk and under scan_clk. With the slow and
+the fast corner loaded together, as in the stage, it reads +23.1 ps at the
+fast corner and +54.0 ps at the slow one, while the worst hold of the block
+is -66.7 ps. So the path meets the repair's margin of 15 ps before repair in
+either session, and the failure at -11.29 ps came with the stage's design,
+setup or hold repair before iteration 580, which changed the cells or wires
+around it. Which change that was has not been read. In the first session
+an insert_buffer -load_pins of an HB2 on that scan input stopped OpenROAD
+with signal 8 in dpl::Opendp::pointOffMacro (legalizing the new buffer).
 
 What is not done
 ----------------
@@ -196,8 +197,7 @@ What is not done
   clock report among them, are not done.
 - The floorplan check with stitched chains (make check-floorplan-cts) reads
   the global-route database and was not run.
-- The stuck hold repair: a fix (the hold repair of this stage judged one
-  corner at a time, or the endpoint excluded by a margin of its own) has not
-  been made or tried.
+- The stuck hold repair: its cause (which repair move made the path fail)
+  has not been read, and no fix has been made or tried.
 - core_clk insertion at the tree stage is 372.6 ps at SS, above the
   specification's 350 ps, as in r020.

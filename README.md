@@ -109,7 +109,7 @@ same database and netlist. Earlier figures name their run.
 | Four-state reset, current RTL | no unknown control output | pass on the synthesized netlist of r021 (0 of 1,106 samples of 26 outputs unknown); its bad input fails as it must; mux switching passes on the same netlist | make four-state, four-state-bad, mux-switch on r021's synthesis |
 | Function checks on the current RTL | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.60% lines and 99.52% branches, mutants 27 of 30 and 19 of 20 caught (survivors 14, 22, 23, 98, answered in doc/verification.rst); test=reset_all passes at 91 of Verilator start seeds 1 to 100 (the other 9 stop at the listed RTL assertion before reset) | make ci-function on the RTL of aa078dd and the bench of f516d98 |
 | Current RTL, tree stage (r021, not routed) | core_clk skew 80 ps, insertion 350 ps | placement estimate at SS: core_clk 62.3 / 372.6 ps (insertion fails), lane_clk_a 45.5 / 401.8, lane_clk_b 63.2 / 417.6, ring_clk 42.1 / 268.6 ps; setup +0.153 ps, hold -0.83 ps at one scan input after repair | r021, flow of 86cab5e |
-| Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -189.2 ps before repair, +49.9 after (margin 50); hold -83.5 ps before repair, stuck at -11.29 ps (u_fifo0.rd_gray[0]/SI, TNS -34.9 ps) after 1,590 iterations, stage stopped; with the fast corner alone the same path reads +23.0 ps before repair (likely a two-corner reading, not confirmed) | r021 |
+| Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -189.2 ps before repair, +49.9 after (margin 50); hold -83.5 ps before repair, stuck at -11.29 ps (u_fifo0.rd_gray[0]/SI, TNS -34.9 ps) after 1,590 iterations, stage stopped; before any repair the same path reads +23.1 ps at FF (both corners loaded), so a repair of the stage made it fail, which has not been read | r021 |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
