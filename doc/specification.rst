@@ -497,8 +497,8 @@ requesting clock after the request, and the second side resumes at most 4 of
 its own cycles after the request falls.
 
 - After a pair reset at 1G the acknowledge has arrived after 4 ns + 24 ns, well
-  within the 80 ns minimum. The lane accepts entries again at most 4 lane cycles
-  after the release (32 ns at 1G) and the core reads 4 ns after that.
+  within the 80 ns minimum. The lane accepts entries again at most 5 lane cycles
+  after the release (40 ns at 1G) and the core reads 4 ns after that.
 - After a core reset the acknowledge arrives at most 32 ns + 3 ns after the
   assertion at 1G (15.4 ns at 10G). The core resumes one cycle after it has
   arrived, once out of reset, and the lane at most 4 lane cycles later, 32 ns
