@@ -63,7 +63,16 @@ close $channel
 set kept $results/6_0_eco_fine_${step}.spef
 
 if {$step eq "budget"} {
-  read_sdc $source_dir/6_final.sdc
+  # BRX_FINE_BUDGET_SDC names the functional mode's own constraints, whose
+  # port budgets follow this database's tree; without it the source's
+  # written flow constraints are read, as on r020's rounds, whose input
+  # budgets count from the reference pin of the stage that wrote them.
+  if {[info exists ::env(BRX_FINE_BUDGET_SDC)] && $::env(BRX_FINE_BUDGET_SDC) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(BRX_FINE_BUDGET_SDC)
+  } else {
+    read_sdc $source_dir/6_final.sdc
+  }
   set_propagated_clock [all_clocks]
   brx_eco_wire_scale
   estimate_parasitics -placement

@@ -28,7 +28,7 @@ FLOW_SDC = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/clock_cells.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-4 eco-r020-5 eco-r020-keep eco-layers check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route finish eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 eco12 eco13 eco14 eco15 eco16 eco-r020 eco-r020-2 eco-r020-3 eco-r020-4 eco-r020-5 eco-r020-keep eco-r021 eco-r021-2 eco-layers check-floorplan check-floorplan-bad \
   check-floorplan-cts check-floorplan-cts-bad clock-report clock-report-bad flow-clean
 
 synth: $(FLOW_STAMPS)/synth
@@ -1047,6 +1047,94 @@ $(FLOW_STAMPS)/eco_r020_5: $(FLOW_STAMPS)/eco_r020_4 $(FLOW_STAMPS)/eco_r020_5.s
 	cp $(ECO_R20E_RESULTS)/6_final.gds $(FINAL_DIR)/final.gds
 	cp $(ECO_R20E_RESULTS)/6_final.v $(FINAL_DIR)/final.v
 	touch $@
+
+# ECO rounds on the routed RTL of aa078dd (run r021), from the finishing
+# stage. The first round is the third round of r020 without its named nets:
+# clock tree nets with a clock pin over 80 ps of slew at SS are split
+# (flow/eco_clock_net.tcl, BRX_SPLIT_SLEW), then slew, setup (margin 10 ps,
+# as on a fresh route) and hold repair (eco.tcl), the shift step at each
+# corner with the clock gates' test enables held at 0, the fine shift step
+# and the ECO route. The fine step reads its setup budgets under the
+# functional 10G constraints (BRX_FINE_BUDGET_SDC), whose input budgets
+# follow this database's tree, not the reference pin of the flow's written
+# constraints (that budget gave r020's fourth round its setup miss). The
+# second round repeats the repair, shift and fine steps on the first
+# round's extraction. Each round's result goes to FINAL_DIR.
+ECO_R21_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r021
+ECO_R21_SETTINGS = FLOW_VARIANT=eco_r021 BRX_ECO_SOURCE=$(CURDIR)/$(FLOW_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1 \
+  BRX_ECO_IR_ESTIMATE=1 BRX_SPLIT_SLEW=80 \
+  BRX_FINE_HOLD_MARGIN=10 BRX_FINE_INPUT_MARGIN=20 BRX_FINE_SETUP_MARGIN=10 \
+  BRX_FINE_BUDGET_SDC=$(CURDIR)/constraints/brx_func_10g.sdc
+ECO_R21_SCRIPTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_shift_fine.tcl flow/eco_route.tcl flow/eco_droute.tcl \
+  flow/eco_hold.py flow/eco_compare.py flow/spef_filter.py flow/modes.tcl $(FLOW_SDC)
+eco-r021: $(FLOW_STAMPS)/eco_r021
+$(FLOW_STAMPS)/eco_r021.sum: flow/eco_clock_net.tcl $(ECO_R21_SCRIPTS)
+$(FLOW_STAMPS)/eco_r021.sum: SUM_SETTINGS = $(ECO_R21_SETTINGS)
+$(FLOW_STAMPS)/eco_r021: $(FLOW_STAMPS)/finish $(FLOW_STAMPS)/eco_r021.sum
+	rm -rf $(ECO_R21_RESULTS)
+	mkdir -p $(ECO_R21_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_R21_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_R21_RESULTS)/6_0_eco_clock.odb
+	$(ORFS_HOLD) $(ECO_R21_SETTINGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_clock_net.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_clock_net run
+	test -f $(ECO_R21_RESULTS)/6_0_eco_ir_nets.txt
+	$(call ECO_REPAIR_STEPS,$(ECO_R21_SETTINGS),$(ECO_R21_RESULTS))
+	rm -f $(ECO_R21_RESULTS)/6_0_eco_kept.spef $(ECO_R21_RESULTS)/6_0_eco_ir_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R21_SETTINGS),$(ECO_R21_RESULTS),$(FLOW_RESULTS),eco_r021,eco_r021)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r021 do-gds
+	$(call ECO_FINAL_COPY,$(ECO_R21_RESULTS))
+	touch $@
+
+ECO_R21B_RESULTS = $(FLOW_BUILD)/results/asap7/brx/eco_r021_2
+ECO_R21B_SETTINGS = FLOW_VARIANT=eco_r021_2 BRX_ECO_SOURCE=$(CURDIR)/$(ECO_R21_RESULTS) \
+  BRX_ECO_SETUP_MARGIN=10 BRX_ECO_HOLD_MARGIN=10 BRX_ECO_SLEW_MARGIN=10 \
+  BRX_ECO_SHIFT_INPUT_MARGIN=25 BRX_ECO_REESTIMATE=1 BRX_ECO_MACRO_PIN=1 BRX_ECO_SHIFT_GATES=1 \
+  BRX_FINE_HOLD_MARGIN=10 BRX_FINE_INPUT_MARGIN=20 BRX_FINE_SETUP_MARGIN=10 \
+  BRX_FINE_BUDGET_SDC=$(CURDIR)/constraints/brx_func_10g.sdc
+eco-r021-2: $(FLOW_STAMPS)/eco_r021_2
+$(FLOW_STAMPS)/eco_r021_2.sum: $(ECO_R21_SCRIPTS)
+$(FLOW_STAMPS)/eco_r021_2.sum: SUM_SETTINGS = $(ECO_R21B_SETTINGS)
+$(FLOW_STAMPS)/eco_r021_2: $(FLOW_STAMPS)/eco_r021 $(FLOW_STAMPS)/eco_r021_2.sum
+	rm -rf $(ECO_R21B_RESULTS)
+	mkdir -p $(ECO_R21B_RESULTS)
+	cp $(ECO_R21_RESULTS)/1_2_yosys.v $(ECO_R21B_RESULTS)/
+	cp $(ECO_R21_RESULTS)/6_final.odb $(ECO_R21B_RESULTS)/6_0_eco_clock.odb
+	$(call ECO_REPAIR_STEPS,$(ECO_R21B_SETTINGS),$(ECO_R21B_RESULTS))
+	rm -f $(ECO_R21B_RESULTS)/6_0_eco_kept.spef
+	$(call ECO_ROUTE_ROUND,$(ECO_R21B_SETTINGS),$(ECO_R21B_RESULTS),$(ECO_R21_RESULTS),eco_r021_2,eco_r021_2)
+	$(ORFS_HOLD) FLOW_VARIANT=eco_r021_2 do-gds
+	$(call ECO_FINAL_COPY,$(ECO_R21B_RESULTS))
+	touch $@
+
+# The repair, shift and fine steps of one round: $(1) its settings, $(2) its
+# results folder, which holds 6_0_eco_clock.odb.
+define ECO_REPAIR_STEPS
+	$(ORFS_HOLD) $(1) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(2)/6_0_eco_func.odb
+	$(ORFS_HOLD) $(1) CORNERS=fast BRX_ECO_SHIFT_STEP=fast RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_fast run
+	test -f $(2)/6_0_eco_shift_fast.odb
+	$(ORFS_HOLD) $(1) CORNERS=slow BRX_ECO_SHIFT_STEP=slow RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift_slow run
+	test -f $(2)/6_0_eco.odb
+	$(ORFS_HOLD) $(1) CORNERS=slow BRX_FINE_STEP=budget RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_budget run
+	test -f $(2)/6_0_eco_fine_budgets.tcl
+	$(ORFS_HOLD) $(1) CORNERS=fast BRX_FINE_STEP=fix RUN_SCRIPT=$(CURDIR)/flow/eco_shift_fine.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fine_fix run
+endef
+
+# The database, GDS and netlists of a finished round $(1), under the names
+# that signoff/brx.toml gives them.
+define ECO_FINAL_COPY
+	mkdir -p $(FINAL_DIR)
+	cp $(1)/1_2_yosys.v $(FINAL_DIR)/synth.v
+	cp $(1)/6_final.odb $(FINAL_DIR)/final.odb
+	cp $(1)/6_final.gds $(FINAL_DIR)/final.gds
+	cp $(1)/6_final.v $(FINAL_DIR)/final.v
+endef
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_STAMPS)/place
