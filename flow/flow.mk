@@ -76,7 +76,7 @@ $(FLOW_STAMPS)/cts.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
 $(FLOW_STAMPS)/grt.sum: $(wildcard flow/pre_grt.tcl flow/post_grt.tcl)
 $(FLOW_STAMPS)/grt.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
 $(FLOW_STAMPS)/route.sum: $(wildcard flow/pre_drt.tcl flow/post_drt.tcl)
-$(FLOW_STAMPS)/route.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
+$(FLOW_STAMPS)/route.sum: SUM_SETTINGS = $(DONT_USE_HOLD) ROUTE_CORES=$(ROUTE_CORES)
 $(FLOW_STAMPS)/finish.sum: $(wildcard flow/final_report.tcl)
 $(FLOW_STAMPS)/finish.sum: SUM_SETTINGS = $(DONT_USE_HOLD)
 $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.sum
@@ -110,9 +110,13 @@ $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.sum
 	$(ORFS_HOLD) do-grt
 	touch $@
 
+# Detailed routing runs on ROUTE_CORES threads; the router's result depends
+# on the count. At 12 threads it peaked at 48.9 GB (r008) and at 8 at
+# 47.7 GB (r020): either needs a swap file on a machine of 48 GB.
+ROUTE_CORES ?= 12
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(FLOW_STAMPS)/route.sum
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
-	$(ORFS_HOLD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_HOLD) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The final database, GDS and netlist, under the names that signoff/brx.toml
