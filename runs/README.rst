@@ -227,12 +227,12 @@ had whole sign-offs of their own; their figures are in their records.
      - 0 (global route)
      - 0 router violations (route and ECO route)
    * - `r021 <r021_fifo_pointer.rst>`_
-     - flow of r020 (86cab5e); RTL of aa078dd
-     - synthesis, floorplan, placement, tree stage (clock split, hold and shift hold), global route with design and setup repair; hold repair did not converge and the stage was stopped; not routed
-     - 161,603 synthesized, 166,947 placed
+     - flow of r020 (86cab5e); second run flow of bd0b22a and b3324dc; RTL of aa078dd
+     - synthesis, floorplan, placement, tree stage (clock split, hold and shift hold), global route with design and setup repair; first run: stopped in the hold repair; second run: global-route stage finished (setup and hold repair as separate calls, hold repair twice), detailed routing started on 12 threads and not finished
+     - 161,603 synthesized, 166,947 placed (both runs)
      - not read
-     - +0.153 at the tree stage; -189.2 at global route before repair, +49.9 after (margin 50, 2 endpoints inside it)
+     - +0.153 at the tree stage; -189.2 at global route before setup repair, +49.9 after (margin 50, 2 endpoints inside it)
      - not read
-     - tree stage -0.83 (one scan input); global route -83.5 before hold repair, -11.29 after 1,590 iterations (u_fifo0.rd_gray[0]/SI, TNS -34.9)
+     - tree stage -0.83 (one scan input); global route -83.5 before hold repair, -11.29 after (u_fifo0.rd_gray[0]/SI, made to fail by the setup repair's upsizing of its launching register; second run: 1 endpoint left)
      - 0 (global route, 1,924,412 um)
      - not routed

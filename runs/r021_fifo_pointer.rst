@@ -188,16 +188,100 @@ around it. Which change that was has not been read. In the first session
 an insert_buffer -load_pins of an HB2 on that scan input stopped OpenROAD
 with signal 8 in dpl::Opendp::pointOffMacro (legalizing the new buffer).
 
+Second run: the stage's repairs read one by one (flow of bd0b22a)
+-----------------------------------------------------------------
+
+On 2026-12-30 and 31, on a new machine (15 cores at 2.0 GHz, 47 GB, a 40 GB
+swap file; the first run's build folder was gone), the RTL of aa078dd was
+laid out again from synthesis with NUM_CORES = 8. Synthesis (161,603 cells),
+placement (166,947 cells) and the tree stage (11 split buffers, 4,914 hold
+buffers, 564 lane input delay cells, 317 shift hold cells on 296 pins, 2
+without budget) gave the same counts as the first run. This machine took
+about 1.7 times as long for single-threaded steps: pin access 859 s,
+global routing 1,039 s (first run 430 s and 595 s).
+
+flow/pre_grt.tcl of bd0b22a runs the stage's setup and hold repair as two
+calls, runs the hold repair again while it gains, and logs the worst hold
+endpoints and the first run's stuck scan input, with its driver's loads and
+cells, after each repair (FLW-1030, FLW-1031). From the stage log
+(5_1_grt.log), worst hold over both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Worst hold, TNS
+     - Setup
+     - u_fifo0.rd_gray[0]/SI, driver u_ingress0.burst_evt
+   * - before design repair
+     - -67.1 ps, -12,480.6 ps
+     - -438.2 ps
+     - +3.333 ps, SDFHx3 (SLVT); loads SI and one BUFx3
+   * - after design repair (1,465 s; 1,328 buffers on 704 nets, 357 resized)
+     - -83.7 ps, -12,709.2 ps
+     - -191.2 ps
+     - +3.333 ps, SDFHx3
+   * - after setup repair (690 s; 835 resized, 679 of them by Vt, 52 buffers)
+     - -83.5 ps, -13,995.9 ps
+     - +49.909 ps (2 endpoints inside the 50 ps margin)
+     - -10.852 ps, **SDFHx4**
+   * - after the first hold repair (3,584 s; 2,081 endpoints)
+     - -11.290 ps, -11.743 ps (9 endpoints under the margin)
+     - +49.909 ps
+     - -11.290 ps, SDFHx4
+   * - after the second hold repair (108 s)
+     - -11.290 ps, -11.290 ps (1 endpoint)
+     - +49.909 ps
+     - -11.290 ps, SDFHx4
+
+What moved the path: the setup repair upsized the launching register
+u_ingress0.burst_evt from SDFHx3 to SDFHx4 for its functional load, and its
+faster clock-to-output took the scan input beside that load from +3.3 ps to
+-10.9 ps. The path was already inside the hold margin (15 ps) before any
+repair on this stage's estimate (the first run's study had read +23.1 ps
+at FF on a global route of its own). The hold repair then put no delay cell in front of that scan input
+in either call; why it did not (its setup condition on that pin, or the
+take-back of a move that lowers the block's worst setup slack while that
+stands 0.09 ps inside the setup margin) was not read. The first run was not
+stuck: the repair's progress column counts endpoints within a pass, and in
+this run the same first call ended by itself after 3,584 s at the same
+-11.29 ps. The second call mended 8 of the 9 endpoints that the first had
+left (TNS -11.743 to -11.290 ps, 3 buffers). No change was made to keep the
+setup repair from speeding a register whose output also drives a scan input
+with hold inside the margin; the one endpoint left goes to the ECO round.
+
+The stage took 2 h 16 min 52 s at a peak of 7.0 GB: overflow 0 and
+1,924,412 um of wire after the first global routing, as in the first run.
+
+Detailed routing (second run)
+-----------------------------
+
+``make route`` with ROUTE_CORES = 12 (commit b3324dc) started at 00:25 on
+2026-12-31. Iteration 0 took 54 min 56 s and ended with 59,094
+violations at a peak of 47.8 GB; from there the router ran with 17 to 19 GB
+in the swap file, and the first optimization iteration had reached 40%
+(43,906 violations) after 30 min. The route ended with the session,
+unfinished, so no routed database of r021 exists.
+
+Own checks on the global-route database (second run)
+----------------------------------------------------
+
+``make check-floorplan-cts`` on 5_1_grt.odb: all rules pass (utilization
+57.7%, SLVT 13.9% of 181,356 cells, 16 chains each within one clock tree,
+26,072 scan flops on scan_en); ``make check-floorplan-cts-bad`` fails its
+bad input as it must.
+
 What is not done
 ----------------
 
-- The global-route stage did not finish (hold repair stuck on one scan
-  input), so detailed routing, the finishing stage, ECO rounds of r021's
-  own, the whole sign-off and the project's checks on the routed block, the
-  clock report among them, are not done.
-- The floorplan check with stitched chains (make check-floorplan-cts) reads
-  the global-route database and was not run.
-- The stuck hold repair: its cause (which repair move made the path fail)
-  has not been read, and no fix has been made or tried.
+- Detailed routing did not finish, so the finishing stage, the ECO rounds
+  (make eco-r021 and eco-r021-2, written for this run, not run), the whole
+  sign-off and the project's checks on a routed block, the clock report
+  among them, are not done.
+- The setup repair's move that took u_fifo0.rd_gray[0]/SI to -10.9 ps is
+  read, but why the hold repair then placed no delay cell there is not, and
+  the flow does not yet keep the setup repair from speeding a register whose
+  output also feeds a scan input with hold inside the margin.
 - core_clk insertion at the tree stage is 372.6 ps at SS, above the
-  specification's 350 ps, as in r020.
+  specification's 350 ps, as in r020; lane_clk_b reads 417.6 ps against 420
+  on the placement estimate, before routing adds to it.

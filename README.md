@@ -17,9 +17,13 @@ eight such bursts, or after a pair reset), and lane FIFOs read before they were 
 core reset is released first at power-up. Each has a bench check that fails on the RTL of f0f05a1
 and passes on the current RTL (doc/verification.rst), and the bench passes 19 of 19 items on it.
 The four-state reset run passes on its synthesized netlist. Its layout, run r021
-(runs/r021_fifo_pointer.rst, flow of 86cab5e), reached the global-route stage: no overflow and
-setup met after repair, but the hold repair stuck at -11.29 ps on one scan input and the stage was
-stopped, so it has not been routed, closed by ECO or signed off.
+(runs/r021_fifo_pointer.rst, flow of b3324dc), has finished the global-route stage: no overflow,
+setup +49.9 ps after repair (margin 50 ps), and hold met within its 15 ps margin everywhere but at
+one scan input, u_fifo0.rd_gray[0]/SI at -11.29 ps, whose launching register the stage's setup
+repair upsized. Detailed routing of it was started on 12 threads and did not finish within the
+session that started it, so no routed database of the current RTL exists; it has not been
+routed, closed by ECO or signed off, and the project's own checks on a routed block of it have not
+run.
 
 The last finished layouts are of older RTL, with faults that the current RTL mends:
 
@@ -109,7 +113,7 @@ same database and netlist. Earlier figures name their run.
 | Four-state reset, current RTL | no unknown control output | pass on the synthesized netlist of r021 (0 of 1,106 samples of 26 outputs unknown); its bad input fails as it must; mux switching passes on the same netlist | make four-state, four-state-bad, mux-switch on r021's synthesis |
 | Function checks on the current RTL | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.60% lines and 99.52% branches, mutants 27 of 30 and 19 of 20 caught (survivors 14, 22, 23, 98, answered in doc/verification.rst); test=reset_all passes at 91 of Verilator start seeds 1 to 100 (the other 9 stop at the listed RTL assertion before reset) | make ci-function on the RTL of aa078dd and the bench of f516d98 |
 | Current RTL, tree stage (r021, not routed) | core_clk skew 80 ps, insertion 350 ps | placement estimate at SS: core_clk 62.3 / 372.6 ps (insertion fails), lane_clk_a 45.5 / 401.8, lane_clk_b 63.2 / 417.6, ring_clk 42.1 / 268.6 ps; setup +0.153 ps, hold -0.83 ps at one scan input after repair | r021, flow of 86cab5e |
-| Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -189.2 ps before repair, +49.9 after (margin 50); hold -83.5 ps before repair, stuck at -11.29 ps (u_fifo0.rd_gray[0]/SI, TNS -34.9 ps) after 1,590 iterations, stage stopped; before any repair the same path reads +23.1 ps at FF (both corners loaded), so a repair of the stage made it fail, which has not been read | r021 |
+| Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -438.2 ps before design repair, -191.2 after it, +49.9 ps after setup repair (margin 50, 2 endpoints inside it); hold -83.5 ps before hold repair, -11.29 ps after two hold repairs (3,584 s and 108 s; the second mended 8 of the 9 endpoints the first left), one endpoint left: u_fifo0.rd_gray[0]/SI, which the setup repair's upsizing of u_ingress0.burst_evt (SDFHx3 to SDFHx4) took from +3.3 to -10.9 ps; stage 2 h 17 min, peak 7.0 GB | r021 second run, flow of bd0b22a |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -149,14 +153,23 @@ answered by a test or an argument; the hand-off views of the final database, rea
 (doc/integration.rst, doc/release_notes.rst).
 
 Open:
-- The current RTL is not routed, closed or signed off. Run r021 laid it out from synthesis to the
-  global-route stage (overflow 0, setup met after repair), where the hold repair stopped improving
-  at -11.29 ps on one scan input and the stage was stopped (runs/r021_fifo_pointer.rst). It is to
-  be routed, closed by ECO rounds of its own and signed off with the project's own checks. The ECO rounds of r020 cannot be reused: they name nets and
-  cells of another netlist. Lessons from r020 for those rounds: the shift steps' budgets come from
+- The current RTL is not routed, closed or signed off. Run r021 laid it out from synthesis through
+  the global-route stage (overflow 0, setup +49.9 ps, hold -11.29 ps at one scan input after the
+  stage's repairs; runs/r021_fifo_pointer.rst). Detailed routing on 12 threads ran with up to 19 GB
+  in the swap file and had not finished its second iteration after 1 h 45 min; it ended with the
+  session, so no routed database exists. Still to do: detailed routing, the finishing stage, the
+  ECO rounds written for it (`make eco-r021`, `make eco-r021-2`, not yet run), the whole sign-off
+  and the project's own checks on the routed block. The stage's setup repair can make a register's
+  output faster where that output also feeds a scan input with little hold margin, and the hold
+  repair then added no delay cell at that input; why it added none was not read, and the flow does
+  not yet prevent the case. The ECO rounds of r020 cannot be reused: they name nets and
+  cells of another netlist. Lessons from r020 for those rounds: the shift steps' budgets came from
   the flow's written constraints, whose input reference pin is not the database's mean register
-  (the cause of r020's fourth-round setup miss), and r020's clock report failed on core_clk skew
-  (132.2 ps) and insertion (424.6 ps) at SS after its clock splits. Until the current RTL is
+  (the cause of r020's fourth-round setup miss; the r021 rounds read the functional constraints
+  instead), and r020's clock report failed on core_clk skew (132.2 ps) and insertion (424.6 ps)
+  at SS after its clock splits. On the tree stage of r021 the latest lane_clk_b sink reads 417.6 ps
+  of insertion at SS on the placement estimate against 420, and routing has added about 26 ps at
+  the median on earlier runs, so lane_clk_b insertion may fail once routed. Until the current RTL is
   signed off, the final database is r015, of the RTL of 1b47e42, with the faults that the checks
   of doc/verification.rst find in it.
 - scan_clk skew in shift (the project's clock report, since 517b656): 226.9 ps at SS and 191.8 ps
@@ -262,6 +275,7 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make eco11` to `make eco15` | the scan_clk balance rounds of run r017 on r015 (lane_clk_b tail, chains on scan_clk's branches, trim, Vt, hold repair); not the final database |
 | `make eco16` | shift hold repair on the fifteenth round with the registers behind the lane clock gates timed (not yet run) |
 | `make eco-r020`, `make eco-r020-2` to `make eco-r020-5` | the ECO rounds of run r020 on the RTL of f0f05a1; they name its nets and cells and run at commit 01b9294, not on the current RTL |
+| `make eco-r021`, `make eco-r021-2` | the ECO rounds written for run r021 on the current RTL: clock nets over 80 ps of slew split, repair, shift and fine shift hold with budgets from the functional constraints, ECO route (not yet run) |
 | `make fifo-powerup` | the lane FIFO's power-up from unknown in gates (Icarus, about 10 s; in CI) |
 | `make eco8-bad` | the eighth round's LEF check, seen to stop on a swap between two drive strengths |
 | `make eco-layers` | the layer trial on the fourth round: long nets of the same paths on M4-M7 only; it stops in the detailed router (DRT-0255) |
@@ -270,11 +284,11 @@ OpenROAD, Verilator, the ASAP7 platform of the flow, `rumur` for the models, and
 | `make four-state`, `make mux-switch`, `make report-bound` | the netlist simulations (NETLIST=..., default the routed netlist) |
 | `make clock-report` | skew and insertion per domain, in both line modes and in shift, SS and FF, on the final database |
 | `make views`, `make views-check` | GDS, LEF, timing models and SPEF per corner, netlist and SDC of the final database, and their read-back |
-| `make signoff` | the flow of the current RTL to the finishing stage, the whole sign-off run on it, then the project's own checks (no ECO round of the current RTL exists yet) |
+| `make signoff` | the flow of the current RTL to the finishing stage, the whole sign-off run on it, then the project's own checks (the ECO rounds of the current RTL, `make eco-r021` and `make eco-r021-2`, are written and not yet run, and this target does not include them) |
 
 build/ is a scratch folder; every result rebuilds from the committed files. Each flow stage runs
 again when the content of its inputs or settings changes (build/flow/stamps/STAGE.sum), not
 their dates, so a checkout laid anew over a kept build folder goes on from its last finished
 stage; a change to a stage's commands in flow/flow.mk needs that stage's stamp removed by hand.
-Detailed routing takes about 47 to 49 GB and needs the machine to itself; on a machine of 49.5 GB
+Detailed routing runs on ROUTE_CORES threads (12 unless set), takes about 47 to 49 GB and needs the machine to itself; on a machine of 49.5 GB
 it was killed for memory once even alone, and finished with a 24 GB swap file added (run r018).
