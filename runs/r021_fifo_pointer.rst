@@ -257,19 +257,42 @@ Detailed routing (second run)
 -----------------------------
 
 ``make route`` with ROUTE_CORES = 12 (commit b3324dc) started at 00:25 on
-2026-12-31. Iteration 0 took 54 min 56 s and ended with 59,094
-violations at a peak of 47.8 GB; from there the router ran with 17 to 19 GB
-in the swap file, and the first optimization iteration had reached 40%
-(43,906 violations) after 30 min. The route ended with the session,
-unfinished, so no routed database of r021 exists.
+2026-12-31. Violations after iteration 0: 59,094 (54 min 56 s, peak
+47.8 GB); after iteration 1: 7,875 (1 h 19 min 40 s, with 17 to 19 GB in
+the swap file); iteration 2 had 6,222 at 50% after 16 min (r020 on 8
+threads: 59,212 / 8,141 / 5,516, and 0 after iteration 21). The route was
+unfinished when the session that ran it ended, so no routed database of
+r021 exists.
 
-Own checks on the global-route database (second run)
-----------------------------------------------------
+Own checks on the global-route database and netlist (second run)
+----------------------------------------------------------------
 
-``make check-floorplan-cts`` on 5_1_grt.odb: all rules pass (utilization
-57.7%, SLVT 13.9% of 181,356 cells, 16 chains each within one clock tree,
-26,072 scan flops on scan_en); ``make check-floorplan-cts-bad`` fails its
-bad input as it must.
+The netlist was written from 5_1_grt.odb by write_verilog without the tap
+cells (build/r021_grt/grt.v); detailed routing and the finishing stage add
+no logic cell to it, but these are not the routed netlist's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan-cts`` (5_1_grt.odb)
+     - all rules pass: utilization 57.7%, SLVT 13.9% of 181,356 cells, 813
+       pins in order, 26,072 scan flops on scan_en, 16 chains each within
+       one clock tree; the bad input fails as it must
+   * - ``make four-state``
+     - pass (106 s of simulation); four-state-bad fails as it must
+   * - ``make mux-switch``
+     - pass: shortest pulse 1.5515 ns on both pairs (limit 1.5515 ns);
+       mux-switch-bad fails as it must
+   * - ``make scan-shift``
+     - all 16 chains pass over 10,942 scan_clk cycles; the bad inputs fail
+       (swap: 2 of 16 chains, open: 1 of 16), with SCAN_DB = 5_1_grt.odb
+   * - ``make report-bound``
+     - pass: report_cycles 22 (limit 26), egress_gbps 56.29; the bad input
+       fails as it must
+   * - ``make fifo-flush``, ``make fifo-powerup`` (RTL, unit level)
+     - 6 of 6 and 42 of 42 pass
 
 What is not done
 ----------------

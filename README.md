@@ -21,9 +21,11 @@ The four-state reset run passes on its synthesized netlist. Its layout, run r021
 setup +49.9 ps after repair (margin 50 ps), and hold met within its 15 ps margin everywhere but at
 one scan input, u_fifo0.rd_gray[0]/SI at -11.29 ps, whose launching register the stage's setup
 repair upsized. Detailed routing of it was started on 12 threads and did not finish within the
-session that started it, so no routed database of the current RTL exists; it has not been
-routed, closed by ECO or signed off, and the project's own checks on a routed block of it have not
-run.
+session that started it (7,875 violations after its second iteration), so no routed database of
+the current RTL exists; it has not been routed, closed by ECO or signed off. On the global-route
+database and its netlist the floorplan check with stitched chains, the four-state reset run, mux
+switching, the 16-chain scan shift and the REPORT bound pass, each with its bad input failing; the
+clock report and the sign-off need the routed block.
 
 The last finished layouts are of older RTL, with faults that the current RTL mends:
 
@@ -114,6 +116,7 @@ same database and netlist. Earlier figures name their run.
 | Function checks on the current RTL | bench 12 of 12 runs; 90% coverage; 85% / 70% mutants | bench 19 of 19 items, coverage 99.60% lines and 99.52% branches, mutants 27 of 30 and 19 of 20 caught (survivors 14, 22, 23, 98, answered in doc/verification.rst); test=reset_all passes at 91 of Verilator start seeds 1 to 100 (the other 9 stop at the listed RTL assertion before reset) | make ci-function on the RTL of aa078dd and the bench of f516d98 |
 | Current RTL, tree stage (r021, not routed) | core_clk skew 80 ps, insertion 350 ps | placement estimate at SS: core_clk 62.3 / 372.6 ps (insertion fails), lane_clk_a 45.5 / 401.8, lane_clk_b 63.2 / 417.6, ring_clk 42.1 / 268.6 ps; setup +0.153 ps, hold -0.83 ps at one scan input after repair | r021, flow of 86cab5e |
 | Current RTL at global route (r021, not routed) | no overflow; timing nearly met before detailed routing | overflow 0, 1,924,412 um; setup -438.2 ps before design repair, -191.2 after it, +49.9 ps after setup repair (margin 50, 2 endpoints inside it); hold -83.5 ps before hold repair, -11.29 ps after two hold repairs (3,584 s and 108 s; the second mended 8 of the 9 endpoints the first left), one endpoint left: u_fifo0.rd_gray[0]/SI, which the setup repair's upsizing of u_ingress0.burst_evt (SDFHx3 to SDFHx4) took from +3.3 to -10.9 ps; stage 2 h 17 min, peak 7.0 GB | r021 second run, flow of bd0b22a |
+| Own checks on the current RTL's global-route netlist (r021, not routed) | pass, bad inputs fail | floorplan check with stitched chains pass (16 chains, 57.7% utilization); four-state reset pass; mux switching shortest pulse 1.5515 ns; scan shift 16 of 16 chains over 10,942 cycles; REPORT bound 22 cycles, 56.29 Gb/s; each bad input fails | r021 second run, 5_1_grt.odb of bd0b22a |
 | Design repair at placement | stage time | 2 min 16 s with the scan flops kept at their size (r018: 47 min 43 s) | r019 |
 
 Every figure comes from the run record named in runs/.
@@ -156,8 +159,8 @@ Open:
 - The current RTL is not routed, closed or signed off. Run r021 laid it out from synthesis through
   the global-route stage (overflow 0, setup +49.9 ps, hold -11.29 ps at one scan input after the
   stage's repairs; runs/r021_fifo_pointer.rst). Detailed routing on 12 threads ran with up to 19 GB
-  in the swap file and had not finished its second iteration after 1 h 45 min; it ended with the
-  session, so no routed database exists. Still to do: detailed routing, the finishing stage, the
+  in the swap file (59,094 violations after iteration 0, 7,875 after iteration 1, 2 h 15 min in);
+  it ended unfinished with the session, so no routed database exists. Still to do: detailed routing, the finishing stage, the
   ECO rounds written for it (`make eco-r021`, `make eco-r021-2`, not yet run), the whole sign-off
   and the project's own checks on the routed block. The stage's setup repair can make a register's
   output faster where that output also feeds a scan input with little hold margin, and the hold
